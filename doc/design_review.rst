@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it. A
+second round found six more cases (S1 to S6) by reading the plan and the requirements.
+Each row gives the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Branches walked 0 to 255 free the oldest history slots only near cycle 765,
+       while a sample arrives every 36 cycles, so samples 17 to 21 of a frame overflow
+       the 16-entry FIFO.
+     - serious
+     - The PFB walks branches 255 down to 0, oldest tap first, and each new sample goes
+       into the slot just read.
+     - assertions in pfb (no write to an unread slot) and dc_fifo (no overflow) in every
+       bench run; workload run at line rate
+   * - R2
+     - A butterfly every two cycles uses both frame-buffer ports for 2,048 cycles, so
+       the dealer starves and a partition issues about 42 channels a frame.
+     - serious
+     - The dealer owns port A in every eighth cycle; the FFT budget is 2,048 x 8/7 plus
+       drains.
+     - workload run, channel_interval_cycles at most 64; assertion in the frame-buffer
+       wrapper that the ports never address one word
+   * - R3
+     - A bin accepted one channel early waits 63 cycles, so port-to-weight-write latency
+       reaches 103 cycles against 60.
+     - serious
+     - bin_ready stays low from a window-completing bin until that channel's last
+       weight write.
+     - assertion in sequencer in every run; workload's channel_interval_cycles
+   * - R4
+     - The PFB reads 1,408 history words that were never written, and the first half
+       dealt is unwritten.
+     - serious
+     - The top clears the history after reset, deals only halves the FFT finished since
+       reset, and starts the PFB only when enabled after the coefficients are loaded.
+     - every run starts from random memory contents and matches the model; the
+       four-state reset simulation
+   * - R5
+     - Holding dm_ready low for 2,500 cycles lets the PFB of frame n+2 overwrite a half
+       still being dealt.
+     - serious
+     - A ready flag per half; a frame whose half is not free is skipped and counted.
+     - backpressure run (two frames skipped, SKIPS and outputs against the model)
+   * - R6
+     - dc_fifo pointers cleared by different resets read stale or duplicate samples.
+     - serious
+     - Either reset clears both pointers; samples are dropped while either side is in
+       reset; the register bridge follows the same rule.
+     - reset_dc and reset_core runs with a sample and an access in the first cycle after
+       each reset
+   * - R7
+     - A 0 shifted through a reset synchronizer's last stage resets the core in the
+       middle of a shift.
+     - serious
+     - In test_mode every reset synchronizer passes its raw port through.
+     - scan shift simulation through every chain
+   * - R8
+     - The top's SRAM supply pins are vertical Metal4 stripes that the TopMetal grid
+       never reaches.
+     - serious
+     - Metal5 straps over every SRAM at both levels, joined to TopMetal1.
+     - the sign-off's macros and grid checks at each level; top IR drop within 1.0%
+   * - R9
+     - With the notch SRAM in a south corner, its read-data flops sit 175 to 300 um from
+       the nearest spare-cell cluster.
+     - minor
+     - Clusters also along the macros' pin edges; a placement-time check of 150 um.
+     - spare-cell distance script on the placed and final databases
+   * - R10
+     - A frame buffer at the centre of the south edge covers the core_clk pin.
+     - minor
+     - Frame buffer east of centre, core_clk on a free stretch of the south edge.
+     - floorplan check in CI; insertion script at the top
+   * - S1
+     - A tone 8 kHz above bin c's centre sits at -4.5 kHz in bin c+1. At 25 ksps that is
+       a factor (-1)^m between the bins, so the weights' correlation changes sign every
+       frame and the leakage stays.
+     - serious
+     - References are stored multiplied by (-1)^m, with the frame parity sent with each
+       bin (bin_frame), since a partition cannot see skipped frames.
+     - tones run, where the model shows the leakage falling; model self-test
+   * - S2
+     - A 25 kHz carrier across bins c and c+1 is partly removed from both, because each
+       bin is the other's reference.
+     - serious
+     - Two register bits per channel exclude the lower or upper neighbour from filter,
+       update and power; both neighbours are used after reset.
+     - tones run with a carrier across bins 70 and 71 and their exclude bits set
+   * - S3
+     - An asynchronous core reset cuts an enabled coefficient SRAM access, and the
+       coefficients that must survive the reset are damaged.
+     - serious
+     - Core reset assertion is synchronized: the coefficient enables are turned off by a
+       flop without reset one edge before the core logic resets.
+     - reset_core run, where segment B runs on the coefficients loaded before the reset
+   * - S4
+     - A request abandoned at a core reset leaves host and bridge waiting on each other,
+       and after an rg reset a late acknowledge completes the host's next request.
+     - serious
+     - A still-high request is carried out after a core reset; after an rg reset the
+       request in the core finishes, its acknowledge is discarded, and the next waits.
+     - reset_core and reset_rg runs with an access in the first cycle after the reset
+   * - S5
+     - After a skipped frame the PFB fills the half that an alternating dealer expects
+       next, and two frames reach the demodulators in swapped order.
+     - serious
+     - The target half changes only after a written frame.
+     - backpressure run, whose outputs are compared in order per bin
+   * - S6
+     - A host write to a weight lands between its read and its write-back, and the
+       update overwrites it.
+     - serious
+     - A register access to a partition SRAM is made only while no channel is in
+       progress.
+     - registers run, where a weight written during traffic to a frozen partition reads
+       back unchanged

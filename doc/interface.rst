@@ -1,0 +1,358 @@
+Channelizer interface
+=====================
+
+The channelizer has three clock domains and four interfaces: the down-converter input,
+the demodulator output, the register port and the scan port. Every transfer is on the
+rising edge of its interface's clock. The arithmetic behind the data is in the
+channelizer specification.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - core reset, active low; hold at least 4 core_clk cycles with the clock running
+   * - dc_clk
+     - in
+     - 1
+     -
+     - down-converter clock, 51.2 MHz
+   * - dc_rst_n
+     - in
+     - 1
+     - dc_clk
+     - down-converter side reset, active low
+   * - dc_valid
+     - in
+     - 1
+     - dc_clk
+     - sample present
+   * - dc_i, dc_q
+     - in
+     - 16 each
+     - dc_clk
+     - sample, signed, 15 fraction bits
+   * - dm_valid
+     - out
+     - 1
+     - core_clk
+     - output sample present
+   * - dm_ready
+     - in
+     - 1
+     - core_clk
+     - demodulators take the sample
+   * - dm_data
+     - out
+     - 32
+     - core_clk
+     - cleaned channel sample, I in bits 31:16, Q in 15:0
+   * - dm_tag
+     - out
+     - 8
+     - core_clk
+     - bin of the sample, 0 to 255
+   * - rg_clk
+     - in
+     - 1
+     -
+     - register port clock, 25 MHz
+   * - rg_rst_n
+     - in
+     - 1
+     - rg_clk
+     - register port reset, active low
+   * - rg_req
+     - in
+     - 1
+     - rg_clk
+     - request, held until rg_ack
+   * - rg_write
+     - in
+     - 1
+     - rg_clk
+     - 1 for a write
+   * - rg_addr
+     - in
+     - 16
+     - rg_clk
+     - register address (one address per 32-bit register)
+   * - rg_wdata
+     - in
+     - 32
+     - rg_clk
+     - write data
+   * - rg_ack
+     - out
+     - 1
+     - rg_clk
+     - acknowledge, high until rg_req falls
+   * - rg_rdata
+     - out
+     - 32
+     - rg_clk
+     - read data, valid while rg_ack is high
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional use
+   * - test_mode
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 20 each
+     -
+     - chains 0 to 15 are those of partition p = chain / 4; 16 to 19 are the top's
+
+Down-converter input
+~~~~~~~~~~~~~~~~~~~~
+
+A sample is taken at every rising dc_clk edge with dc_valid high. There is no
+backpressure. The line rate is one sample in 16 cycles. A sample that finds the input
+FIFO full is dropped and counted in DROPS. Samples presented while either the dc_clk or
+the core_clk side is in reset are dropped without counting, and so is a sample at the
+first two edges after dc_rst_n rises. Samples taken while CONTROL.enable is 0 are
+discarded.
+
+Demodulator output
+~~~~~~~~~~~~~~~~~~
+
+A sample moves at every rising core_clk edge with dm_valid and dm_ready both high.
+dm_valid, dm_data and dm_tag are held while dm_ready is low. Samples of one bin leave
+in frame order. The order across bins is free. Each bin gives one sample per written
+frame, and a skipped frame gives none for any bin.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake on rg_clk. The host raises rg_req with rg_write,
+rg_addr and rg_wdata, and holds all four until it sees rg_ack high. The channelizer
+raises rg_ack with rg_rdata valid, and holds both until rg_req falls, then lowers rg_ack.
+The host may raise rg_req again once rg_ack is low. A write has taken effect by the
+time rg_ack rises, and a read returns the register's value at some cycle between the
+rise of rg_req and the rise of rg_ack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core_rst_n while a request waits or is in progress in the core
+     - The request is abandoned without a write. If rg_req is still high when the core
+       is out of reset, it is carried out as a new request and acknowledged once.
+   * - request while the core is in reset
+     - Waits without acknowledge and is carried out after the reset.
+   * - rg_rst_n while a request is in the core
+     - The request finishes in the core, a write included, and its acknowledge is
+       discarded. rg_ack is low from the reset on. A request made after the reset
+       waits until that one has finished and the reset has been released for two edges.
+
+Top registers
+-------------
+
+Unlisted addresses read as 0 and ignore writes, and are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000
+     - ID
+     - R
+     - 0x43484E01
+     - block identity
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 enable: the PFB runs and samples are taken into the history; other bits 0
+   * - 0x0002
+     - STATUS
+     - R
+     - 0
+     - bit 0 history cleared, bit 1 running (enabled and cleared), bit 2 half 0 ready,
+       bit 3 half 1 ready
+   * - 0x0003
+     - FRAMES
+     - R
+     - 0
+     - frames completed since the enable, skipped ones included (16 bits, wraps)
+   * - 0x0004
+     - SKIPS
+     - R
+     - 0
+     - frames skipped (16 bits, sticks at 0xFFFF)
+   * - 0x0005
+     - DROPS
+     - R
+     - 0
+     - samples dropped at a full FIFO (16 bits, sticks at 0xFFFF)
+   * - 0x0006
+     - SCRATCH
+     - RW
+     - 0
+     - 32 bits with no effect
+   * - 0x1000 + c
+     - COEF[c]
+     - RW
+     - kept
+     - prototype coefficient h[c], c = 0..767, signed, in bits 15:0; reads sign-extend
+   * - 0x8000 + 0x1000 p + a
+     - partition p
+     - RW
+     - see below
+     - register a (0 to 0xFFF) of partition p = 0..3
+
+Writing 0 to CONTROL.enable stops the PFB at the end of the frame in progress; later
+samples are discarded. The frame count and the history are kept, so setting the bit
+again goes on with the next frame number.
+
+A coefficient access waits while the PFB is running and is carried out between two
+frames, so every frame uses one whole set. A write acknowledged before a frame
+completes is used by that frame. The coefficients are random after power-up, survive a
+core reset, and must all be written before CONTROL.enable is set.
+
+Partition registers
+-------------------
+
+Each partition has the same map within its 4 KB window. An access to a partition's
+SRAM is carried out only while no channel is in progress there, so the order against
+the partition's own accesses is this: a write is seen by the next channel that reads the
+word and is never overwritten by a write-back that was already under way, and a read
+returns the word as it stands between two channels. While the partition clears its
+SRAMs after reset, an access waits until the clear has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - PCTRL
+     - RW
+     - 0x00001005
+     - bits 4:0 mu_shift, bits 12:8 notch_shift, bit 16 freeze (a and W are not
+       updated); other bits read 0. Reset: mu_shift 5, notch_shift 16, freeze 0
+   * - 0x001
+     - PSTATUS
+     - R
+     - 0
+     - bit 0 cleared, bits 31:16 frames received (pos-0 bins accepted, wraps)
+   * - 0x200 + w
+     - REF[w]
+     - RW
+     - 0
+     - reference word w = 0..511, packed complex; word 4p + f holds position p of frame
+       slot f
+   * - 0x400 + 2w + h
+     - NOTCH[w]
+     - RW
+     - 0
+     - notch state word w = 0..255 (channel w / 4, word w mod 4); h = 0 bits 31:0,
+       h = 1 bits 47:32 in data bits 15:0
+   * - 0x800 + 2w + h
+     - WEIGHT[w]
+     - RW
+     - 0
+     - weight word w = 0..511 (channel w / 8, tap w mod 8); h = 0 W_re, h = 1 W_im
+
+The per-channel control bits are bits 38:36 of NOTCH[4c]: bit 36 notch_bypass, bit 37
+exclude_lo (lower neighbour left out of filter, update and power), bit 38 exclude_hi.
+They are bits 6:4 of the h = 1 register. A write of the h = 1 register replaces all of
+bits 47:32, so it also writes a_re[17:14] from data bits 3:0, and a write of h = 0
+replaces bits 31:0. A host that changes the control bits of a running channel reads the
+word first and writes back the a_re bits it read. Both neighbours are used after reset. A
+neighbour should be excluded when it carries the same 25 kHz carrier as the channel,
+because the canceller would otherwise subtract the carrier's shared middle from both
+bins.
+
+PCTRL changes take effect at the next channel that starts.
+
+Partition ports
+---------------
+
+All are on the partition's south edge, and each is driven by or captured in a flop at
+its pin. The partition's core_clk is the top's core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - core_clk, rst_n
+     - in
+     - 1 each
+     - clock; reset from the top's synchronized core reset, resynchronized inside
+   * - bin_valid, bin_ready
+     - in, out
+     - 1 each
+     - bin transfer when both are high
+   * - bin_data
+     - in
+     - 32
+     - bin sample, packed complex
+   * - bin_pos
+     - in
+     - 7
+     - 0 lower edge bin, 1 to 64 own bins, 65 upper edge bin
+   * - bin_frame
+     - in
+     - 1
+     - frame number m mod 2
+   * - ch_valid, ch_ready
+     - out, in
+     - 1 each
+     - output transfer when both are high
+   * - ch_data
+     - out
+     - 32
+     - cleaned sample e, packed complex
+   * - ch_index
+     - out
+     - 6
+     - channel c, 0 to 63
+   * - cr_req, cr_write, cr_addr, cr_wdata
+     - in
+     - 1, 1, 12, 32
+     - register request, held until cr_ack
+   * - cr_ack, cr_rdata
+     - out
+     - 1, 32
+     - one-cycle acknowledge with read data
+   * - scan_en, test_mode, scan_in, scan_out
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
+
+The register request is a level: cr_req stays high with its fields until the cycle
+after cr_ack, which is high for exactly one cycle. bins arrive in position order
+0 to 65 within a frame, and a partition never sees a partial frame except across a
+reset.

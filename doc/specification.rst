@@ -1,0 +1,457 @@
+Channelizer specification
+=========================
+
+The channelizer splits the down-converter's 3.2 Msps complex stream into 256 bins of
+12.5 kHz with a twice-oversampled polyphase filter bank and a 256-point FFT. Four
+identical canceller partitions then clean each of their 64 channels with an adaptive
+notch and an 8-tap complex NLMS canceller that uses the two neighbouring bins as
+references, and the top merges their outputs into one tagged stream for the
+demodulators. The kit is IHP SG13G2, the core clock is 115 MHz, and the design holds
+about 86,000 placed cells and 18 SRAMs.
+
+This page makes the plan exact. Ports, registers and the outcome of requests that
+meet on one resource are in the interface specification. Arithmetic is given bit for
+bit, because the reference model (``model/chn_model.py``) and the RTL must agree on
+every output sample.
+
+Rates and cycle budget
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - input
+     - 3.2 Msps, 16-bit I and Q
+     - one sample per 16 dc_clk cycles at 51.2 MHz
+   * - frame (hop)
+     - 128 samples, 40 us
+     - 256 bins, twice oversampled
+   * - core cycles per frame
+     - 4,600
+     - 115 MHz x 40 us
+   * - core cycles per input sample
+     - 35.9
+     - 4,600 / 128
+   * - bins per frame
+     - 256, one sample each
+     - 25 ksps per bin
+   * - output
+     - 6.4 Msps
+     - one sample per 18 core cycles on average
+
+Per frame the top runs the polyphase filter (PFB) and then the FFT on one half of the
+frame buffer, while the bin dealer reads the other half out to the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - derivation
+   * - PFB
+     - 780
+     - 256 branches x 3 cycles (two taps a cycle) plus a 12-cycle pipeline
+   * - FFT
+     - 2,420
+     - 8 stages x 128 butterflies x 2 cycles x 8/7 (dealer slot), plus 8 drains of 10
+   * - PFB then FFT
+     - 3,200
+     - 30% margin on 4,600
+   * - readout of a frame
+     - 4,300
+     - 66 bins per lane at the partitions' 64-cycle pace, lanes in parallel
+   * - partition, 64 channels
+     - 4,096
+     - 64 cycles each, 11% margin on 4,600
+
+Fixed-point notation
+--------------------
+
+All values are two's complement integers. ``a >>> n`` is an arithmetic shift right
+(floor division by 2^n). ``rnd(a, n)`` is ``(a + 2^(n-1)) >>> n``, rounding half up.
+``satW(a)`` clamps ``a`` to the range of a W-bit signed number. A complex value is a
+pair (re, im), and its 32-bit packed form is ``{re[15:0], im[15:0]}`` (I high, Q low).
+A complex product ``a * b`` is ``(ar*br - ai*bi, ar*bi + ai*br)`` and ``a * conj(b)``
+is ``(ar*br + ai*bi, ai*br - ar*bi)``, formed at full width before any shift.
+
+Input and dual-clock FIFO
+-------------------------
+
+A sample is taken on each rising dc_clk edge with dc_valid high, while the write side
+of ``dc_fifo`` is out of reset and the FIFO has room. The FIFO holds 16 words in flops,
+with Gray-coded pointers crossing each way through two-flop synchronizers. A sample
+that finds the FIFO full is dropped and counted in the DROPS register. At the line rate
+the FIFO holds at most three words, because the core side drains it within a few cycles
+and a history write waits at most two cycles (see below).
+
+While the PFB is disabled (CONTROL.enable low) the core side still drains the FIFO and
+discards the samples. The first sample drained after the enable bit is set is x[0].
+
+History and polyphase filter
+----------------------------
+
+The history holds exactly one window of 1,536 samples in three single-port 512x32
+SRAMs. Sample x[t] lives in slot ``t mod 1536``, which is word ``slot mod 512`` of bank
+``slot / 512``. After a core reset the top writes zeros into all three banks in
+parallel (512 cycles) before it reads any of them, so a frame's window starts with
+zeros until 1,536 samples have been taken.
+
+Frame m (m = 0, 1, ... counted from the enable) completes with sample x[n], n =
+128m + 127. Its branch sums are, for branch k = 0..255,
+
+    v[k] = sat16(rnd(sum over l = 0..5 of h[c] * x[n - k - 256l], 15))
+
+for I and Q separately, where tap j = k + 256l has age j and coefficient index
+c = min(j, 1535 - j). The 34-bit sums cannot overflow. Samples before x[0] are zero.
+
+The prototype is symmetric, h[j] = h[1535 - j], so 768 signed 16-bit coefficients are
+stored. Coefficient c sits in the even SRAM at word c/2 if c is even, else in the odd
+SRAM at word (c-1)/2. Each cycle the PFB processes one tap of age j and one of age
+j + 768 or j - 768, so its two coefficients always have opposite parity and its two
+history slots always lie in different banks (a slot and the one 768 further on never
+share a 512-word bank). The third bank is free for a history write in that cycle.
+
+Within a frame the PFB walks the branches from 255 down to 0, and within branch k
+processes the tap pairs (l = 5, 2), (4, 1), (3, 0), so that the oldest sample of the
+window is read first. A sample that arrives during the PFB is written into the slot of
+the sample 1,536 older, which is branch 255 - i, tap 5 for the i-th new sample. That
+slot is read in cycle 3i of the PFB, while the sample arrives near cycle 36i, so a
+write never waits for a read. A write waits only for its bank to be free, at most two
+cycles. An assertion in ``pfb`` checks that no history write lands on a slot that the
+running frame has not read yet, and one in ``dc_fifo`` that the FIFO never overflows
+while the PFB runs.
+
+The PFB of frame m starts once x[n] is in the history, the FFT is idle and the target
+half of the frame buffer is free (see Frame halves). It writes v[k] to word
+``k xor 128`` of the target half when m is odd and to word k when m is even. This
+rotation by half a transform for odd frames brings every bin of the twice-oversampled
+bank to baseband.
+
+FFT
+---
+
+The FFT transforms the 256 words of a half in place, radix 2, decimation in frequency,
+natural order in and bit-reversed order out, with the kernel exp(+j 2 pi / 256) and a
+scaling of 1/2 at each stage. Bin b is then word bitrev8(b) of the half, and is close to
+(1/256) sum over k of u[k] exp(+j 2 pi b k / 256), where u is the rotated branch sums.
+
+Stage s = 0..7 has span = 128 >> s. For every index i with (i and span) = 0, the
+butterfly on words i and i + span with twiddle exponent e = (i mod span) << s is
+
+    d = x[i] - x[i + span]                        (17 bits)
+    x[i] = (x[i] + x[i + span] + 1) >>> 1         (cannot overflow 16 bits)
+    x[i + span] = sat16(rnd(d * W[e], 16))
+
+for I and Q, with the complex product of the Notation section. The twiddles are
+W[e] = (C[e], S[e]), C[e] = round(32767 cos(2 pi e / 256)) and
+S[e] = round(32767 sin(2 pi e / 256)) for e = 0..127, rounding half away from zero.
+They are a table in logic, generated by ``rtl/top/gen_twiddle.py``.
+
+The frame buffer is a two-port 512x32 SRAM with no collision handling. The dealer owns
+port A in every eighth cycle, whatever else runs. The FFT reads and writes on port B in
+every cycle and on port A in the other seven, one butterfly every two cycles. A stage
+starts only when the last write of the stage before has been made. An assertion in the
+frame-buffer wrapper checks that the two ports never address one word in a cycle. The
+dealer never reads the half that the PFB or FFT is working on, so its reads cannot
+meet them.
+
+Frame halves, skipped frames and dealing
+----------------------------------------
+
+Each half of the frame buffer has a state: free, filling (PFB and FFT) or ready (waiting
+for or in readout). After a core reset both are free and the PFB targets half 0. Every
+frame m either is written or is skipped:
+
+* If the target half is free when frame m completes, the PFB and FFT fill it with frame
+  m, the half becomes ready, and the target moves to the other half.
+* If it is not free (the demodulators held dm_ready low long enough that its previous
+  frame is still being read out), frame m is skipped. Nothing is written, SKIPS counts
+  one, and the target stays where it is. The history goes on taking samples, because a
+  skipped frame reads no slot.
+
+Frame numbers m count skipped frames too, so the frame parity sent with each bin is
+always the absolute one. Because the target changes only after a written frame, the
+dealer, which takes ready halves in alternation starting with half 0, always reads
+frames in the order they were written.
+
+The dealer reads the bins of a ready half for four lanes. Lane p receives 66 bins in
+order of position i = 0..65, bin (64p - 1 + i) mod 256, so the bins at partition edges
+are read twice. Each port-A slot reads one bin for the lane that is next in round-robin
+order among the lanes whose register slice has room. When all 264 bins are read the
+half becomes free. A lane's bins carry bin_pos = i and bin_frame = m mod 2.
+
+Canceller partition
+-------------------
+
+A partition keeps the window of the last three bins it has received. Receiving
+position q + 1 (q = 1..64) completes the window of channel c = q - 1, whose own bin is
+position q, with references from positions q - 1 (lower) and q + 1 (upper). Positions 0
+and 1 complete no channel.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+The partition counts received frames: f, two bits, steps by one whenever a bin with
+bin_pos = 0 is accepted (f is 1 for the first frame after reset). Every accepted bin at
+position p is also stored as a reference, multiplied by (-1)^m, where m is the frame's
+absolute number given by bin_frame:
+
+    r = bin_frame ? (sat16(-x_re), sat16(-x_im)) : x
+    REF[4p + f] = r
+
+The sign makes the leakage coherent between neighbours. A tone at offset d from bin c
+appears at d in bin c and at d - 12.5 kHz in bin c + 1, and at a bin rate of 25 ksps
+this difference is a factor of (-1)^m.
+
+For channel c the eight references are, for age t = 0..3,
+R[t] = REF[4(q-1) + ((f - t) mod 4)] and R[4 + t] = REF[4(q+1) + ((f - t) mod 4)],
+so R[0] and R[4] are this frame's samples of the neighbours. REF is cleared after reset,
+so missing history reads as zero. If the channel's exclude_lo bit is set R[0..3] are
+taken as zero, and if exclude_hi is set R[4..7].
+
+Channel state
+~~~~~~~~~~~~~
+
+The notch SRAM (256x48) holds four words for channel c at 4c + w:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - bits 47:36
+     - bits 35:18
+     - bits 17:0
+   * - 0
+     - control (bit 36 notch_bypass, 37 exclude_lo, 38 exclude_hi, others 0)
+     - a_re (18 bits)
+     - a_im (18 bits)
+   * - 1
+     - 0
+     - s_prev, packed in bits 31:0
+     -
+   * - 2
+     - 0
+     - y_prev, packed in bits 31:0
+     -
+   * - 3
+     - P_own in bits 47:32
+     - P_lo in bits 31:16
+     - P_hi in bits 15:0
+
+The notch coefficient a has 16 fraction bits. The weights SRAM (512x64) holds W[t] of
+channel c at word 8c + t, with W_re in bits 63:32 and W_im in bits 31:0, 30 fraction
+bits each. All three SRAMs are cleared to zero after reset, which takes 512 cycles with
+bin_ready low. The channel's control bits are written only through the registers; the
+schedule writes word 0 with a bit mask that keeps them.
+
+Per-channel computation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With s the own bin, lo and hi this frame's neighbour bins as received (without the
+sign), mu_shift, notch_shift and freeze from PCTRL, each channel computes, in this
+order of dependence:
+
+1. Notch. d = s_prev - y_prev + (y_prev >>> 4), 18 bits a component, which is
+   s_prev - (15/16) y_prev. p = (rnd(re(a * d), 16), rnd(im(a * d), 16)).
+   y = s if notch_bypass, else sat16(s - p). Unless notch_bypass or freeze,
+   a = sat18(a + ((y * conj(d)) >>> notch_shift)). Then s_prev = s, y_prev = y.
+   This is the first-order notch (1 - a z^-1) / (1 - (15/16) a z^-1), adapted to
+   minimise |y|^2.
+2. Powers. pw(x) = min((x_re^2 + x_im^2) >> 15, 65535) and
+   upd(P, x) = P + ((pw(x) - P) >>> 4). P_own = upd(P_own, s). P_lo = upd(P_lo, lo)
+   unless exclude_lo, P_hi = upd(P_hi, hi) unless exclude_hi.
+3. Filter. Wf[t] = W[t] >>> 14 (18 bits).
+   est = (sat16(rnd(sum of re(Wf[t] * R[t]), 16)), sat16(rnd(sum of im(Wf[t] * R[t]), 16)))
+   over t = 0..7, and e = sat16(y - est). e is the channel's output.
+4. Step. P_ref = P_lo (0 if excluded) + P_hi (0 if excluded) + 1, with the powers just
+   updated. k is the position of its leading one (0 to 16), f3 = ((P_ref << 3) >> k) and 7,
+   and g = RECIP[f3] with RECIP[i] = round(2^20 / (17 + 2i)), rounding half up
+   (61681, 55188, 49932, 45590, 41943, 38836, 36158, 33825).
+   e_s = sat18((e * g) >>> (k + mu_shift)) for each component. This approximates
+   2^16 e / (P_ref 2^mu_shift) with one multiply, which the MAC lanes count as two
+   real products.
+5. Update. Unless freeze, W[t] = sat32(W[t] + ((e_s * conj(R[t])) >>> 1)) for
+   t = 0..7. With eight taps the effective NLMS step is about 2^(2 - mu_shift).
+
+Every sum is formed at full width before rounding. Steps 1 to 5 take 80 real products
+(notch 8, powers 6, filter 32, step 2, update 32) on MAC_LANES lanes, each one signed
+18x18 multiplier with a 40-bit accumulator, pipelined as two multiplier stages and an
+add-and-round stage.
+
+Schedule and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition works on one channel at a time. From the cycle in which a window-completing
+bin is accepted at the port to the cycle of that channel's last weight write, at most 60
+cycles pass. bin_ready stays low from that acceptance until the last weight write and
+while the output skid buffer has no room for the channel's result, so a backlogged
+partition issues one channel per 64 cycles (60 cycles of work plus at most 4 to refill
+the window through the port). An assertion in ``sequencer`` checks the 60-cycle bound
+in every simulation.
+
+Register accesses to the partition's SRAMs are made only while no channel is in
+progress, so a host write is never overwritten by a write-back it overlaps, and a read
+returns the word as it stands between two channels. A channel does not start while
+such an access is in its one-cycle SRAM slot. With two lanes the schedule is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles after acceptance
+     - work
+   * - 1 to 10
+     - reference store, reads of notch words, references and weights
+   * - 6 to 12
+     - notch prediction, powers
+   * - 10 to 30
+     - filter products, 8 weights read one a cycle
+   * - 30 to 36
+     - error, step
+   * - 36 to 58
+     - update products, weight and notch write-backs
+
+The exact cycle of each operation is the RTL's. The 60-cycle bound and the 64-cycle
+interval are what the bench measures.
+
+Merger
+------
+
+The four partitions' output streams travel east along the row through register slices
+and meet in a round-robin arbiter at the east edge. While k partitions have outputs
+waiting, each gets one of every k transfers. Order within one channel is kept; order
+across channels and partitions is free. dm_tag is the bin, 64p + c.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, and in test_mode every reset
+synchronizer passes its raw port straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - core_rst_n
+     - The core logic and all four partitions reset. Assertion is synchronized: the
+       coefficient SRAMs' enables are turned off two core_clk edges after the port falls
+       and the core logic resets on the third, so that no enabled coefficient access is
+       cut and the coefficients survive. core_clk must run for four cycles with the
+       port low. Release takes two edges. Afterwards CONTROL.enable is 0, the history
+       is cleared again, both frame-buffer halves are free, and each partition clears
+       its SRAMs. Both dc_fifo pointers clear. A register request that was waiting in
+       the bridge is carried out once the core is out of reset, if rg_req is still high.
+   * - dc_rst_n
+     - The write side of dc_fifo resets, asynchronously, and both pointers clear, the
+       read side's through a synchronizer. Samples are dropped until both sides are out
+       of reset: a sample presented at the first two dc_clk edges with dc_rst_n high is
+       dropped, and from the third it is taken. The core keeps its frame count, so the
+       frames after it hold the samples taken from then on.
+   * - rg_rst_n
+     - The port side of the register bridge resets, asynchronously. rg_ack goes low. A
+       request already passed to the core finishes there and its acknowledge is
+       discarded. A new request is held, without acknowledge, until that one has
+       finished and the reset has been released for two rg_clk edges.
+
+No port accepts a transfer while the logic behind it is in reset: dc_valid is ignored,
+rg_req waits, and bin_ready is low in a resetting or clearing partition.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - core_clk
+     - 8.695 ns
+     - all logic but the two interfaces below, and the partitions
+   * - dc_clk
+     - 19.531 ns
+     - write side of dc_fifo
+   * - rg_clk
+     - 40 ns
+     - port side of the register bridge
+
+Modes are func and shift. In shift, scan_en and test_mode are 1, the resets are held
+inactive, and all three clock ports are driven at 20 MHz in phase and timed as one
+clock. Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% OCV at
+the slow corner (1.08 V, 125 C) and hold checked at the fast corner too.
+
+Port budgets: dc_* 40% of 19.531 ns (7.81 ns), dm_* 4.3 ns each way, rg_* 45% of 40 ns
+(18.0 ns). A partition gives the top's route 65% of the core period on each side, so its
+input and output delays are 0.65 x 8.695 = 5.65 ns, and its own side of each port has
+3.04 ns, which one flop at the pin and a buffer use. Crossings are bounded with
+set_max_delay and a hold false path.
+
+Floorplan and clocking
+----------------------
+
+The partition is a 2:1 rectangle at 52% utilization with all ports on its south edge.
+Its SRAMs cover 300,315 um2 (784 x 191 + 417 x 191 + 596 x 119). With a cell area A
+after placement, the core area is (300,315 + A) / 0.52 and the height is the square
+root of half of that. The weight and reference SRAMs sit on the north edge with their
+pins facing south, the notch SRAM in a south corner flipped with its pins facing north,
+and the MAC lanes under the weight SRAM's pins.
+
+The top places the four partitions along its north edge in one orientation, with
+channels of at most 40 um, over a strip about 400 um high whose south edge holds the
+top's six SRAMs, flipped with pins facing north: history and coefficients west of
+centre, the frame buffer east of centre. core_clk and core_rst_n enter on a free stretch
+of the south edge near the centre. The down-converter ports are on the west edge, the
+demodulator ports on the east edge, and the register and test ports on the south edge.
+
+Core clock insertion is at most 5.1 ns from core_clk to any flop or SRAM, of which at
+most 2.7 ns inside a partition, and skew at most 0.7 ns over all levels. Every sink is
+aimed at about 4.0 ns at the slow corner, about 2.0 ns of it inside the partition.
+
+Power
+-----
+
+Static drop must stay within 2% at 1.25 times the full-load power. At the workload's
+own power the levels together must stay within 2% / 1.25 = 1.6%, shared as 1.0% for
+the top and 0.6% for a partition, because their drops add. Decap is at least 5% of the
+cell area at each level.
+
+Test
+----
+
+Every flop is a scan flop. A partition has four chains and passes them through the top
+whole. The top has four chains of its own, 20 in all at its scan ports, with lengths
+within 10% of the longest. A chain stays in one clock domain and crosses to another
+only through a lockup latch. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+the test enable on scan_en.
+
+Verification
+------------
+
+The reference model writes the bench's stimuli and expected outputs into tests/cases/.
+The self-checking top-level bench compares every output sample of every bin with the
+model, in order within each bin, and starts every run from random memory contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - workload
+     - line rate, all 256 channels adapting, FFT running; prints
+       ``FIGURE channel_interval_cycles``, the mean spacing of one partition's outputs
+       while it is backlogged within a frame (at most 64), and gives the activity for
+       power
+   * - registers
+     - register reads and writes during traffic, with the outcomes of the interface
+       specification
+   * - backpressure
+     - dm_ready low long enough to skip a frame; SKIPS and the outputs against the
+       model with that frame skipped
+   * - core, dc and rg reset
+     - each reset alone in mid-traffic, with a sample and a register access in the first
+       cycle after it ends
+   * - tones
+     - tones and a 25 kHz carrier across two bins, with a neighbour excluded

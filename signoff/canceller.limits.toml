@@ -1,0 +1,26 @@
+# Canceller partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]

@@ -1,0 +1,126 @@
+# Synthesis and layout of the channelizer and its canceller partition, level by level
+#
+#   make canceller-synth      netlist of the partition
+#   make canceller-place      the partition through detailed placement
+#   make canceller-abstract   its LEF and timing views for the top
+#   make channelizer-place    the top on placed copies of the partition
+#   make LEVEL-pictures       layout pictures of the floorplan, grid and placement
+#   make clean
+
+BUILD := build
+
+include tools/tools.mk
+include flow/common.mk
+include flow/canceller.mk
+include flow/channelizer.mk
+
+LEVELS := canceller channelizer
+
+.DELETE_ON_ERROR:
+STAGES := synth floorplan scan pdn global_place stitch detail_place place pictures
+.PHONY: FORCE clean canceller-abstract $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+
+# A stage reruns when the content of its inputs or settings changes, not their dates. Its stamp holds
+# the hash of them all and is written anew only when that hash changes.
+# $(1) stamp file, $(2) input files, $(3) settings
+define write_stamp
+	$(shell mkdir -p $(dir $(1)))$(file >$(1).settings,$(3))
+	@sha256sum $(2) $(1).settings | sed 's, .*/, ,' | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Source files named by a file list
+list_files = $(filter-out +% -%,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(1)))
+
+# Environment of every step of a level
+level_env = \
+  DESIGN=$(1) \
+  THREADS=$(THREADS) \
+  TECH_LEF=$(TECH_LEF) \
+  CELL_LEF=$(CELL_LEF) \
+  CELL_LIB=$(CELL_LIB) \
+  MACRO_LEFS='$(call sram_lef,$($(1)_MACROS)) $($(1)_BLOCK_LEFS)' \
+  MACRO_LIBS='$(call sram_lib,$($(1)_MACROS)) $($(1)_BLOCK_LIBS)' \
+  SDC=$($(1)_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  RC_FILE=$(RC_FILE) \
+  REPORTS=$(BUILD)/$(1)/reports \
+  $(common_settings)
+
+# Synthesis
+define synth_rules
+$(BUILD)/$(1)/1_synth.stamp: $$($(1)_BLOCK_LIBS) FORCE
+	$$(call write_stamp,$$@,$$($(1)_RTL_LIST) $$(call list_files,$$($(1)_RTL_LIST)) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) $(SYNTH_SCRIPT) tools/tools.mk,$$(call level_env,$(1)) $$($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "$(1) synthesis: $(SYNTH), log in $(BUILD)/$(1)/synth/synth.log"
+	@env $$(call level_env,$(1)) OUT_DIR=$(BUILD)/$(1)/synth RTL_LIST=$$($(1)_RTL_LIST) BLACKBOXES='$$($(1)_BLACKBOXES)' \
+	  $$(RUN_SYNTH) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cp $(BUILD)/$(1)/synth/$(1).v $$@
+	@grep -E 'FLOW-040|Warning|ERROR' $(BUILD)/$(1)/synth/synth.log || true
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+endef
+
+# Layout stages: each reads the checkpoint before it and writes its own, with a DEF beside it.
+# $(1) level, $(2) stage, $(3) checkpoint read, $(4) checkpoint written, $(5) scripts
+define layout_stage
+$(BUILD)/$(1)/$(4).stamp: $(BUILD)/$(1)/$(3) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) $(5) flow/load.tcl $$($(1)_SDC) tools/tools.mk,$$(call level_env,$(1)) $$($(1)_$(2)))
+
+$(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/$(4).stamp
+	@echo "$(1) $(2): $(PNR) on $(BUILD)/$(1)/$(3), log in $(BUILD)/$(1)/$(4).log"
+	@env $$(call level_env,$(1)) $$($(1)_$(2)) IN=$(BUILD)/$(1)/$(3) OUT=$$@ \
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/$(4).log $(firstword $(5)) > /dev/null || { tail -20 $(BUILD)/$(1)/$(4).log; exit 1; }
+
+$(1)-$(2): $(BUILD)/$(1)/$(4).odb
+endef
+
+# Views of a placed partition for the top: LEF abstract and Liberty at both corners, each
+# corner in a session of its own, from constraints without the driving cell
+define abstract_rules
+$(BUILD)/$(1)/abstract/model.sdc: $$($(1)_SDC)
+	@mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/abstract/model.sdc FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) flow/abstract.tcl flow/load.tcl tools/tools.mk,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib &: $(BUILD)/$(1)/abstract.stamp
+	@echo "$(1) abstract and slow view: $(PNR), log in $(BUILD)/$(1)/abstract/slow.log"
+	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=slow \
+	  ABSTRACT_LEF=$(BUILD)/$(1)/abstract/$(1).lef ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_slow.lib \
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/slow.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/slow.log; exit 1; }
+	@echo "$(1) fast view: $(PNR), log in $(BUILD)/$(1)/abstract/fast.log"
+	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=fast \
+	  CELL_LIB=$(CELL_LIB_FAST) MACRO_LIBS='$$(call sram_lib_fast,$$($(1)_MACROS))' \
+	  ABSTRACT_LEF= ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_fast.lib \
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/fast.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/fast.log; exit 1; }
+
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef
+endef
+
+define level_rules
+$(call synth_rules,$(1))
+$(call layout_stage,$(1),floorplan,1_synth.v,2_floorplan,flow/floorplan.tcl flow/$(1)_plan.tcl)
+$(call layout_stage,$(1),scan,2_floorplan.odb,3_scan,flow/scan_swap.tcl)
+$(call layout_stage,$(1),pdn,3_scan.odb,4_pdn,flow/pdn.tcl)
+$(call layout_stage,$(1),global_place,4_pdn.odb,5_global_place,flow/global_place.tcl)
+$(call layout_stage,$(1),stitch,5_global_place.odb,6_stitch,flow/scan_stitch.tcl)
+$(call layout_stage,$(1),detail_place,6_stitch.odb,7_detail_place,flow/detail_place.tcl)
+
+$(1)-place: $(1)-detail_place
+
+$(BUILD)/$(1)/reports/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
+	@echo "$(1) picture of $$*"
+	@env $$(call level_env,$(1)) $$(picture_settings) IN=$$< OUT=$$@ $$(RUN_PICTURE) flow/picture.tcl > $(BUILD)/$(1)/reports/$$*.picture.log 2>&1
+
+$(1)-pictures: $(foreach stage,2_floorplan 4_pdn 7_detail_place,$(BUILD)/$(1)/reports/$(stage).png)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(eval $(call abstract_rules,canceller))
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

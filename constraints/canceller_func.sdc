@@ -1,0 +1,32 @@
+# Canceller partition, functional mode
+
+# core_clk
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Functional operation has the reset synchronizers in the path, so the bypass is held off.
+set_case_analysis 0 [get_ports test_mode]
+
+# Port environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# The top's route between its register slices and these pins takes 65% of the period on either
+# side, so every input arrives 0.65 x 8.695 = 5.652 ns after the clock and every output must be
+# out 5.652 ns before the next edge.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set inputs [delete_from_list [all_inputs] [get_ports {core_clk test_mode}]]
+set_input_delay {*}$outside -max 5.652 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 5.652 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

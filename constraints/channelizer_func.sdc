@@ -1,0 +1,73 @@
+# Channelizer top level, functional mode
+
+# Clocks
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name dc_clk -period 19.531 [get_ports dc_clk]
+create_clock -name rg_clk -period 40.0 [get_ports rg_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.586 [get_clocks dc_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks rg_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Functional operation has the reset synchronizers in the path, so the bypass is held off.
+set_case_analysis 0 [get_ports test_mode]
+
+# Port environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Down-converter interface, 40% of dc_clk
+set outside [at_mean_arrival dc_clk]
+set dc_inputs [get_ports {dc_rst_n dc_valid dc_i[*] dc_q[*]}]
+set_input_delay {*}$outside -max 7.813 $dc_inputs
+set_input_delay {*}$outside -min 0.0 $dc_inputs
+
+# Demodulator interface, 4.3 ns each way on core_clk
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 4.3 [get_ports dm_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports dm_ready]
+set dm_outputs [get_ports {dm_valid dm_data[*] dm_tag[*]}]
+set_output_delay {*}$outside -max 4.3 $dm_outputs
+set_output_delay {*}$outside -min 0.0 $dm_outputs
+
+# Core reset and test ports, 40% of core_clk
+set core_inputs [get_ports {core_rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 3.478 $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set_output_delay {*}$outside -max 3.478 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Register port, 45% of rg_clk
+set outside [at_mean_arrival rg_clk]
+set rg_inputs [get_ports {rg_rst_n rg_req rg_write rg_addr[*] rg_wdata[*]}]
+set_input_delay {*}$outside -max 18.0 $rg_inputs
+set_input_delay {*}$outside -min 0.0 $rg_inputs
+set rg_outputs [get_ports {rg_ack rg_rdata[*]}]
+set_output_delay {*}$outside -max 18.0 $rg_outputs
+set_output_delay {*}$outside -min 0.0 $rg_outputs
+
+# Crossings between the asynchronous clocks
+# The dc FIFO's Gray pointers, drop toggle and reset cross through two-flop synchronizers, and its
+# words are read only after the write pointer has passed them. One core period bounds each crossing,
+# so the pointer never overtakes the data it stands for.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks dc_clk] -to [get_clocks core_clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dc_clk]
+# Hold between asynchronous clocks has no meaning; the synchronizers take the metastability.
+set_false_path -hold -from [get_clocks dc_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dc_clk]
+# The register bridge hands request and acknowledge over by synchronized handshakes, and holds the
+# address and data steady while they cross. One core period bounds each crossing.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks rg_clk] -to [get_clocks core_clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rg_clk]
+# Hold between asynchronous clocks has no meaning; the handshake synchronizers take the metastability.
+set_false_path -hold -from [get_clocks rg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rg_clk]

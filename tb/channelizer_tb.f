@@ -1,0 +1,3 @@
+tb/dm_handshake_check.sv
+tb/rg_handshake_check.sv
+tb/channelizer_tb.sv

@@ -1,0 +1,918 @@
+// Top-level testbench: plays one case of tests/cases through the channelizer and checks every output
+// The clock periods come from plusargs, so Verilator cannot prove its delays non-zero
+// verilator lint_off ZERODLY
+module channelizer_tb;
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // Case sizes
+    localparam int BINS = 256;
+    localparam int COEFS = 768;
+    localparam int FRAME_SAMPLES = 128;
+    localparam int MAX_SAMPLES = 32768;
+    localparam int MAX_FRAMES = 128;
+    localparam int MAX_OUTPUTS = MAX_FRAMES * BINS;
+    localparam int MAX_SETUP = 4096;
+    localparam int META_WORDS = 16;
+    localparam logic [31:0] NONE = 32'hFFFF_FFFF;
+
+    // Register map
+    localparam logic [15:0] REG_ID = 16'h0000;
+    localparam logic [15:0] REG_CONTROL = 16'h0001;
+    localparam logic [15:0] REG_STATUS = 16'h0002;
+    localparam logic [15:0] REG_FRAMES = 16'h0003;
+    localparam logic [15:0] REG_SKIPS = 16'h0004;
+    localparam logic [15:0] REG_DROPS = 16'h0005;
+    localparam logic [15:0] REG_SCRATCH = 16'h0006;
+    localparam logic [15:0] REG_COEF = 16'h1000;
+    localparam logic [15:0] REG_PARTITION = 16'h8000;
+    localparam logic [11:0] PART_PCTRL = 12'h000;
+    localparam logic [11:0] PART_PSTATUS = 12'h001;
+    localparam logic [11:0] PART_NOTCH = 12'h400;
+    localparam logic [11:0] PART_WEIGHT = 12'h800;
+    localparam logic [31:0] ID_VALUE = 32'h4348_4E01;
+    localparam logic [31:0] PCTRL_RESET = 32'h0000_1605;
+    localparam logic [31:0] PCTRL_FREEZE = 32'h0001_0000;
+    localparam logic [31:0] PCTRL_BITS = 32'h0001_1F1F;
+
+    // The longest legal wait is a coefficient access behind a PFB run or a partition access behind a clear
+    localparam int RG_TIMEOUT_CYCLES = 1000;
+    localparam int DRAIN_TIMEOUT_CYCLES = 20000;
+    localparam int MAX_REPORTED_MISMATCHES = 20;
+
+    // dm_ready patterns
+    typedef enum logic [1:0] {READY_ALWAYS, READY_HELD, READY_STALLS} ready_mode_t;
+
+    // Ports
+    logic        core_clk = 1'b0;
+    logic        core_rst_n = 1'b1;
+    logic        dc_clk = 1'b0;
+    logic        dc_rst_n = 1'b1;
+    logic        dc_valid = 1'b0;
+    logic [15:0] dc_i = '0;
+    logic [15:0] dc_q = '0;
+    logic        dm_valid;
+    logic        dm_ready = 1'b0;
+    logic [31:0] dm_data;
+    logic [7:0]  dm_tag;
+    logic        rg_clk = 1'b0;
+    logic        rg_rst_n = 1'b1;
+    logic        rg_req = 1'b0;
+    logic        rg_write = 1'b0;
+    logic [15:0] rg_addr = '0;
+    logic [31:0] rg_wdata = '0;
+    logic        rg_ack;
+    logic [31:0] rg_rdata;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
+    logic [19:0] scan_in = '0;
+    logic [19:0] scan_out;
+
+    channelizer dut (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .dc_clk     (dc_clk),
+        .dc_rst_n   (dc_rst_n),
+        .dc_valid   (dc_valid),
+        .dc_i       (dc_i),
+        .dc_q       (dc_q),
+        .dm_valid   (dm_valid),
+        .dm_ready   (dm_ready),
+        .dm_data    (dm_data),
+        .dm_tag     (dm_tag),
+        .rg_clk     (rg_clk),
+        .rg_rst_n   (rg_rst_n),
+        .rg_req     (rg_req),
+        .rg_write   (rg_write),
+        .rg_addr    (rg_addr),
+        .rg_wdata   (rg_wdata),
+        .rg_ack     (rg_ack),
+        .rg_rdata   (rg_rdata),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // Clocks
+    real core_period_ns = 8.695;
+    real dc_period_ns = 19.531;
+    real rg_period_ns = 40.0;
+
+    task automatic run_clock(ref logic clk, input real period_ns, input real offset_ns);
+        real high_ns;
+        high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+        #(offset_ns);
+        forever begin
+            clk = 1'b1;
+            #(high_ns);
+            clk = 1'b0;
+            #(period_ns - high_ns);
+        end
+    endtask
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        void'($value$plusargs("dc_period_ns=%f", dc_period_ns));
+        void'($value$plusargs("rg_period_ns=%f", rg_period_ns));
+        fork
+            run_clock(core_clk, core_period_ns, 1.0);
+            run_clock(dc_clk, dc_period_ns, 3.7);
+            run_clock(rg_clk, rg_period_ns, 12.9);
+        join
+    end
+
+    // Verdict
+    bit finished = 1'b0;
+    int unsigned mismatches = 0;
+
+    task automatic fail(input string reason);
+        if (!finished) begin
+            finished = 1'b1;
+            $display("BENCH FAIL %s", reason);
+            $finish;
+        end
+        // Nothing after a failure may go on to print a verdict
+        wait (1'b0);
+    endtask
+
+    // Case files
+    string test_name = "";
+    string case_dir = "";
+    logic [32:0] meta_mem [0:META_WORDS];
+    logic [16:0] coef_mem [0:COEFS];
+    logic [48:0] setup_mem [0:MAX_SETUP];
+    logic [32:0] sample_mem [0:MAX_SAMPLES];
+    logic [32:0] expect_mem [0:MAX_OUTPUTS];
+
+    int unsigned sample_count = 0;
+    int unsigned frame_count = 0;
+    int unsigned setup_count = 0;
+    logic [31:0] dc_reset_last = NONE;
+    int unsigned dc_reset_dropped = 0;
+    int unsigned expected_skips = 0;
+    logic [31:0] segment_a_samples = NONE;
+    int unsigned segment_a_frames = 0;
+    logic [31:0] ready_hold_until = NONE;
+    int unsigned model_frames = 0;
+
+    function automatic bit file_exists(input string path);
+        int fd;
+        fd = $fopen(path, "r");
+        if (fd == 0) return 1'b0;
+        $fclose(fd);
+        return 1'b1;
+    endfunction
+
+    task automatic require_file(input string name);
+        if (!file_exists({case_dir, "/", name})) fail($sformatf("case file %s/%s missing", case_dir, name));
+    endtask
+
+    // Entries keep their top bit set unless the file wrote them, which gives each file's length
+    task automatic load_case();
+        string case_root;
+        int unsigned lines;
+
+        case_root = "tests/cases";
+        void'($value$plusargs("cases=%s", case_root));
+        if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
+        if (!(test_name inside {"workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones"}))
+            fail($sformatf("unknown test %s", test_name));
+        case_dir = {case_root, "/", test_name};
+        require_file("meta.hex");
+        require_file("coef.hex");
+        require_file("setup.hex");
+        require_file("samples.hex");
+        require_file("expect.hex");
+
+        for (int i = 0; i <= META_WORDS; i++) meta_mem[i] = {1'b1, 32'h0};
+        for (int i = 0; i <= COEFS; i++) coef_mem[i] = {1'b1, 16'h0};
+        for (int i = 0; i <= MAX_SETUP; i++) setup_mem[i] = {1'b1, 48'h0};
+        for (int i = 0; i <= MAX_SAMPLES; i++) sample_mem[i] = {1'b1, 32'h0};
+        for (int i = 0; i <= MAX_OUTPUTS; i++) expect_mem[i] = {1'b1, 32'h0};
+        $readmemh({case_dir, "/meta.hex"}, meta_mem);
+        $readmemh({case_dir, "/coef.hex"}, coef_mem);
+        $readmemh({case_dir, "/setup.hex"}, setup_mem);
+        $readmemh({case_dir, "/samples.hex"}, sample_mem);
+        $readmemh({case_dir, "/expect.hex"}, expect_mem);
+
+        lines = 0;
+        while (lines <= META_WORDS && meta_mem[lines][32] == 1'b0) lines++;
+        if (lines != META_WORDS) fail($sformatf("meta.hex has %0d words, not %0d", lines, META_WORDS));
+        for (int i = 10; i < META_WORDS; i++)
+            if (meta_mem[i][31:0] != 0) fail($sformatf("meta.hex word %0d is %h, not 0", i, meta_mem[i][31:0]));
+
+        sample_count = meta_mem[0][31:0];
+        frame_count = meta_mem[1][31:0];
+        setup_count = meta_mem[2][31:0];
+        dc_reset_last = meta_mem[3][31:0];
+        dc_reset_dropped = meta_mem[4][31:0];
+        expected_skips = meta_mem[5][31:0];
+        segment_a_samples = meta_mem[6][31:0];
+        segment_a_frames = meta_mem[7][31:0];
+        ready_hold_until = meta_mem[8][31:0];
+        model_frames = meta_mem[9][31:0];
+
+        if (sample_count > MAX_SAMPLES) fail($sformatf("case has %0d samples, the bench holds %0d", sample_count, MAX_SAMPLES));
+        if (frame_count > MAX_FRAMES) fail($sformatf("case has %0d frames, the bench holds %0d", frame_count, MAX_FRAMES));
+        if (setup_count > MAX_SETUP) fail($sformatf("case has %0d setup writes, the bench holds %0d", setup_count, MAX_SETUP));
+
+        lines = 0;
+        while (lines <= COEFS && coef_mem[lines][16] == 1'b0) lines++;
+        if (lines != COEFS) fail($sformatf("coef.hex has %0d lines, not %0d", lines, COEFS));
+        lines = 0;
+        while (lines <= MAX_SETUP && setup_mem[lines][48] == 1'b0) lines++;
+        if (lines != setup_count) fail($sformatf("setup.hex has %0d lines, meta.hex says %0d", lines, setup_count));
+        lines = 0;
+        while (lines <= MAX_SAMPLES && sample_mem[lines][32] == 1'b0) lines++;
+        if (lines != sample_count) fail($sformatf("samples.hex has %0d lines, meta.hex says %0d", lines, sample_count));
+        lines = 0;
+        while (lines <= MAX_OUTPUTS && expect_mem[lines][32] == 1'b0) lines++;
+        if (lines != frame_count * BINS) fail($sformatf("expect.hex has %0d lines, meta.hex says %0d frames", lines, frame_count));
+
+        // Each run needs its own kind of case
+        if ((test_name == "reset_dc") != (dc_reset_last != NONE)) fail("dc reset in the case does not match the test");
+        if ((test_name == "reset_core") != (segment_a_samples != NONE)) fail("core reset in the case does not match the test");
+        if ((test_name == "backpressure") != (ready_hold_until != NONE)) fail("backpressure in the case does not match the test");
+        if (dc_reset_last != NONE && (dc_reset_dropped < 2 || dc_reset_last + dc_reset_dropped + 1 >= sample_count))
+            fail($sformatf("dc reset after sample %0d dropping %0d does not fit the case", dc_reset_last, dc_reset_dropped));
+        if (segment_a_samples != NONE && (segment_a_samples >= sample_count || segment_a_frames > frame_count))
+            fail("core reset segments do not fit the case");
+        if (ready_hold_until != NONE && ready_hold_until >= sample_count) fail("backpressure ends after the last sample");
+        if (segment_a_samples == NONE && model_frames != frame_count + expected_skips)
+            fail($sformatf("meta.hex: %0d frames computed, %0d written and %0d skipped", model_frames, frame_count, expected_skips));
+
+        $display("case %s: %0d samples, %0d frames written, %0d skipped, %0d setup writes",
+                 case_dir, sample_count, frame_count, expected_skips, setup_count);
+    endtask
+
+    function automatic logic [31:0] coef_value(input int unsigned index);
+        return {{16{coef_mem[index][15]}}, coef_mem[index][15:0]};
+    endfunction
+
+    function automatic logic [15:0] partition_address(input int unsigned partition, input logic [11:0] offset);
+        return REG_PARTITION + 16'(partition * 16'h1000) + {4'h0, offset};
+    endfunction
+
+    // Value of the last setup write to an address, or the given default
+    function automatic logic [31:0] setup_value(input logic [15:0] address, input logic [31:0] default_value);
+        logic [31:0] value;
+        value = default_value;
+        for (int i = 0; i < setup_count; i++)
+            if (setup_mem[i][47:32] == address) value = setup_mem[i][31:0];
+        return value;
+    endfunction
+
+    // Sample stream state
+    int unsigned sample_next = 0;
+    int unsigned sample_limit = 0;
+    bit filler_on = 1'b0;
+    bit dc_prompt = 1'b0;
+    bit dc_released = 1'b0;
+    bit dc_pending = 1'b0;
+    logic [31:0] filler = 32'h1357_9BDF;
+
+    // Reset state seen on the core clock
+    int unsigned core_low_edges = 0;
+    int unsigned core_high_edges = 0;
+    bit power_on_done = 1'b0;
+    bit core_settled = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n !== 1'b1) begin
+            core_high_edges = 0;
+            if (core_low_edges < 1000) core_low_edges++;
+            if (core_low_edges >= 4) power_on_done = 1'b1;
+        end else begin
+            core_low_edges = 0;
+            if (core_high_edges < 1000) core_high_edges++;
+        end
+        core_settled = power_on_done && core_high_edges >= 3;
+
+        // The core resets at the third edge with its reset port low, so the output is idle from the fourth
+        if (core_low_edges >= 4 && dm_valid !== 1'b0) fail($sformatf("dm_valid is %b while the core is in reset", dm_valid));
+    end
+
+    // Port rule checks
+    bit rg_check_active = 1'b0;
+    int unsigned dm_violations;
+    int unsigned rg_violations;
+
+    dm_handshake_check u_dm_check (
+        .clk        (core_clk),
+        .active     (core_settled),
+        .valid      (dm_valid),
+        .ready      (dm_ready),
+        .data       (dm_data),
+        .tag        (dm_tag),
+        .violations (dm_violations)
+    );
+
+    rg_handshake_check u_rg_check (
+        .clk        (rg_clk),
+        .active     (rg_check_active),
+        .rst_n      (rg_rst_n),
+        .req        (rg_req),
+        .ack        (rg_ack),
+        .rdata      (rg_rdata),
+        .violations (rg_violations)
+    );
+
+    always @(dm_violations) if (dm_violations != 0) fail("demodulator port broke the valid/ready rule");
+    always @(rg_violations) if (rg_violations != 0) fail("register port broke the four-phase rule");
+
+    // rg_ack must stay low while a request is held through a core reset
+    bit ack_forbidden = 1'b0;
+    string ack_forbidden_reason = "";
+
+    always @(posedge rg_clk) if (ack_forbidden && rg_ack !== 1'b0) fail($sformatf("%s (at %0t)", ack_forbidden_reason, $realtime));
+
+    // Demodulator ready
+    ready_mode_t ready_mode = READY_ALWAYS;
+    logic [15:0] stall_lfsr = 16'hACE1;
+
+    always @(posedge core_clk) begin
+        stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+        case (ready_mode)
+            READY_ALWAYS: dm_ready <= 1'b1;
+            READY_HELD:   dm_ready <= sample_next > ready_hold_until;
+            default:      dm_ready <= stall_lfsr[1:0] != 2'b00;
+        endcase
+    end
+
+    // Scoreboard: outputs of one bin arrive in frame order, bins in any order
+    int unsigned received [BINS];
+    bit unchecked [BINS];
+    int unsigned segment_first_frame = 0;
+    int unsigned segment_frames = 0;
+    int unsigned segment_received = 0;
+    int unsigned total_received = 0;
+    int unsigned total_compared = 0;
+    int unsigned core_cycle = 0;
+    int unsigned interval_sum = 0;
+    int unsigned interval_count = 0;
+    int unsigned last_p0_cycle = 0;
+    int unsigned last_p0_frame = 0;
+    bit last_p0_seen = 1'b0;
+
+    task automatic start_segment(input int unsigned first_frame, input int unsigned frames);
+        for (int b = 0; b < BINS; b++) received[b] = 0;
+        segment_first_frame = first_frame;
+        segment_frames = frames;
+        segment_received = 0;
+        last_p0_seen = 1'b0;
+    endtask
+
+    always @(posedge core_clk) begin
+        int unsigned bin;
+        int unsigned frame;
+        logic [31:0] expected;
+
+        core_cycle++;
+        if (power_on_done && !finished && dm_valid === 1'b1 && dm_ready === 1'b1) begin
+            bin = 32'(dm_tag);
+            frame = received[bin];
+            if (frame >= segment_frames)
+                fail($sformatf("unexpected output for bin %0d: all %0d of its samples have arrived", bin, segment_frames));
+            expected = expect_mem[(segment_first_frame + frame) * BINS + bin][31:0];
+            if (!unchecked[bin]) total_compared++;
+            if (!unchecked[bin] && dm_data !== expected) begin
+                mismatches++;
+                if (mismatches <= MAX_REPORTED_MISMATCHES)
+                    $display("%t mismatch bin %0d frame %0d: got %h expected %h", $realtime, bin,
+                             segment_first_frame + frame, dm_data, expected);
+            end
+            received[bin]++;
+            segment_received++;
+            total_received++;
+
+            // Spacing of partition 0's outputs within a frame, frames after the first
+            if (bin < 64) begin
+                if (last_p0_seen && frame >= 1 && frame == last_p0_frame) begin
+                    interval_sum += core_cycle - last_p0_cycle;
+                    interval_count++;
+                end
+                last_p0_seen = 1'b1;
+                last_p0_cycle = core_cycle;
+                last_p0_frame = frame;
+            end
+        end
+    end
+
+    bit rg_linger = 1'b0;
+    int unsigned rg_accesses = 0;
+
+    // Register port host. It samples and drives on the falling edge of rg_clk, half a cycle away from the port's
+    // own edge, so that no simulator's ordering of processes within one time step matters.
+    task automatic rg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+        int unsigned waited;
+        // A caller may resume exactly on an rg_clk edge; the port changes just after it
+        #0.1;
+        rg_write = write;
+        rg_addr = address;
+        rg_wdata = wdata;
+        rg_req = 1'b1;
+        waited = 0;
+        do begin
+            @(negedge rg_clk);
+            waited++;
+            if (waited > RG_TIMEOUT_CYCLES)
+                fail($sformatf("%s of register %h not acknowledged in %0d rg_clk cycles", write ? "write" : "read",
+                               address, RG_TIMEOUT_CYCLES));
+        end while (rg_ack !== 1'b1);
+        rdata = rg_rdata;
+
+        // Some accesses hold rg_req a little longer, and rg_ack and rg_rdata must stay with it
+        repeat (rg_linger ? rg_accesses % 4 : 0) @(negedge rg_clk);
+        rg_accesses++;
+        rg_req = 1'b0;
+        waited = 0;
+        do begin
+            @(negedge rg_clk);
+            waited++;
+            if (waited > RG_TIMEOUT_CYCLES) fail($sformatf("rg_ack held high after the request to %h ended", address));
+        end while (rg_ack !== 1'b0);
+    endtask
+
+    task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+        logic [31:0] ignored;
+        rg_access(1'b1, address, data, ignored);
+    endtask
+
+    task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+        rg_access(1'b0, address, '0, data);
+        if ($isunknown(data)) fail($sformatf("read of register %h returned %h", address, data));
+    endtask
+
+    task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+        logic [31:0] value;
+        reg_read(address, value);
+        if (value !== expected) fail($sformatf("%s (register %h) read %h, expected %h", name, address, value, expected));
+    endtask
+
+    // Samples at the line rate, driven on the falling edge of dc_clk
+
+    always @(posedge dc_clk) dc_pending = 1'b0;
+
+    function automatic bit sample_due();
+        return sample_next < sample_limit || filler_on;
+    endfunction
+
+    task automatic present_next();
+        logic [31:0] value;
+        if (sample_next < sample_limit) begin
+            value = sample_mem[sample_next][31:0];
+            sample_next++;
+        end else begin
+            filler = {filler[30:0], filler[31] ^ filler[21] ^ filler[1] ^ filler[0]};
+            value = filler;
+        end
+        dc_valid = 1'b1;
+        dc_i = value[31:16];
+        dc_q = value[15:0];
+        dc_pending = 1'b1;
+    endtask
+
+    task automatic idle_inputs();
+        dc_valid = 1'b0;
+        dc_i = filler[15:0];
+        dc_q = filler[31:16];
+    endtask
+
+    // The case drops samples dc_reset_last+1 .. +dropped: the first while dc_rst_n is low, the last at the second
+    // edge after the release, and the next one is taken at the third edge
+    task automatic dc_reset_in_stream();
+        repeat (8) @(negedge dc_clk);
+        present_next();
+        #(dc_period_ns / 4.0);
+        dc_rst_n = 1'b0;
+        for (int i = 1; i < dc_reset_dropped - 1; i++) begin
+            @(negedge dc_clk);
+            present_next();
+        end
+        @(negedge dc_clk);
+        idle_inputs();
+        repeat (6) @(negedge dc_clk);
+        #(dc_period_ns / 4.0);
+        dc_rst_n = 1'b1;
+        dc_released = 1'b1;
+        @(negedge dc_clk);
+        present_next();
+        @(negedge dc_clk);
+        present_next();
+        @(negedge dc_clk);
+        idle_inputs();
+    endtask
+
+    initial begin : sample_stream
+        int unsigned idle;
+        idle = 15;
+        forever begin
+            @(negedge dc_clk or posedge dc_prompt);
+            if (dc_prompt) begin
+                // Between edges: a sample goes on the pins for the first rising edge from now, unless one is there
+                dc_prompt = 1'b0;
+                if (!dc_pending && sample_due()) begin
+                    present_next();
+                    idle = 0;
+                end
+            end else if (dc_pending) begin
+                // A prompted sample waits for its rising edge
+                idle = 0;
+            end else begin
+                idle_inputs();
+                if (dc_reset_last != NONE && sample_next == dc_reset_last + 1 && sample_limit > sample_next) begin
+                    dc_reset_in_stream();
+                    idle = 1;
+                end else if (idle < 15) begin
+                    idle++;
+                end else if (sample_due()) begin
+                    present_next();
+                    idle = 0;
+                end
+            end
+        end
+    end
+
+    // Power-on reset of all three domains; the core needs its clock running through it
+    // The resets fall 1 ps after time 0, so that a simulator sees the edge that starts each
+    // asynchronous reset, where silicon would act on the level.
+    task automatic power_on_reset();
+        #0.001;
+        core_rst_n = 1'b0;
+        dc_rst_n = 1'b0;
+        rg_rst_n = 1'b0;
+        repeat (3) @(posedge rg_clk);
+        rg_check_active = 1'b1;
+        repeat (8) @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b1;
+        @(posedge dc_clk);
+        #(dc_period_ns / 3.0);
+        dc_rst_n = 1'b1;
+        @(posedge rg_clk);
+        #(rg_period_ns / 3.0);
+        rg_rst_n = 1'b1;
+    endtask
+
+    task automatic load_coefficients();
+        for (int c = 0; c < COEFS; c++) reg_write(REG_COEF + 16'(c), coef_value(c));
+        for (int c = 0; c < COEFS; c += 127) reg_expect(REG_COEF + 16'(c), coef_value(c), $sformatf("COEF[%0d]", c));
+        reg_expect(REG_COEF + 16'(COEFS - 1), coef_value(COEFS - 1), "COEF[767]");
+    endtask
+
+    task automatic apply_setup();
+        for (int i = 0; i < setup_count; i++) reg_write(setup_mem[i][47:32], setup_mem[i][31:0]);
+    endtask
+
+    task automatic wait_history_cleared();
+        logic [31:0] status;
+        int unsigned polls;
+        polls = 0;
+        do begin
+            reg_read(REG_STATUS, status);
+            if (status[31:1] != 0) fail($sformatf("STATUS read %h before the enable", status));
+            polls++;
+            if (polls > 100) fail("STATUS never showed the history cleared");
+        end while (status[0] != 1'b1);
+    endtask
+
+    task automatic enable_and_stream(input int unsigned limit);
+        reg_write(REG_CONTROL, 32'h1);
+        sample_limit = limit;
+    endtask
+
+    task automatic wait_samples(input int unsigned count);
+        wait (sample_next >= count);
+    endtask
+
+    // Registers during traffic
+    task automatic registers_in_traffic();
+        logic [31:0] value;
+        logic [31:0] frames_seen;
+        logic [15:0] address;
+        int unsigned word;
+
+        // Frame 1 has been through the FFT and frame 2 is not complete yet
+        wait_samples(3 * FRAME_SAMPLES - 24);
+        reg_expect(REG_FRAMES, 32'd2, "FRAMES in frame 2");
+        reg_read(REG_STATUS, value);
+        if (value[1:0] != 2'b11 || value[3] != 1'b1 || value[31:4] != 0)
+            fail($sformatf("STATUS read %h in frame 2, expected cleared, running and half 1 ready", value));
+
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+        reg_expect(REG_SKIPS, 32'h0, "SKIPS");
+        reg_expect(REG_DROPS, 32'h0, "DROPS");
+        reg_write(REG_SCRATCH, 32'hA5C3_0F96);
+        reg_expect(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
+        reg_write(REG_SCRATCH, 32'h5A3C_F069);
+        reg_expect(REG_SCRATCH, 32'h5A3C_F069, "SCRATCH");
+
+        // Unlisted addresses, one just past the coefficients so that an aliased write would change the outputs
+        reg_expect(16'h0007, 32'h0, "unlisted 0x0007");
+        reg_write(16'h0007, 32'hFFFF_FFFF);
+        reg_expect(16'h0007, 32'h0, "unlisted 0x0007 after a write");
+        reg_expect(16'h1300, 32'h0, "unlisted 0x1300");
+        reg_write(16'h1300, 32'h0000_7FFF);
+        reg_expect(16'h1300, 32'h0, "unlisted 0x1300 after a write");
+        reg_expect(16'h7FFF, 32'h0, "unlisted 0x7FFF");
+
+        // Coefficients rewritten with their own values must leave every output as it was
+        for (int c = 0; c < COEFS; c += 191) begin
+            reg_expect(REG_COEF + 16'(c), coef_value(c), $sformatf("COEF[%0d] in traffic", c));
+            reg_write(REG_COEF + 16'(c), coef_value(c));
+        end
+
+        for (int p = 0; p < 4; p++) begin
+            value = setup_value(partition_address(p, PART_PCTRL), PCTRL_RESET) & PCTRL_BITS;
+            reg_expect(partition_address(p, PART_PCTRL), value, $sformatf("PCTRL of partition %0d", p));
+            if (p == 1 && (value & PCTRL_FREEZE) == 0) fail("the registers case must freeze partition 1");
+        end
+        reg_read(partition_address(1, PART_PSTATUS), value);
+        if (value[15:0] != 16'h0001) fail($sformatf("PSTATUS of partition 1 read %h, expected cleared", value));
+
+        // Partition 1 is frozen from its clear on, so its weights are still 0
+        for (int channel = 0; channel < 64; channel += 9) begin
+            word = 8 * channel + channel % 8;
+            reg_expect(partition_address(1, PART_WEIGHT + 12'(2 * word)), 32'h0, $sformatf("partition 1 W_re[%0d]", word));
+            reg_expect(partition_address(1, PART_WEIGHT + 12'(2 * word + 1)), 32'h0, $sformatf("partition 1 W_im[%0d]", word));
+        end
+
+        // From the first weight write on, partition 1 computes with weights the model never had, so its outputs are
+        // still counted per bin but no longer compared
+        for (int b = 64; b < 128; b++) unchecked[b] = 1'b1;
+        for (int channel = 0; channel < 64; channel += 3) begin
+            word = 8 * channel + channel % 8;
+            address = partition_address(1, PART_WEIGHT + 12'(2 * word));
+            reg_write(address, weight_pattern(word, 0));
+            reg_write(address + 16'd1, weight_pattern(word, 1));
+            reg_expect(address, weight_pattern(word, 0), $sformatf("partition 1 W_re[%0d] after its write", word));
+            reg_expect(address + 16'd1, weight_pattern(word, 1), $sformatf("partition 1 W_im[%0d] after its write", word));
+        end
+
+        // A frame later nothing has written them back
+        wait_samples(sample_next + FRAME_SAMPLES);
+        for (int channel = 0; channel < 64; channel += 3) begin
+            word = 8 * channel + channel % 8;
+            address = partition_address(1, PART_WEIGHT + 12'(2 * word));
+            reg_expect(address, weight_pattern(word, 0), $sformatf("partition 1 W_re[%0d] a frame later", word));
+            reg_expect(address + 16'd1, weight_pattern(word, 1), $sformatf("partition 1 W_im[%0d] a frame later", word));
+        end
+
+        // Only the documented PCTRL bits are stored
+        reg_write(partition_address(1, PART_PCTRL), 32'hFFFF_FFFF);
+        reg_expect(partition_address(1, PART_PCTRL), PCTRL_BITS, "PCTRL of partition 1 after writing all ones");
+
+        reg_read(REG_FRAMES, frames_seen);
+        if (frames_seen < 4 || frames_seen > model_frames)
+            fail($sformatf("FRAMES read %0d after frame 3", frames_seen));
+    endtask
+
+    function automatic logic [31:0] weight_pattern(input int unsigned word, input bit imaginary);
+        logic [31:0] value;
+        value = 32'h1234_5678 ^ {word[15:0], ~word[15:0]};
+        return imaginary ? ~value : value;
+    endfunction
+
+    // Channel control bits written by setup survive the schedule's write-backs
+    task automatic tones_in_traffic();
+        logic [15:0] address;
+        logic [31:0] value;
+        logic [31:0] written;
+        int unsigned checked;
+
+        wait_samples(3 * FRAME_SAMPLES);
+        checked = 0;
+        for (int i = 0; i < setup_count && checked < 16; i++) begin
+            address = setup_mem[i][47:32];
+            if (address[15] && address[11:9] == 3'b010 && address[0] && address[2:1] == 2'b00) begin
+                written = setup_value(address, 32'h0);
+                reg_read(address, value);
+                if (value[15:4] != {9'h0, written[6:4]})
+                    fail($sformatf("NOTCH control word %h read %h, setup wrote %h", address, value, written));
+                checked++;
+            end
+        end
+        if (checked == 0) fail("the tones case sets no channel control bits");
+        reg_expect(REG_SKIPS, 32'h0, "SKIPS");
+        reg_expect(REG_DROPS, 32'h0, "DROPS");
+    endtask
+
+    // dc reset: the register access goes out at once after the release
+    task automatic dc_reset_in_traffic();
+        wait (dc_released);
+        reg_expect(REG_DROPS, 32'h0, "DROPS right after the dc reset");
+        reg_expect(REG_ID, ID_VALUE, "ID after the dc reset");
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL after the dc reset");
+    endtask
+
+    // rg reset while a coefficient write waits in the core behind the PFB run of frame 3
+    task automatic rg_reset_in_traffic();
+        int unsigned index;
+        logic [31:0] altered;
+
+        index = 200;
+        altered = coef_value(index) ^ 32'h0000_0155;
+        altered = {{16{altered[15]}}, altered[15:0]};
+        wait_samples(4 * FRAME_SAMPLES + 1);
+        @(negedge rg_clk);
+        rg_write = 1'b1;
+        rg_addr = REG_COEF + 16'(index);
+        rg_wdata = altered;
+        rg_req = 1'b1;
+        repeat (4) @(negedge rg_clk);
+        if (rg_ack !== 1'b0) fail("rg reset not reached: the coefficient write was acknowledged during the PFB run");
+        #(rg_period_ns / 3.0);
+        rg_rst_n = 1'b0;
+        rg_req = 1'b0;
+        rg_write = 1'b0;
+        repeat (3) @(posedge rg_clk);
+        #(rg_period_ns / 3.0);
+        rg_rst_n = 1'b1;
+        dc_prompt = 1'b1;
+
+        // A request right after the release waits for the one in the core, then gets its own answer
+        reg_expect(REG_ID, ID_VALUE, "ID right after the rg reset");
+        reg_expect(REG_COEF + 16'(index), altered, "coefficient written by the request in the core at the rg reset");
+        reg_write(REG_COEF + 16'(index), coef_value(index));
+        reg_expect(REG_COEF + 16'(index), coef_value(index), "coefficient restored");
+        if (sample_next >= 5 * FRAME_SAMPLES - 1) fail("coefficient restored too late for frame 4");
+    endtask
+
+    // Core reset after segment A, with a write to a partition SRAM word held through two resets. The word is one
+    // that setup leaves at 0.
+    task automatic core_reset_in_traffic();
+        logic [15:0] address;
+
+        address = partition_address(2, PART_WEIGHT);
+        if (setup_value(address, 32'h0) != 0) fail("the reset_core case presets the weight word the bench uses");
+        wait_samples(32);
+        reg_write(REG_SCRATCH, 32'h600D_F00D);
+        wait_samples(segment_a_samples);
+        repeat (4 * 16) @(posedge dc_clk);
+
+        // First reset: the write is raised once the core is in reset and waits through it
+        @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b0;
+        filler_on = 1'b1;
+        $display("%t core reset", $realtime);
+        fork
+            begin
+                repeat (2) @(posedge rg_clk);
+                ack_forbidden_reason = "rg_ack rose while the core was in reset or its partition clearing";
+                ack_forbidden = 1'b1;
+                $display("%t partition write raised", $realtime);
+                reg_write(address, 32'h0A07_F5F8);
+            end
+            begin
+                repeat (24) @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b1;
+                dc_prompt = 1'b1;
+                $display("%t core reset released", $realtime);
+
+                // Second reset while the write waits for partition 2's clear, which takes 512 cycles
+                repeat (150) @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b0;
+                $display("%t second core reset", $realtime);
+                repeat (8) @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b1;
+                ack_forbidden = 1'b0;
+                $display("%t second core reset released", $realtime);
+                dc_prompt = 1'b1;
+            end
+        join
+
+        // Had the write been made before the second reset, that reset would have undone it
+        reg_expect(address, 32'h0A07_F5F8, "partition 2 W_re[0] written through two core resets");
+        reg_write(address, 32'h0);
+        reg_expect(address, 32'h0, "partition 2 W_re[0] restored");
+        wait_history_cleared();
+        reg_expect(REG_STATUS, 32'h1, "STATUS after the core reset");
+        reg_expect(REG_CONTROL, 32'h0, "CONTROL after the core reset");
+        reg_expect(REG_FRAMES, 32'h0, "FRAMES after the core reset");
+        reg_expect(REG_SKIPS, 32'h0, "SKIPS after the core reset");
+        reg_expect(REG_DROPS, 32'h0, "DROPS after the core reset");
+        reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after the core reset");
+        reg_expect(REG_COEF, coef_value(0), "COEF[0] after the core reset");
+        reg_expect(REG_COEF + 16'(COEFS - 1), coef_value(COEFS - 1), "COEF[767] after the core reset");
+
+        // Fillers stop well before the enable, so the first sample drained after it is segment B's first
+        filler_on = 1'b0;
+        repeat (4 * 16) @(posedge dc_clk);
+        $display("segment A: %0d of %0d outputs before the core reset", segment_received, segment_a_frames * BINS);
+        apply_setup();
+        start_segment(segment_a_frames, frame_count - segment_a_frames);
+        enable_and_stream(sample_count);
+    endtask
+
+    task automatic wait_outputs();
+        int unsigned waited;
+        wait_samples(sample_count);
+        waited = 0;
+        while (segment_received < segment_frames * BINS) begin
+            @(posedge core_clk);
+            waited++;
+            if (waited > DRAIN_TIMEOUT_CYCLES) begin
+                for (int b = 0; b < BINS; b++)
+                    if (received[b] < segment_frames)
+                        $display("bin %0d: %0d of %0d outputs", b, received[b], segment_frames);
+                fail($sformatf("%0d of %0d outputs missing after the last sample", segment_frames * BINS - segment_received,
+                               segment_frames * BINS));
+            end
+        end
+
+        // Anything more would be a duplicate or an extra frame
+        repeat (1000) @(posedge core_clk);
+    endtask
+
+    task automatic final_checks();
+        logic [31:0] frames_expected;
+        if (segment_a_samples != NONE) frames_expected = (sample_count - segment_a_samples) / FRAME_SAMPLES;
+        else frames_expected = model_frames;
+        reg_expect(REG_SKIPS, expected_skips, "SKIPS at the end");
+        reg_expect(REG_DROPS, 32'h0, "DROPS at the end");
+        reg_expect(REG_FRAMES, frames_expected, "FRAMES at the end");
+        reg_expect(REG_STATUS, 32'h3, "STATUS at the end");
+        reg_expect(REG_ID, ID_VALUE, "ID at the end");
+        for (int p = 0; p < 4; p++)
+            reg_expect(partition_address(p, PART_PSTATUS), {16'(segment_frames), 16'h0001},
+                       $sformatf("PSTATUS of partition %0d at the end", p));
+        if (mismatches != 0) fail($sformatf("%0d outputs differ from the model", mismatches));
+    endtask
+
+    // With the enable cleared, a frame's worth of samples is discarded and nothing comes out
+    task automatic disabled_tail();
+        logic [31:0] frames_before;
+        reg_read(REG_FRAMES, frames_before);
+        reg_write(REG_CONTROL, 32'h0);
+        reg_expect(REG_CONTROL, 32'h0, "CONTROL after clearing the enable");
+        reg_expect(REG_STATUS, 32'h1, "STATUS after clearing the enable");
+        filler_on = 1'b1;
+        repeat ((FRAME_SAMPLES + 8) * 16) @(posedge dc_clk);
+        filler_on = 1'b0;
+        repeat (4 * 16) @(posedge dc_clk);
+        repeat (1000) @(posedge core_clk);
+        reg_expect(REG_FRAMES, frames_before, "FRAMES after samples with the enable cleared");
+        reg_expect(REG_DROPS, 32'h0, "DROPS after samples with the enable cleared");
+    endtask
+
+    // Watchdog for the whole run: coefficients, samples at the line rate and the last frames' readout
+    initial begin : watchdog
+        wait (sample_count != 0);
+        #(2.0e6 + real'(sample_count) * 16.0 * dc_period_ns * 1.2);
+        fail($sformatf("watchdog: %0d of %0d samples in and %0d outputs out when time ran out", sample_next, sample_count,
+                       total_received));
+    end
+
+    initial begin : main
+        int unsigned interval;
+        for (int b = 0; b < BINS; b++) begin
+            received[b] = 0;
+            unchecked[b] = 1'b0;
+        end
+        load_case();
+        if (test_name == "backpressure") ready_mode = READY_HELD;
+        else if (test_name inside {"registers", "reset_dc", "reset_core", "reset_rg", "tones"}) ready_mode = READY_STALLS;
+        dm_ready = ready_mode != READY_HELD;
+        start_segment(0, segment_a_samples != NONE ? segment_a_frames : frame_count);
+
+        power_on_reset();
+        load_coefficients();
+        wait_history_cleared();
+        apply_setup();
+        enable_and_stream(segment_a_samples != NONE ? segment_a_samples : sample_count);
+        rg_linger = 1'b1;
+
+        case (test_name)
+            "registers":  registers_in_traffic();
+            "tones":      tones_in_traffic();
+            "reset_dc":   dc_reset_in_traffic();
+            "reset_rg":   rg_reset_in_traffic();
+            "reset_core": core_reset_in_traffic();
+            default: ;
+        endcase
+
+        wait_outputs();
+        final_checks();
+
+        if (test_name == "tones") disabled_tail();
+
+        if (test_name == "workload") begin
+            if (interval_count == 0) fail("no partition 0 output spacing measured");
+            interval = (interval_sum + interval_count / 2) / interval_count;
+            $display("FIGURE channel_interval_cycles %0d", interval);
+            if (interval > 64) fail($sformatf("partition 0 outputs %0d cycles apart on average, more than 64", interval));
+        end
+        $display("%0d outputs received, %0d compared with the model", total_received, total_compared);
+        if (finished) wait (1'b0);
+        finished = 1'b1;
+        $display("BENCH PASS");
+        $finish;
+    end
+endmodule

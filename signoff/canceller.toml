@@ -1,0 +1,60 @@
+# Canceller partition: what the implementation gives the sign-off
+include = "signoff/canceller.limits.toml"
+design = "designs/canceller.json"
+
+[files]
+synth = "build/canceller/1_synth.v"
+def = "build/canceller/final.def"
+gds = "build/canceller/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/canceller_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/canceller_shift.sdc"]
+
+# Port budgets of the partition: the top's route takes 65% of the period on either side
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The top's SRAMs, which the bench around the partition instantiates
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# The partition's reset is resynchronized inside; in test mode the synchronizer passes the port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer and the tester holds rst_n inactive while shifting"

@@ -1,0 +1,57 @@
+# Channelizer top level: what the implementation gives the sign-off
+include = "signoff/channelizer.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/channelizer/1_synth.v"
+def = "build/channelizer/final.def"
+gds = "build/channelizer/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/channelizer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/channelizer_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The hardened partition, from its own flow
+[[macro]]
+name = "canceller"
+lef = "build/canceller/views/canceller.lef"
+gds = "build/canceller/views/canceller.gds"
+lib = { slow = "build/canceller/views/canceller_slow.lib", typical = "build/canceller/views/canceller_typ.lib", fast = "build/canceller/views/canceller_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL passes the partitions' chains and ties the top's own low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dc_rst_n", "rg_rst_n"]
+modes = ["func"]
+reason = "each reset port enters its own synchronizer; the core reset's assertion is synchronized too"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "dc_rst_n", "rg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds the resets inactive while shifting"

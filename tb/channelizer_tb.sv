@@ -31,7 +31,7 @@ module channelizer_tb;
     localparam logic [11:0] PART_NOTCH = 12'h400;
     localparam logic [11:0] PART_WEIGHT = 12'h800;
     localparam logic [31:0] ID_VALUE = 32'h4348_4E01;
-    localparam logic [31:0] PCTRL_RESET = 32'h0000_1605;
+    localparam logic [31:0] PCTRL_RESET = 32'h0000_1005;
     localparam logic [31:0] PCTRL_FREEZE = 32'h0001_0000;
     localparam logic [31:0] PCTRL_BITS = 32'h0001_1F1F;
 

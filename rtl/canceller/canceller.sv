@@ -1,6 +1,6 @@
 // Canceller partition: adaptive notch and neighbour-bin NLMS canceller for 64 channels
 module canceller #(
-    parameter int MAC_LANES = 2
+    parameter int MAC_LANES = 3
 ) (
     input  logic        core_clk,
     input  logic        rst_n,
@@ -25,6 +25,7 @@ module canceller #(
 
     input  logic        scan_en,
     input  logic        test_mode,
+    // scan chains are stitched after synthesis
     // verilator lint_off UNUSEDSIGNAL
     input  logic [3:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
@@ -34,7 +35,8 @@ module canceller #(
     localparam int SIDE_RE = (MAC_LANES >= 3) ? 2 : 0;
     localparam int SIDE_IM = (MAC_LANES >= 3) ? 2 : 1;
 
-    // the assertions' disable iff also reads the synchronized reset
+    // The assertions' disable iff reads the synchronized reset, and the port too: from a random
+    // start the simulator resets the synchronizer only at the first clock edge.
     // verilator lint_off SYNCASYNCNET
     logic        core_rst_n;
     // verilator lint_on SYNCASYNCNET
@@ -157,6 +159,7 @@ module canceller #(
     ) u_sequencer (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .check_rst_n    (rst_n),
         .accepted       (accepted),
         .pos_pin        (pos_pin),
         .frame_pin      (frame_pin),
@@ -363,6 +366,7 @@ module canceller #(
     ch_out u_ch_out (
         .clk       (core_clk),
         .rst_n     (core_rst_n),
+        .check_rst_n (rst_n),
         .ch_valid  (ch_valid),
         .ch_ready  (ch_ready),
         .ch_data   (ch_data),

@@ -2,11 +2,12 @@
 //
 // The head entry is the port flops themselves. ch_ready is only seen through its pin
 // flop, one cycle late, so we offer a result for one cycle and look at the pin flop in
-// the next before we offer again. room tells the sequencer that a
-// new channel's result will find a free entry.
+// the next before we offer again. room tells the sequencer that a new channel's result
+// will find a free entry.
 module ch_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        check_rst_n,
 
     output logic        ch_valid,
     input  logic        ch_ready,
@@ -80,7 +81,7 @@ module ch_out (
 
     assign room = count != 2'd2;
 
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> room)
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) push |-> room)
         else $error("result pushed into a full output buffer");
 
 endmodule

@@ -121,7 +121,7 @@ module cr_slave (
             state <= IDLE;
             cr_ack <= 1'b0;
             mu_shift <= 5'd5;
-            notch_shift <= 5'd22;
+            notch_shift <= 5'd16;
             freeze <= 1'b0;
         end else begin
             cr_ack <= 1'b0;

@@ -70,6 +70,7 @@ module lms (
     logic [31:0] new_im;
 
     logic [16:0] power_ref;
+    logic [16:0] power_sum;
     logic [4:0]  lead;
     logic [2:0]  fraction;
 
@@ -141,8 +142,12 @@ module lms (
     assign wf_re = weight_rdata[63:46];
     assign wf_im = weight_rdata[31:14];
 
-    // step size from the reference power
-    assign power_ref = (exclude_lo ? 17'd0 : 17'(power_lo)) + (exclude_hi ? 17'd0 : 17'(power_hi)) + 17'd1;
+    // step size from the reference power, whose sum is registered to shorten the path to g
+    assign power_sum = (exclude_lo ? 17'd0 : 17'(power_lo)) + (exclude_hi ? 17'd0 : 17'(power_hi)) + 17'd1;
+
+    always_ff @(posedge work_clk) begin
+        power_ref <= power_sum;
+    end
 
     always_comb begin
         lead = '0;

@@ -2,16 +2,17 @@
 //
 // A bin accepted at the port starts a job in the next cycle (step 1). Every bin is
 // stored as a reference at step 2, and a window-completing bin runs the fixed channel
-// schedule below, which ends with its last weight write at step LAST. The step counter
-// drives the SRAM slots, the MAC lane program and the capture strobes of notch and lms.
-// After reset we clear the three SRAMs, and between jobs we hand single SRAM slots to
-// the register port. With three lanes the notch and power products move to lane 2, so
-// the filter can start earlier.
+// schedule below, which ends with its last weight write at step LAST (54 with two
+// lanes, 50 with three). The step counter drives the SRAM slots, the MAC lane program
+// and the capture strobes of notch and lms. After reset we clear the three SRAMs, and
+// between jobs we hand single SRAM slots to the register port. With three lanes the
+// notch and power products move to lane 2, so the filter can start earlier.
 module sequencer #(
     parameter int MAC_LANES = 2
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     check_rst_n,
 
     // bin port
     input  logic                     accepted,
@@ -76,24 +77,26 @@ module sequencer #(
     output logic [MAC_LANES*31-1:0]  lane_control
 );
 
-    // schedule, in steps after the accepting cycle
+    // schedule, in steps after the accepting cycle; a product issued at step k is in
+    // its lane's accumulator at step k + LATENCY
     localparam bit WIDE = MAC_LANES >= 3;
+    localparam int LATENCY = 4;
     localparam int FILTER = WIDE ? 5 : 9;
-    localparam int ESTIMATE = FILTER + 18;
+    localparam int ESTIMATE = FILTER + 15 + LATENCY;
     localparam int STEP = ESTIMATE + 1;
-    localparam int STEP_DONE = STEP + 3;
+    localparam int STEP_DONE = STEP + LATENCY;
     localparam int UPDATE = STEP_DONE + 1;
-    localparam int LAST = UPDATE + 19;
+    localparam int LAST = UPDATE + LATENCY + 16;
 
-    localparam int POWER_OWN_DONE = 7;
-    localparam int POWER_LO_DONE = WIDE ? 9 : 7;
-    localparam int POWER_HI_DONE = WIDE ? 11 : 9;
-    localparam int P_RE_DONE = WIDE ? 13 : 11;
-    localparam int P_IM_DONE = WIDE ? 15 : 11;
+    localparam int POWER_OWN_DONE = 4 + LATENCY;
+    localparam int POWER_LO_DONE = WIDE ? 6 + LATENCY : 4 + LATENCY;
+    localparam int POWER_HI_DONE = WIDE ? 8 + LATENCY : 6 + LATENCY;
+    localparam int P_RE_DONE = WIDE ? 10 + LATENCY : 8 + LATENCY;
+    localparam int P_IM_DONE = WIDE ? 12 + LATENCY : 8 + LATENCY;
     localparam int Y_STEP = P_IM_DONE + 1;
     localparam int ADAPT = WIDE ? Y_STEP + 1 : FILTER + 16;
-    localparam int A_RE_DONE = ADAPT + 4;
-    localparam int A_IM_DONE = WIDE ? ADAPT + 6 : ADAPT + 4;
+    localparam int A_RE_DONE = ADAPT + 1 + LATENCY;
+    localparam int A_IM_DONE = WIDE ? ADAPT + 3 + LATENCY : ADAPT + 1 + LATENCY;
 
     localparam int WRITE_S = 6;
     localparam int WRITE_P = POWER_HI_DONE + 1;
@@ -153,24 +156,24 @@ module sequencer #(
         word = '0;
 
         // powers
-        if (lane == SIDE_RE && k == POWER_OWN_DONE - 4) word = product(A_S_RE, B_S_RE, 1'b1, 1'b0, 1'b0);
-        if (lane == SIDE_RE && k == POWER_OWN_DONE - 3) word = product(A_S_IM, B_S_IM, 1'b0, 1'b0, 1'b0);
-        if (lane == SIDE_IM && k == POWER_LO_DONE - 4) word = product(A_LO_RE, B_LO_RE, 1'b1, 1'b0, 1'b0);
-        if (lane == SIDE_IM && k == POWER_LO_DONE - 3) word = product(A_LO_IM, B_LO_IM, 1'b0, 1'b0, 1'b0);
-        if (lane == SIDE_RE && k == POWER_HI_DONE - 4) word = product(A_HI_RE, B_HI_RE, 1'b1, 1'b0, 1'b0);
-        if (lane == SIDE_RE && k == POWER_HI_DONE - 3) word = product(A_HI_IM, B_HI_IM, 1'b0, 1'b0, 1'b0);
+        if (lane == SIDE_RE && k == POWER_OWN_DONE - LATENCY - 1) word = product(A_S_RE, B_S_RE, 1'b1, 1'b0, 1'b0);
+        if (lane == SIDE_RE && k == POWER_OWN_DONE - LATENCY) word = product(A_S_IM, B_S_IM, 1'b0, 1'b0, 1'b0);
+        if (lane == SIDE_IM && k == POWER_LO_DONE - LATENCY - 1) word = product(A_LO_RE, B_LO_RE, 1'b1, 1'b0, 1'b0);
+        if (lane == SIDE_IM && k == POWER_LO_DONE - LATENCY) word = product(A_LO_IM, B_LO_IM, 1'b0, 1'b0, 1'b0);
+        if (lane == SIDE_RE && k == POWER_HI_DONE - LATENCY - 1) word = product(A_HI_RE, B_HI_RE, 1'b1, 1'b0, 1'b0);
+        if (lane == SIDE_RE && k == POWER_HI_DONE - LATENCY) word = product(A_HI_IM, B_HI_IM, 1'b0, 1'b0, 1'b0);
 
         // notch prediction a * d, rounded
-        if (lane == SIDE_RE && k == P_RE_DONE - 4) word = product(A_A_RE, B_D_RE, 1'b1, 1'b0, 1'b1);
-        if (lane == SIDE_RE && k == P_RE_DONE - 3) word = product(A_A_IM, B_D_IM, 1'b0, 1'b1, 1'b0);
-        if (lane == SIDE_IM && k == P_IM_DONE - 4) word = product(A_A_RE, B_D_IM, 1'b1, 1'b0, 1'b1);
-        if (lane == SIDE_IM && k == P_IM_DONE - 3) word = product(A_A_IM, B_D_RE, 1'b0, 1'b0, 1'b0);
+        if (lane == SIDE_RE && k == P_RE_DONE - LATENCY - 1) word = product(A_A_RE, B_D_RE, 1'b1, 1'b0, 1'b1);
+        if (lane == SIDE_RE && k == P_RE_DONE - LATENCY) word = product(A_A_IM, B_D_IM, 1'b0, 1'b1, 1'b0);
+        if (lane == SIDE_IM && k == P_IM_DONE - LATENCY - 1) word = product(A_A_RE, B_D_IM, 1'b1, 1'b0, 1'b1);
+        if (lane == SIDE_IM && k == P_IM_DONE - LATENCY) word = product(A_A_IM, B_D_RE, 1'b0, 1'b0, 1'b0);
 
         // notch adaptation y * conj(d)
-        if (lane == SIDE_RE && k == A_RE_DONE - 4) word = product(A_Y_RE, B_D_RE, 1'b1, 1'b0, 1'b0);
-        if (lane == SIDE_RE && k == A_RE_DONE - 3) word = product(A_Y_IM, B_D_IM, 1'b0, 1'b0, 1'b0);
-        if (lane == SIDE_IM && k == A_IM_DONE - 4) word = product(A_Y_IM, B_D_RE, 1'b1, 1'b0, 1'b0);
-        if (lane == SIDE_IM && k == A_IM_DONE - 3) word = product(A_Y_RE, B_D_IM, 1'b0, 1'b1, 1'b0);
+        if (lane == SIDE_RE && k == A_RE_DONE - LATENCY - 1) word = product(A_Y_RE, B_D_RE, 1'b1, 1'b0, 1'b0);
+        if (lane == SIDE_RE && k == A_RE_DONE - LATENCY) word = product(A_Y_IM, B_D_IM, 1'b0, 1'b0, 1'b0);
+        if (lane == SIDE_IM && k == A_IM_DONE - LATENCY - 1) word = product(A_Y_IM, B_D_RE, 1'b1, 1'b0, 1'b0);
+        if (lane == SIDE_IM && k == A_IM_DONE - LATENCY) word = product(A_Y_RE, B_D_IM, 1'b0, 1'b1, 1'b0);
 
         // filter sum of Wf * R, rounded
         if (k >= FILTER && k < FILTER + 16) begin
@@ -339,13 +342,14 @@ module sequencer #(
                 ref_read = 1'b1;
                 ref_tap = 3'((step - 6'(UPDATE - 2)) >> 1);
             end
-            if (step >= 6'(UPDATE + 2) && step < 6'(UPDATE + 18) && step[0] == 1'(UPDATE % 2)) begin
+            if (step >= 6'(UPDATE + LATENCY - 1) && step < 6'(UPDATE + LATENCY + 15)
+                && step[0] != 1'(UPDATE % 2)) begin
                 weight_read = 1'b1;
-                weight_tap = 3'((step - 6'(UPDATE + 2)) >> 1);
+                weight_tap = 3'((step - 6'(UPDATE + LATENCY - 1)) >> 1);
             end
-            if (step >= 6'(UPDATE + 5) && step <= 6'(LAST) && step[0] != 1'(UPDATE % 2)) begin
+            if (step >= 6'(UPDATE + LATENCY + 2) && step <= 6'(LAST) && step[0] == 1'(UPDATE % 2)) begin
                 weight_write = 1'b1;
-                weight_tap = 3'((step - 6'(UPDATE + 5)) >> 1);
+                weight_tap = 3'((step - 6'(UPDATE + LATENCY + 2)) >> 1);
             end
         end
     end
@@ -366,8 +370,8 @@ module sequencer #(
     assign push_result = channel_active && step == 6'(ESTIMATE + 1);
     assign make_step = channel_active && step == 6'(STEP - 1);
     assign take_step = channel_active && step == 6'(STEP_DONE);
-    assign take_update = channel_active && step >= 6'(UPDATE + 4) && step < 6'(UPDATE + 20)
-                         && step[0] == 1'(UPDATE % 2);
+    assign take_update = channel_active && step >= 6'(UPDATE + LATENCY + 1) && step < 6'(UPDATE + LATENCY + 17)
+                         && step[0] != 1'(UPDATE % 2);
 
     // lane program, registered one step ahead
     for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_lane
@@ -384,19 +388,19 @@ module sequencer #(
 
     // A window-completing bin accepted in one cycle has its last weight write at most
     // 60 cycles later. The step counter counts the cycles since that acceptance.
-    latency_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    latency_bound: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         channel_active |-> step <= 6'd60)
         else $error("channel %0d still running %0d cycles after its bin", channel, step);
 
-    ends_with_weights: assert property (@(posedge clk) disable iff (!rst_n)
+    ends_with_weights: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         last_step |-> weight_write && weight_tap == 3'd7)
         else $error("channel %0d ends without its last weight write", channel);
 
-    ready_low_in_channel: assert property (@(posedge clk) disable iff (!rst_n)
+    ready_low_in_channel: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         channel_active |-> !ready_q)
         else $error("bin_ready high during a channel");
 
-    slot_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_alone: assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
         cr_grant |-> !(accepted || ref_pending || channel_active || clearing))
         else $error("register slot overlaps a channel");
 

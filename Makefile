@@ -2,17 +2,24 @@
 #
 #   make canceller-synth      netlist of the partition
 #   make canceller-place      the partition through detailed placement
+#   make canceller-route      the partition through spare cells, clock tree, decap and routing
+#   make canceller-final      its filled GDS, netlist, parasitics and views for the top
 #   make canceller-abstract   its LEF and timing views for the top
+#   make canceller-checks     clock tree, utilization, decap, spare-cell and scan checks
 #   make channelizer-place    the top on placed copies of the partition
 #   make LEVEL-pictures       layout pictures of the floorplan, grid and placement
+#   make LEVEL-equiv          proof that the placed netlist equals the RTL
 #   make clean
 
 BUILD := build
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/sim.mk
 include flow/common.mk
 include flow/canceller.mk
 include flow/channelizer.mk
+include checks/checks.mk
 
 LEVELS := canceller channelizer
 
@@ -72,7 +79,9 @@ $(BUILD)/$(1)/$(4).stamp: $(BUILD)/$(1)/$(3) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_L
 $(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/$(4).stamp
 	@echo "$(1) $(2): $(PNR) on $(BUILD)/$(1)/$(3), log in $(BUILD)/$(1)/$(4).log"
 	@env $$(call level_env,$(1)) $$($(1)_$(2)) IN=$(BUILD)/$(1)/$(3) OUT=$$@ \
-	  $$(RUN_PNR) -log $(BUILD)/$(1)/$(4).log $(firstword $(5)) > /dev/null || { tail -20 $(BUILD)/$(1)/$(4).log; exit 1; }
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/$(4).log $(firstword $(5)) > /dev/null || { tail -20 $(BUILD)/$(1)/$(4).log; rm -f $$@; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BUILD)/$(1)/$(4).log; then \
+	  echo "$(1) $(2): a constraint matches nothing"; rm -f $$@; exit 1; fi
 
 $(1)-$(2): $(BUILD)/$(1)/$(4).odb
 endef
@@ -87,11 +96,16 @@ $(BUILD)/$(1)/abstract/model.sdc: $$($(1)_SDC)
 $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/abstract/model.sdc FORCE
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) flow/abstract.tcl flow/load.tcl tools/tools.mk,$$(call level_env,$(1)))
 
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib &: $(BUILD)/$(1)/abstract.stamp
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib &: $(BUILD)/$(1)/abstract.stamp
 	@echo "$(1) abstract and slow view: $(PNR), log in $(BUILD)/$(1)/abstract/slow.log"
 	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=slow \
 	  ABSTRACT_LEF=$(BUILD)/$(1)/abstract/$(1).lef ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_slow.lib \
 	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/slow.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/slow.log; exit 1; }
+	@echo "$(1) typical view: $(PNR), log in $(BUILD)/$(1)/abstract/typ.log"
+	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=typ \
+	  CELL_LIB=$(CELL_LIB_TYP) MACRO_LIBS='$$(call sram_lib_typ,$$($(1)_MACROS))' \
+	  ABSTRACT_LEF= ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_typ.lib \
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/typ.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/typ.log; exit 1; }
 	@echo "$(1) fast view: $(PNR), log in $(BUILD)/$(1)/abstract/fast.log"
 	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=fast \
 	  CELL_LIB=$(CELL_LIB_FAST) MACRO_LIBS='$$(call sram_lib_fast,$$($(1)_MACROS))' \
@@ -106,9 +120,9 @@ $(call synth_rules,$(1))
 $(call layout_stage,$(1),floorplan,1_synth.v,2_floorplan,flow/floorplan.tcl flow/$(1)_plan.tcl)
 $(call layout_stage,$(1),scan,2_floorplan.odb,3_scan,flow/scan_swap.tcl)
 $(call layout_stage,$(1),pdn,3_scan.odb,4_pdn,flow/pdn.tcl)
-$(call layout_stage,$(1),global_place,4_pdn.odb,5_global_place,flow/global_place.tcl)
+$(call layout_stage,$(1),global_place,4_pdn.odb,5_global_place,flow/global_place.tcl flow/stage_check.tcl)
 $(call layout_stage,$(1),stitch,5_global_place.odb,6_stitch,flow/scan_stitch.tcl)
-$(call layout_stage,$(1),detail_place,6_stitch.odb,7_detail_place,flow/detail_place.tcl)
+$(call layout_stage,$(1),detail_place,6_stitch.odb,7_detail_place,flow/detail_place.tcl flow/stage_check.tcl)
 
 $(1)-place: $(1)-detail_place
 
@@ -119,8 +133,26 @@ $(BUILD)/$(1)/reports/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
 $(1)-pictures: $(foreach stage,2_floorplan 4_pdn 7_detail_place,$(BUILD)/$(1)/reports/$(stage).png)
 endef
 
+# Back end of a partition: spare cells, clock tree, decap, routing and fill
+BACKEND_STAGES := spares clock_tree decap global_route detail_route fill route final checks
+.PHONY: $(addprefix canceller-,$(BACKEND_STAGES))
+
+define backend_rules
+$(call layout_stage,$(1),spares,7_detail_place.odb,8_spares,flow/spare_cells.tcl)
+$(call layout_stage,$(1),clock_tree,8_spares.odb,9_clock_tree,flow/clock_tree.tcl)
+$(call layout_stage,$(1),decap,9_clock_tree.odb,10_decap,flow/decap.tcl)
+$(call layout_stage,$(1),global_route,10_decap.odb,11_global_route,flow/global_route.tcl)
+$(call layout_stage,$(1),detail_route,11_global_route.odb,12_detail_route,flow/detail_route.tcl)
+$(call layout_stage,$(1),fill,12_detail_route.odb,13_fill,flow/fill_cells.tcl)
+$(call layout_stage,$(1),final,13_fill.odb,final,flow/final.tcl)
+
+$(1)-route: $(1)-fill
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(eval $(call backend_rules,canceller))
 $(eval $(call abstract_rules,canceller))
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -10,14 +10,17 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # SRAM views by macro name
 sram_lef  = $(foreach name,$(1),$(SRAM_REF)/lef/$(name).lef)
 sram_lib  = $(foreach name,$(1),$(SRAM_REF)/lib/$(name)_slow_1p08V_125C.lib)
 sram_lib_fast = $(foreach name,$(1),$(SRAM_REF)/lib/$(name)_fast_1p32V_m55C.lib)
+sram_lib_typ = $(foreach name,$(1),$(SRAM_REF)/lib/$(name)_typ_1p20V_25C.lib)
 
-# Wire resistance and capacitance of the kit's reference flow
+# Wire resistance and capacitance of the kit's reference flow, and its extraction rules
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 SDC_HELPER_DIR := /opt/signoff
 

@@ -1,6 +1,7 @@
 # Port buffers, electrical repair and detailed placement, then the placement's timing with ideal clocks
 
 source flow/load.tcl
+source flow/stage_check.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -14,6 +15,9 @@ if {$::env(REPAIR_SETUP)} {
     detailed_placement
 }
 check_placement -verbose
+check_macros
+check_constraints
+check_supplies
 
 estimate_parasitics -placement
 report_stage detail_place

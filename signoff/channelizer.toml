@@ -3,6 +3,9 @@ include = "signoff/channelizer.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+views = "build/canceller/views"
+
 [files]
 synth = "build/channelizer/1_synth.v"
 def = "build/channelizer/final.def"
@@ -34,9 +37,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The hardened partition, from its own flow
 [[macro]]
 name = "canceller"
-lef = "build/canceller/views/canceller.lef"
-gds = "build/canceller/views/canceller.gds"
-lib = { slow = "build/canceller/views/canceller_slow.lib", typical = "build/canceller/views/canceller_typ.lib", fast = "build/canceller/views/canceller_fast.lib" }
+lef = "$views/canceller.lef"
+gds = "$views/canceller.gds"
+lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# The checks of every landing, in order; each step's output goes to build/ci/STEP.log
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+        tail -15 "$out/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Reference model
+step model python3 -m pytest -q model/test_model.py
+
+# Function at both levels: the design description, the bench on the RTL and its mutants
+step canceller-function signoff run signoff/canceller.toml --only lock,design,bench,mutants --out "$out/canceller-function"
+step channelizer-function signoff run signoff/channelizer.toml --only lock,design,bench,mutants --out "$out/channelizer-function"
+
+# The partition through placement, with the flow's own stops (unconstrained endpoints, constraints
+# that match nothing, illegal macros, open supplies), its floorplan and scan targets and the proof
+# that the placed netlist equals the RTL
+step canceller-place make canceller-place
+step canceller-plan make canceller-plan-check
+step canceller-equiv make canceller-equiv
+
+# The top on placed views of the partition, through placement and its floorplan targets
+step channelizer-place make canceller-abstract channelizer-place
+step channelizer-plan make channelizer-plan-check
+
+# Constraints and taps of both levels before routing
+step canceller-early signoff run signoff/canceller.toml --early build/canceller/7_detail_place.def --out "$out/canceller-early"
+step channelizer-early signoff run signoff/channelizer.toml -D views=build/canceller/abstract --early build/channelizer/7_detail_place.def --out "$out/channelizer-early"
+
+if ((failed)); then echo "failed: ${failures[*]}"; fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))

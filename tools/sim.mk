@@ -1,0 +1,23 @@
+# Four-state simulation of the top-level bench in poppy, one run per case
+#
+#   make sim-workload     one run
+#   make sim              every run
+
+SIM_RUNS := workload registers backpressure reset_dc reset_core reset_rg tones
+SIM_KIT_MODELS = \
+  $(foreach name,RM_IHPSG13_1P_512x32 RM_IHPSG13_1P_512x16 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x48 RM_IHPSG13_2P_512x32,$(SRAM_REF)/verilog/$(name)_c2_bm_bist.v) \
+  $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_REF)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SEED ?= 1
+
+.PHONY: sim $(addprefix sim-,$(SIM_RUNS))
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%:
+	@mkdir -p $(BUILD)/sim
+	@$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS) -f rtl/channelizer.f -f tb/channelizer_tb.f \
+	  --top channelizer_tb --seed $(SIM_SEED) +test=$* +period_ns=8.695 > $(BUILD)/sim/$*.log 2>&1; \
+	  status=$$?; echo "$*: $$(grep -E 'BENCH (PASS|FAIL)' $(BUILD)/sim/$*.log | tail -1) (exit $$status)"; \
+	  grep -q 'BENCH PASS' $(BUILD)/sim/$*.log && test $$status -eq 0

@@ -210,23 +210,32 @@ proc is_scan_pin {iterm} {
           || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin])}
 }
 
-proc is_buffer_input {iterm} {
-    expr {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]}
+# A buffer or an inverter that repair put on a chain; inverters come in pairs on a scan path
+proc repeater_output {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "A"} { return {} }
+    if {[string match sg13g2_buf_* $master]} { return [list [[[$iterm getInst] findITerm X] getNet] 0] }
+    if {[string match sg13g2_inv_* $master]} { return [list [[[$iterm getInst] findITerm Y] getNet] 1] }
+    return {}
 }
 
-# The next scan pin or output port behind a net: {pin ITERM}, {port NAME} or {}
+# The next scan pin or output port behind a net, through repeaters with an even number of
+# inversions: {pin ITERM}, {port NAME} or {}
 proc next_on_chain {net} {
-    set nets [list $net]
-    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
-        set current [lindex $nets $index]
-        foreach bterm [$current getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+    set queue [list [list $net 0]]
+    for {set index 0} {$index < [llength $queue] && $index < 256} {incr index} {
+        lassign [lindex $queue $index] current inverted
+        if {!$inverted} {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+            }
+            foreach iterm [$current getITerms] {
+                if {[is_scan_pin $iterm]} { return [list pin $iterm] }
+            }
         }
         foreach iterm [$current getITerms] {
-            if {[is_scan_pin $iterm]} { return [list pin $iterm] }
-        }
-        foreach iterm [$current getITerms] {
-            if {[is_buffer_input $iterm]} { lappend nets [[[$iterm getInst] findITerm X] getNet] }
+            set found [repeater_output $iterm]
+            if {[llength $found]} { lappend queue [list [lindex $found 0] [expr {$inverted ^ [lindex $found 1]}]] }
         }
     }
     return {}

@@ -119,9 +119,9 @@ Top-level ports
      - bypasses the reset synchronizers, 0 in functional use
    * - scan_in, scan_out
      - in, out
-     - 20 each
+     - 26 each
      -
-     - chains 0 to 15 are those of partition p = chain / 4; 16 to 19 are the top's
+     - chains 0 to 15 are those of partition p = chain / 4; 16 to 25 are the top's
 
 Down-converter input
 ~~~~~~~~~~~~~~~~~~~~

@@ -422,7 +422,7 @@ Test
 ----
 
 Every flop is a scan flop. A partition has four chains and passes them through the top
-whole. The top has four chains of its own, 20 in all at its scan ports, with lengths
+whole. The top has ten chains of its own, 26 in all at its scan ports, with lengths
 within 10% of the longest. A chain stays in one clock domain and crosses to another
 only through a lockup latch. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 the test enable on scan_en.

@@ -40,9 +40,10 @@ channelizer_global_place = \
   PLACE_DENSITY=0.62 \
   PLACE_PAD=0
 
-# Scan chains: the partitions' sixteen pass through whole; four of the top's own
+# Scan chains: the partitions' sixteen pass through whole; ten of the top's own, so that each is
+# within 10% of a partition's chain
 channelizer_stitch = \
-  SCAN_CHAIN_PORTS='scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]' \
+  SCAN_CHAIN_PORTS='scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19] scan_in[20] scan_out[20] scan_in[21] scan_out[21] scan_in[22] scan_out[22] scan_in[23] scan_out[23] scan_in[24] scan_out[24] scan_in[25] scan_out[25]' \
   SCAN_BAND=20
 
 # Detailed placement and repair before the clock tree

@@ -65,8 +65,8 @@ module channelizer_tb;
     logic [31:0] rg_rdata;
     logic        scan_en = 1'b0;
     logic        test_mode = 1'b0;
-    logic [19:0] scan_in = '0;
-    logic [19:0] scan_out;
+    logic [25:0] scan_in = '0;
+    logic [25:0] scan_out;
 
     channelizer dut (
         .core_clk   (core_clk),

@@ -24,11 +24,11 @@ module channelizer (
   output logic [31:0] rg_rdata,
   input  logic        scan_en,
   input  logic        test_mode,
-  // The top's own chains, 16 to 19, are stitched after synthesis.
+  // The top's own chains, 16 to 25, are stitched after synthesis.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [19:0] scan_in,
+  input  logic [25:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [19:0] scan_out
+  output logic [25:0] scan_out
 );
 
   // Register slices per partition, counted from the floorplan. The partitions sit along the
@@ -497,6 +497,6 @@ module channelizer (
     .dm_tag   (dm_tag)
   );
 
-  assign scan_out[19:16] = 4'd0;
+  assign scan_out[25:16] = 10'd0;
 
 endmodule

@@ -14,3 +14,8 @@ endef
 
 .PHONY: canceller-plan-check channelizer-plan-check
 $(foreach level,canceller channelizer,$(eval $(call plan_check_rule,$(level))))
+
+# The checks of every landing
+.PHONY: ci
+ci:
+	@checks/ci.sh

@@ -86,31 +86,29 @@ $(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/$(4).stamp
 $(1)-$(2): $(BUILD)/$(1)/$(4).odb
 endef
 
-# Views of a placed partition for the top: LEF abstract and Liberty at both corners, each
-# corner in a session of its own, from constraints without the driving cell
+# Views of a partition for the top: LEF abstract and Liberty at each corner, each corner in a
+# session of its own, from constraints without the driving cell. They come from the final layout
+# and its parasitics; LEVEL_ABSTRACT_SOURCE=7_detail_place gives early views from the placement.
+ABSTRACT_CORNERS := slow typ fast
+
 define abstract_rules
+$(1)_ABSTRACT_SOURCE ?= final
+
 $(BUILD)/$(1)/abstract/model.sdc: $$($(1)_SDC)
 	@mkdir -p $$(dir $$@)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/abstract/model.sdc FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) flow/abstract.tcl flow/load.tcl tools/tools.mk,$$(call level_env,$(1)))
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$$($(1)_ABSTRACT_SOURCE).odb $(BUILD)/$(1)/abstract/model.sdc \
+  $$(if $$(filter final,$$($(1)_ABSTRACT_SOURCE)),$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/final_$(corner).spef)) FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) flow/abstract.tcl flow/load.tcl tools/tools.mk,$$(call level_env,$(1)) $$($(1)_ABSTRACT_SOURCE))
 
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib &: $(BUILD)/$(1)/abstract.stamp
-	@echo "$(1) abstract and slow view: $(PNR), log in $(BUILD)/$(1)/abstract/slow.log"
-	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=slow \
-	  ABSTRACT_LEF=$(BUILD)/$(1)/abstract/$(1).lef ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_slow.lib \
-	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/slow.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/slow.log; exit 1; }
-	@echo "$(1) typical view: $(PNR), log in $(BUILD)/$(1)/abstract/typ.log"
-	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=typ \
-	  CELL_LIB=$(CELL_LIB_TYP) MACRO_LIBS='$$(call sram_lib_typ,$$($(1)_MACROS))' \
-	  ABSTRACT_LEF= ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_typ.lib \
-	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/typ.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/typ.log; exit 1; }
-	@echo "$(1) fast view: $(PNR), log in $(BUILD)/$(1)/abstract/fast.log"
-	@env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/7_detail_place.odb CORNER=fast \
-	  CELL_LIB=$(CELL_LIB_FAST) MACRO_LIBS='$$(call sram_lib_fast,$$($(1)_MACROS))' \
-	  ABSTRACT_LEF= ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_fast.lib \
-	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/fast.log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/fast.log; exit 1; }
+$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: $(BUILD)/$(1)/abstract.stamp
+	@$$(foreach corner,$(ABSTRACT_CORNERS),echo "$(1) $$(corner) view: $(PNR), log in $(BUILD)/$(1)/abstract/$$(corner).log" && \
+	  env $$(call level_env,$(1)) SDC=$(BUILD)/$(1)/abstract/model.sdc IN=$(BUILD)/$(1)/$$($(1)_ABSTRACT_SOURCE).odb CORNER=$$(corner) \
+	  CELL_LIB=$$(call corner_cell_lib,$$(corner)) MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$(corner))' \
+	  SPEF=$$(if $$(filter final,$$($(1)_ABSTRACT_SOURCE)),$(BUILD)/$(1)/final_$$(corner).spef) \
+	  ABSTRACT_LEF=$$(if $$(filter slow,$$(corner)),$(BUILD)/$(1)/abstract/$(1).lef) ABSTRACT_LIB=$(BUILD)/$(1)/abstract/$(1)_$$(corner).lib \
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/abstract/$$(corner).log flow/abstract.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/abstract/$$(corner).log; exit 1; };)
 
 $(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef
 endef
@@ -147,7 +145,77 @@ $(call layout_stage,$(1),fill,12_detail_route.odb,13_fill,flow/fill_cells.tcl)
 $(call layout_stage,$(1),final,13_fill.odb,final,flow/final.tcl)
 
 $(1)-route: $(1)-fill
+
+# Parasitics of the final layout, extracted from its DEF as sign-off does, and scaled for each corner
+$(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb flow/parasitics.tcl
+	@echo "$(1) parasitics: openroad on $(BUILD)/$(1)/final.def, log in $(BUILD)/$(1)/parasitics.log"
+	@env $$(call level_env,$(1)) EXTRACTION_RULES=$(EXTRACTION_RULES) IN=$(BUILD)/$(1)/final.def OUT=$$@ \
+	  $$(RUN_TIMER) -log $(BUILD)/$(1)/parasitics.log flow/parasitics.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/parasitics.log; exit 1; }
+
+$(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.spef
+	@grep -q '^\*C_UNIT 1 PF' $$< || { echo "$$<: no capacitance unit of 1 PF to scale"; exit 1; }
+	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(RC_SCALE_$$*) PF/' $$< > $$@
+
+# Timing at each corner in a session of its own, on the SDC and propagated clocks
+$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final_%.spef flow/timing.tcl $$($(1)_SDC)
+	@echo "$(1) timing at $$*: openroad, log in $(BUILD)/$(1)/reports/final_$$*.log"
+	@env $$(call level_env,$(1)) CELL_LIB=$$(call corner_cell_lib,$$*) MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*)' \
+	  CORNER=$$* IN=$(BUILD)/$(1)/final.def SPEF=$$< \
+	  $$(RUN_TIMER) -log $(BUILD)/$(1)/reports/final_$$*.log flow/timing.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/reports/final_$$*.log; exit 1; }
+
+$(1)-timing: $(foreach corner,slow fast,$(BUILD)/$(1)/reports/final_$(corner).summary.txt)
+	@cat $$^
+
+# GDS: the DEF with the kit's cell and SRAM layouts, then density fill drawn apart and added
+$(1)_gds_env = DESIGN=$(1) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$$(call sram_lef,$$($(1)_MACROS))' \
+  CELL_GDS=$(CELL_GDS) MACRO_GDS='$$(call sram_gds,$$($(1)_MACROS))' LAYER_MAP=$(LAYER_MAP) IN=$(BUILD)/$(1)/final.def
+
+$(BUILD)/$(1)/gds/unfilled.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
+	@mkdir -p $$(dir $$@)
+	@echo "$(1) GDS merge: KLayout, log in $(BUILD)/$(1)/gds/merge.log"
+	@env $$($(1)_gds_env) OUT=$$@ $$(RUN_GDS) flow/gds_merge.py > $(BUILD)/$(1)/gds/merge.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds/merge.log; exit 1; }
+
+$(BUILD)/$(1)/gds/fill.gds: $(BUILD)/$(1)/gds/unfilled.gds flow/metal_fill.drc
+	@echo "$(1) density fill: KLayout, log in $(BUILD)/$(1)/gds/fill.log"
+	@$$(RUN_FILL) -r flow/metal_fill.drc -rd input=$$< -rd top_cell=$(1) -rd output=$$@ -rd threads=$(THREADS) \
+	  -rd macros='{$$(subst $$(space),$$(comma),$$(strip $$($(1)_MACROS)))}' > $(BUILD)/$(1)/gds/fill.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds/fill.log; exit 1; }
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds/fill.gds flow/gds_merge.py
+	@echo "$(1) filled GDS: KLayout, log in $(BUILD)/$(1)/gds/final.log"
+	@env $$($(1)_gds_env) FILL=$$< OUT=$$@ $$(RUN_GDS) flow/gds_merge.py > $(BUILD)/$(1)/gds/final.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds/final.log; exit 1; }
+
+$(1)-gds: $(BUILD)/$(1)/final.gds
+
+.SECONDARY: $(foreach corner,slow typ fast,$(BUILD)/$(1)/final_$(corner).spef)
+
+# Checks of the final layout: each prints its figure and fails when the target is missed
+$(1)_check_env = $$(call level_env,$(1)) $$($(1)_checks) IN=$(BUILD)/$(1)/final.def
+
+$(1)-check-clock-%: $(BUILD)/$(1)/final_%.spef
+	@echo "$(1) clock tree at $$*, log in $(BUILD)/$(1)/reports/check_clock_$$*.log"
+	@env $$($(1)_check_env) CORNER=$$* SPEF=$$< CELL_LIB=$$(call corner_cell_lib,$$*) \
+	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*)' \
+	  $$(RUN_TIMER) checks/clock_tree.tcl > $(BUILD)/$(1)/reports/check_clock_$$*.log 2>&1; \
+	  status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(BUILD)/$(1)/reports/check_clock_$$*.log; exit $$$$status
+
+$(foreach check,utilization decap spare_cells,
+$(1)-check-$(check): $(BUILD)/$(1)/final.odb
+	@echo "$(1) $(check), log in $(BUILD)/$(1)/reports/check_$(check).log"
+	@env $$($(1)_check_env) $$(RUN_TIMER) checks/$(check).tcl > $(BUILD)/$(1)/reports/check_$(check).log 2>&1; \
+	  status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(BUILD)/$(1)/reports/check_$(check).log; exit $$$$status
+)
+
+$(1)-check-scan: $(BUILD)/$(1)/final.odb
+	@echo "$(1) scan chains"
+	@env $$($(1)_check_env) NETLIST=$(BUILD)/$(1)/final.v $$(RUN_GDS) checks/scan_chains.py
+
+$(1)-checks: $(1)-check-clock-slow $(1)-check-clock-fast $(1)-check-utilization $(1)-check-decap $(1)-check-spare_cells $(1)-check-scan
+
+$(1)-final: $(1)-gds $(1)-abstract $(1)-timing $(1)-checks
 endef
+
+space := $(subst ,, )
+comma := ,
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(eval $(call backend_rules,canceller))

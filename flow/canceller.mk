@@ -44,3 +44,90 @@ canceller_detail_place = \
   TIE_SEPARATION=5 \
   REPAIR_SETUP=1 \
   SETUP_MARGIN=0
+
+# Timing views of the corners that the back end repairs at; hold is judged at both
+canceller_corners = \
+  CORNERS='slow fast' \
+  CELL_LIB_FAST=$(CELL_LIB_FAST) \
+  MACRO_LIBS_FAST='$(call sram_lib_fast,$(canceller_MACROS))'
+
+# Spare-cell clusters: every flop must lie within 150 um of one, and a grid of 200 um at most
+# leaves none further than 141 um from its tile's middle
+canceller_spares = \
+  SPARE_PITCH=200 \
+  SPARE_PREFIX=spare_ \
+  SPARE_FLOP=sg13g2_sdfrbp_1 \
+  SPARE_FLOPS=2 \
+  SPARE_GATES='sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1' \
+  TIE_LOW=sg13g2_tielo \
+  TIE_LOW_PIN=L_LO \
+  FLOP_RESET_PIN=RESET_B \
+  MACRO_HALO='10 10'
+
+# Clock tree and repair behind it
+canceller_clock_tree = \
+  $(canceller_corners) \
+  CLOCK_NDR_WIDTH='*2' \
+  CLOCK_NDR_SPACING='*2' \
+  CTS_CLUSTER_SIZE=8 \
+  CTS_CLUSTER_DIAMETER=60 \
+  CTS_BUF_DISTANCE=100 \
+  CTS_MAX_SKEW=0.15 \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20 \
+  SETUP_MARGIN=0.05 \
+  HOLD_MARGIN=0.1 \
+  HOLD_BUFFER_PERCENT=20
+
+# Decap before detailed routing: at least 5% of the cell area. Far more goes in, because the rows'
+# plain fill has too little active area and Metal1 for the kit's density minimums of both, and
+# filler squares do not fit between the rails of a row.
+canceller_decap = \
+  DECAP_CELLS='sg13g2_decap_*' \
+  DECAP_SHARE=40 \
+  DECAP_MIN_SHARE=5 \
+  POWER_NET=VDD \
+  SUPPLY_VOLTAGE=1.08
+
+# Global route with repair and antenna diodes
+canceller_global_route = \
+  $(canceller_corners) \
+  DIODE_CELL=sg13g2_antennanp \
+  DIODE_PIN=A \
+  ROUTING_ADJUSTMENT='Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0' \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20 \
+  SETUP_MARGIN=0.02 \
+  HOLD_MARGIN=0.1 \
+  HOLD_BUFFER_PERCENT=20 \
+  ANTENNA_MARGIN=30
+
+# Detailed route and fill
+canceller_detail_route = \
+  $(canceller_corners) \
+  EXTRACTION_RULES=$(EXTRACTION_RULES)
+
+canceller_fill = \
+  $(canceller_corners) \
+  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
+  EXTRACTION_RULES=$(EXTRACTION_RULES)
+
+canceller_final = \
+  $(canceller_corners) \
+  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
+  EXTRACTION_RULES=$(EXTRACTION_RULES)
+
+# Checks of the final layout. The partition's share of the chip's 0.7 ns of skew is half of it, and the
+# rest is the top's tree and the balance between partitions.
+canceller_checks = \
+  $(canceller_spares) \
+  $(canceller_decap) \
+  INSERTION_LIMIT=2.7 \
+  SKEW_LIMIT=0.35 \
+  UTILIZATION=52 \
+  UTILIZATION_TOLERANCE=2 \
+  SPARE_DISTANCE=150 \
+  SCAN_FLOPS='sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2' \
+  CHAIN_OUTPUT_PINS='Q X Y' \
+  CHAIN_THROUGH='sg13g2_buf_*:A sg13g2_dlygate*:A sg13g2_inv_*:A sg13g2_dllrq_*:D' \
+  CHAIN_SPREAD=10

@@ -3,8 +3,20 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-read_liberty $::env(CELL_LIB)
-foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+
+# Timing views. With several corners the first takes CELL_LIB and MACRO_LIBS, and each other one
+# the variables named after it (CELL_LIB_FAST and MACRO_LIBS_FAST for the corner fast).
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        set suffix [expr {$corner eq [lindex $::env(CORNERS) 0] ? "" : "_[string toupper $corner]"}]
+        read_liberty -corner $corner $::env(CELL_LIB$suffix)
+        foreach lib $::env(MACRO_LIBS$suffix) { read_liberty -corner $corner $lib }
+    }
+} else {
+    read_liberty $::env(CELL_LIB)
+    foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+}
 
 if {[file extension $::env(IN)] eq ".v"} {
     read_verilog $::env(IN)

@@ -1,0 +1,59 @@
+"""GDS of a level's DEF, with the kit's own layouts of its cells and SRAMs."""
+
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    environment = os.environ
+    libraries = environment["CELL_GDS"].split() + environment["MACRO_GDS"].split()
+    layouts = []
+    for path in libraries:
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.map_file = environment["LAYER_MAP"]
+    config.lef_files = [environment["TECH_LEF"], environment["CELL_LEF"]] + environment["MACRO_LEFS"].split()
+    config.read_lef_with_def = False
+    config.macro_layouts = layouts
+    config.produce_labels = True
+    config.produce_pins = True
+    config.produce_cell_outlines = False
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+
+    design = db.Layout()
+    design.read(environment["IN"], options)
+    top = design.top_cell()
+    if top.name != environment["DESIGN"]:
+        sys.exit(f"the DEF's top cell is {top.name}, not {environment['DESIGN']}")
+
+    # Every instance must take its layout from a library. A cell built from its LEF alone would
+    # pass here and be wrong on silicon.
+    known = {cell.name for layout in layouts for cell in layout.each_cell()}
+    used = {design.cell(index).name for index in top.each_child_cell()}
+    vias = {name for name in used if name.startswith(config.via_cellname_prefix)}
+    missing = sorted(used - known - vias)
+    if missing:
+        sys.exit(f"{len(missing)} cells have no layout in {', '.join(libraries)}: {', '.join(missing[:10])}")
+
+    # Density fill, drawn apart from the design, goes into the top cell as it is
+    if environment.get("FILL"):
+        fill = db.Layout()
+        fill.read(environment["FILL"])
+        fill_top = fill.cell(top.name)
+        if fill_top is None:
+            sys.exit(f"{environment['FILL']} has no cell {top.name}")
+        top.copy_tree(fill_top)
+
+    design.write(environment["OUT"])
+    print(f"{environment['OUT']}: {len(used)} cells, {top.child_instances()} instances in {top.name}")
+
+
+if __name__ == "__main__":
+    main()

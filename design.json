@@ -86,7 +86,10 @@
    "+test=reset_dc +verilator+rand+reset+2",
    "+test=reset_core +verilator+rand+reset+2",
    "+test=reset_rg +verilator+rand+reset+2",
-   "+test=tones +verilator+rand+reset+2"
+   "+test=tones +verilator+rand+reset+2",
+   "+test=skip_one +verilator+rand+reset+2",
+   "+test=overflow +verilator+rand+reset+2",
+   "+test=saturation +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/specification.rst",

@@ -117,7 +117,8 @@ test or run that covers it. No requirement was eased.
        next, and two frames reach the demodulators in swapped order.
      - serious
      - The target half changes only after a written frame.
-     - backpressure run, whose outputs are compared in order per bin
+     - skip_one run (exactly one frame skipped) and backpressure run, whose outputs are
+       compared in order per bin
    * - S6
      - A host write to a weight lands between its read and its write-back, and the
        update overwrites it.

@@ -245,6 +245,11 @@ word and is never overwritten by a write-back that was already under way, and a 
 returns the word as it stands between two channels. While the partition clears its
 SRAMs after reset, an access waits until the clear has finished.
 
+While an SRAM access waits for its slot, the partition takes no new bin, so the access
+waits at most for the channel in progress (60 cycles). Outside a clear, a host access to
+a partition SRAM is therefore acknowledged within 30 rg_clk cycles of rg_req: the
+channel takes 14 of them, and the bridge, the register slices and the read the rest.
+
 .. list-table::
    :header-rows: 1
 

@@ -89,6 +89,10 @@ and a history write waits at most two cycles (see below).
 
 While the PFB is disabled (CONTROL.enable low) the core side still drains the FIFO and
 discards the samples. The first sample drained after the enable bit is set is x[0].
+The enable may also be set while the history is still being cleared after a core reset.
+The PFB then takes no sample until the clear has finished, so the FIFO fills: it keeps
+the first 16 samples, which become x[0] to x[15], and every later sample that finds it
+full is dropped and counted in DROPS.
 
 History and polyphase filter
 ----------------------------
@@ -455,3 +459,9 @@ model, in order within each bin, and starts every run from random memory content
        cycle after it ends
    * - tones
      - tones and a 25 kHz carrier across two bins, with a neighbour excluded
+   * - skip_one
+     - a stall that skips exactly one frame, so that frames keep their order
+   * - overflow
+     - a burst during the history clear after a core reset fills the input FIFO; DROPS
+   * - saturation
+     - full-scale input that saturates branch sums, powers, references and the estimate

@@ -217,15 +217,54 @@ def registers_setup():
 
 # cases
 
+# Bins of the saturation case: full-scale DC saturates every branch sum from frame 9 on, so bin 0
+# is (-32768, -32768) and every other bin 0. Partition 0 is frozen, so the large weights preset on
+# the channel above bin 0 stay and saturate est both ways as the frame sign alternates.
+SATURATION_COEFFICIENT = 8192
+SATURATION_WEIGHTS = {1: [(0x7FFFFFFF, 0)], 62: [(-0x80000000, 0x40000000)], 254: [(0x60000000, 0)]}
+
+# dm_ready is released in skip_one once sample 365 has been presented. In simulation half 0 then
+# became free 2,928 core cycles later, which was 2,277 cycles after frame 2 completed and 2,324
+# before frame 3 completed, so frame 2 is skipped and frame 3 written with more than 1,000 cycles
+# to spare at both ends. Half 1 still held frame 1 when frame 3 completed, so a design that moved
+# to the other half after the skip would skip frame 3 as well.
+SKIP_ONE_READY = 365
+
+# Samples of reset_core's segment A after frame 4 completes. The bench resets the core four sample
+# periods after the last of them, which in simulation came 263 cycles into the 776-cycle PFB run of
+# frame 4, with both coefficient SRAMs enabled.
+CORE_RESET_SAMPLES = 3
+
+# Samples the FIFO keeps while the history is being cleared with the enable set
+OVERFLOW_DROPPED = 24
+
+
+def saturation_case():
+    """Full-scale negative DC with a little noise, on a prototype whose branch sums saturate."""
+    rng = np.random.default_rng(1011)
+    count = 12 * cm.HOP
+    noise_re = rng.integers(0, 4096, count)
+    noise_im = rng.integers(0, 4096, count)
+    samples = [(int(-FULL_SCALE + r), int(-FULL_SCALE + i)) for r, i in zip(noise_re, noise_im)]
+    setup = [(partition_address(0, 0x000), cm.PCTRL_RESET | (1 << 16))]
+    for bin_index, taps in SATURATION_WEIGHTS.items():
+        for tap, (re, im) in enumerate(taps):
+            setup += weight_writes(bin_index, tap, re, im)
+    return dict(name="saturation", samples=samples, frames=12, setup=setup,
+                coef=[SATURATION_COEFFICIENT] * cm.STORED_TAPS)
+
+
 def build_cases():
     workload = workload_stimulus(10 * cm.HOP, seed=1001)
     reset_dc_samples = workload_stimulus(8 * cm.HOP + 2, seed=1003)
     # louder than the workload, so that the five frames of a segment build up canceller state
-    core_a = workload_stimulus(5 * cm.HOP + 60, seed=1004, rms=16384.0)
+    core_a = workload_stimulus(5 * cm.HOP + CORE_RESET_SAMPLES, seed=1004, rms=16384.0)
     core_b = workload_stimulus(5 * cm.HOP, seed=1005, rms=16384.0)
+    overflow_a = workload_stimulus(2 * cm.HOP + 40, seed=1009)
+    overflow_b = workload_stimulus(6 * cm.HOP + OVERFLOW_DROPPED, seed=1010)
     return [
         dict(name="workload", samples=workload, frames=10),
-        dict(name="registers", samples=workload_stimulus(8 * cm.HOP, seed=1002), frames=8,
+        dict(name="registers", samples=workload_stimulus(12 * cm.HOP, seed=1002), frames=12,
              setup=registers_setup()),
         dict(name="backpressure", samples=workload_stimulus(8 * cm.HOP, seed=1006), frames=8,
              skipped={2, 3}, ready_sample=cm.HOP * 3 + cm.HOP - 1 - 28),
@@ -234,6 +273,11 @@ def build_cases():
              setup=reset_core_setup()),
         dict(name="reset_rg", samples=workload[:8 * cm.HOP], frames=8),
         tones_case(TONES_FRAMES),
+        dict(name="skip_one", samples=workload_stimulus(14 * cm.HOP, seed=1008), frames=14, skipped={2},
+             ready_sample=SKIP_ONE_READY),
+        dict(name="overflow", samples=overflow_a + overflow_b, frames=8, core_split=len(overflow_a),
+             burst=cm.FIFO_WORDS + OVERFLOW_DROPPED),
+        saturation_case(),
     ]
 
 
@@ -243,11 +287,15 @@ def tones_case(frames):
 
 def run_case(coef, case):
     """Returns the segments' records and the counts for meta.hex."""
+    coef = case.get("coef", coef)
     samples = case["samples"]
     setup = case.get("setup", [])
     if "core_split" in case:
         split = case["core_split"]
         segments = [samples[:split], samples[split:]]
+        if "burst" in case:
+            # the FIFO fills during the history clear and the rest of the burst is dropped
+            segments[1] = segments[1][:cm.FIFO_WORDS] + segments[1][case["burst"]:]
     elif "dc_last" in case:
         first_dropped = case["dc_last"] + 1
         segments = [samples[:first_dropped] + samples[first_dropped + case["dc_dropped"]:]]
@@ -266,8 +314,31 @@ def run_case(coef, case):
         segment_frames.append(len(result))
         records.extend(result)
     computed = sum(len(segment) // cm.HOP for segment in segments)
+    assert case.get("burst", 0) == 0 or len(segments[1]) % cm.HOP == 0
     assert computed == case["frames"]
+    case["readback"] = readback(case, channelizer)
     return records, segment_frames
+
+
+# Partition words read back at the end of a run, when every channel has finished
+READBACK_POSITIONS = (0, 1, 2, 33, 64, 65)
+
+
+def readback(case, channelizer):
+    reads = []
+    for partition in channelizer.partitions:
+        # the registers run writes partition 1's weights and PCTRL itself
+        if case["name"] == "registers" and partition.index == 1:
+            continue
+        offsets = [0x000]
+        for channel in (0, 1, (13 * partition.index + 21) % cm.CHANNELS, 62, 63):
+            offsets += [0x400 + 2 * (4 * channel + word) + half for word in range(4) for half in (0, 1)]
+            for tap in (channel % 8, 7 - channel % 8):
+                offsets += [0x800 + 2 * (8 * channel + tap) + half for half in (0, 1)]
+        offsets += [0x200 + 4 * position + slot for position in READBACK_POSITIONS for slot in range(4)]
+        for offset in offsets:
+            reads.append((partition_address(partition.index, offset), partition.read_register(offset)))
+    return reads
 
 
 def meta_words(case, records, segment_frames):
@@ -282,6 +353,9 @@ def meta_words(case, records, segment_frames):
     meta[7] = segment_frames[0] if "core_split" in case else 0
     meta[8] = case.get("ready_sample", NONE)
     meta[9] = case["frames"]
+    meta[10] = case.get("burst", 0)
+    meta[11] = max(case.get("burst", 0) - cm.FIFO_WORDS, 0)
+    meta[12] = len(case["readback"])
     return meta
 
 
@@ -293,6 +367,7 @@ def write_lines(path, lines):
 
 
 def write_case(directory, coef, case, records, segment_frames):
+    coef = case.get("coef", coef)
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "coef.hex"), [f"{c & 0xFFFF:04x}" for c in coef])
     write_lines(os.path.join(directory, "setup.hex"),
@@ -300,6 +375,8 @@ def write_case(directory, coef, case, records, segment_frames):
     write_lines(os.path.join(directory, "samples.hex"), [f"{cm.pack(i, q):08x}" for i, q in case["samples"]])
     write_lines(os.path.join(directory, "expect.hex"),
                 [f"{word:08x}" for record in records for word in record["outputs"]])
+    write_lines(os.path.join(directory, "readback.hex"),
+                [f"{address:04x}{data & 0xFFFFFFFF:08x}" for address, data in case["readback"]])
     write_lines(os.path.join(directory, "meta.hex"), [f"{word:08x}" for word in meta_words(case, records, segment_frames)])
 
 

@@ -139,6 +139,16 @@ def test_freeze_passes_bins(coef):
             assert cm.unpack(record["outputs"][b]) == (int(record["bins"][0][b]), int(record["bins"][1][b]))
 
 
+def test_saturation_case(coef):
+    """Bin 0 reaches (-32768, -32768) and the frozen channel above it saturates est both ways."""
+    records, _ = gc.run_case(coef, gc.saturation_case())
+    for record in records[9:]:
+        assert int(record["bins"][0][0]) == int(record["bins"][1][0]) == -32768
+        assert not np.any(record["bins"][0][1:]) and not np.any(record["bins"][1][1:])
+    estimates = [item["est"] for record in records for item in record["traces"][0] if item["channel"] == 1]
+    assert (32767, 32767) in estimates and (-32768, -32768) in estimates
+
+
 def test_partition_registers():
     partition = cm.Partition(0)
     partition.write_register(0x400 + 2 * 8 + 1, 0x0060)
@@ -158,7 +168,7 @@ def test_cases_are_current(coef, tmp_path):
     for case in gc.build_cases():
         records, segment_frames = gc.run_case(coef, case)
         gc.write_case(str(tmp_path / case["name"]), coef, case, records, segment_frames)
-        for name in ("coef.hex", "setup.hex", "samples.hex", "expect.hex", "meta.hex"):
+        for name in ("coef.hex", "setup.hex", "samples.hex", "expect.hex", "readback.hex", "meta.hex"):
             with open(tmp_path / case["name"] / name, "rb") as fresh:
                 with open(os.path.join(gc.ROOT, "tests", "cases", case["name"], name), "rb") as stored:
                     assert fresh.read() == stored.read(), f"{case['name']}/{name}"
@@ -173,7 +183,8 @@ def read_hex(path):
 
 def test_case_meta():
     total = 0
-    for case in ("workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones"):
+    for case in ("workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones", "skip_one",
+                 "overflow", "saturation"):
         directory = os.path.join(gc.ROOT, "tests", "cases", case)
         meta = read_hex(os.path.join(directory, "meta.hex"))
         assert len(meta) == 16
@@ -181,6 +192,8 @@ def test_case_meta():
         assert len(read_hex(os.path.join(directory, "expect.hex"))) == 256 * meta[1]
         assert len(read_hex(os.path.join(directory, "setup.hex"))) == meta[2]
         assert len(read_hex(os.path.join(directory, "coef.hex"))) == 768
+        assert len(read_hex(os.path.join(directory, "readback.hex"))) == meta[12]
+        assert meta[13:] == [0, 0, 0]
         assert meta[1] + meta[5] == meta[9]
         total += sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))
     assert total < 2_000_000

@@ -53,8 +53,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer and the tester holds rst_n inactive while shifting"
+# The test_mode arms of the reset synchronizers act only in scan shift, which the scan shift
+# simulation of the netlists exercises; no functional run sets test_mode.
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? rst_n_in : synced"]
+reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"
+
+[[coverage.exclude]]
+module = "core_reset_sync"
+text = ["test_mode ? 1'b0 : quiet_q", "test_mode ? rst_n_in : held_n"]
+reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"

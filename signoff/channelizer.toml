@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-views = "build/canceller/views"
+views = "build/canceller/abstract"
 
 [files]
 synth = "build/channelizer/1_synth.v"
@@ -38,7 +38,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "canceller"
 lef = "$views/canceller.lef"
-gds = "$views/canceller.gds"
+gds = "build/canceller/final.gds"
 lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
 
 [[inserted]]
@@ -53,8 +53,14 @@ from = ["core_rst_n", "dc_rst_n", "rg_rst_n"]
 modes = ["func"]
 reason = "each reset port enters its own synchronizer; the core reset's assertion is synchronized too"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "dc_rst_n", "rg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds the resets inactive while shifting"
+# The test_mode arms of the reset synchronizers act only in scan shift, which the scan shift
+# simulation of the netlists exercises; no functional run sets test_mode.
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? rst_n_in : synced"]
+reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"
+
+[[coverage.exclude]]
+module = "core_reset_sync"
+text = ["test_mode ? 1'b0 : quiet_q", "test_mode ? rst_n_in : held_n"]
+reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"

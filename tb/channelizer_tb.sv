@@ -13,7 +13,10 @@ module channelizer_tb;
     localparam int MAX_FRAMES = 128;
     localparam int MAX_OUTPUTS = MAX_FRAMES * BINS;
     localparam int MAX_SETUP = 4096;
+    localparam int MAX_READBACK = 1024;
     localparam int META_WORDS = 16;
+    localparam int META_USED = 13;
+    localparam int FIFO_WORDS = 16;
     localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
     // Register map
@@ -28,6 +31,7 @@ module channelizer_tb;
     localparam logic [15:0] REG_PARTITION = 16'h8000;
     localparam logic [11:0] PART_PCTRL = 12'h000;
     localparam logic [11:0] PART_PSTATUS = 12'h001;
+    localparam logic [11:0] PART_REF = 12'h200;
     localparam logic [11:0] PART_NOTCH = 12'h400;
     localparam logic [11:0] PART_WEIGHT = 12'h800;
     localparam logic [31:0] ID_VALUE = 32'h4348_4E01;
@@ -37,6 +41,8 @@ module channelizer_tb;
 
     // The longest legal wait is a coefficient access behind a PFB run or a partition access behind a clear
     localparam int RG_TIMEOUT_CYCLES = 1000;
+    // Outside a clear, a partition SRAM access waits at most for the channel in progress
+    localparam int PARTITION_ACK_CYCLES = 30;
     localparam int DRAIN_TIMEOUT_CYCLES = 20000;
     localparam int MAX_REPORTED_MISMATCHES = 20;
 
@@ -144,6 +150,7 @@ module channelizer_tb;
     logic [48:0] setup_mem [0:MAX_SETUP];
     logic [32:0] sample_mem [0:MAX_SAMPLES];
     logic [32:0] expect_mem [0:MAX_OUTPUTS];
+    logic [48:0] readback_mem [0:MAX_READBACK];
 
     int unsigned sample_count = 0;
     int unsigned frame_count = 0;
@@ -155,6 +162,11 @@ module channelizer_tb;
     int unsigned segment_a_frames = 0;
     logic [31:0] ready_hold_until = NONE;
     int unsigned model_frames = 0;
+    int unsigned burst_samples = 0;
+    int unsigned expected_drops = 0;
+    int unsigned readback_count = 0;
+    bit core_reset_case = 1'b0;
+    bit held_ready_case = 1'b0;
 
     function automatic bit file_exists(input string path);
         int fd;
@@ -176,7 +188,8 @@ module channelizer_tb;
         case_root = "tests/cases";
         void'($value$plusargs("cases=%s", case_root));
         if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
-        if (!(test_name inside {"workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones"}))
+        if (!(test_name inside {"workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones",
+                                "skip_one", "overflow", "saturation"}))
             fail($sformatf("unknown test %s", test_name));
         case_dir = {case_root, "/", test_name};
         require_file("meta.hex");
@@ -184,22 +197,25 @@ module channelizer_tb;
         require_file("setup.hex");
         require_file("samples.hex");
         require_file("expect.hex");
+        require_file("readback.hex");
 
         for (int i = 0; i <= META_WORDS; i++) meta_mem[i] = {1'b1, 32'h0};
         for (int i = 0; i <= COEFS; i++) coef_mem[i] = {1'b1, 16'h0};
         for (int i = 0; i <= MAX_SETUP; i++) setup_mem[i] = {1'b1, 48'h0};
         for (int i = 0; i <= MAX_SAMPLES; i++) sample_mem[i] = {1'b1, 32'h0};
         for (int i = 0; i <= MAX_OUTPUTS; i++) expect_mem[i] = {1'b1, 32'h0};
+        for (int i = 0; i <= MAX_READBACK; i++) readback_mem[i] = {1'b1, 48'h0};
         $readmemh({case_dir, "/meta.hex"}, meta_mem);
         $readmemh({case_dir, "/coef.hex"}, coef_mem);
         $readmemh({case_dir, "/setup.hex"}, setup_mem);
         $readmemh({case_dir, "/samples.hex"}, sample_mem);
         $readmemh({case_dir, "/expect.hex"}, expect_mem);
+        $readmemh({case_dir, "/readback.hex"}, readback_mem);
 
         lines = 0;
         while (lines <= META_WORDS && meta_mem[lines][32] == 1'b0) lines++;
         if (lines != META_WORDS) fail($sformatf("meta.hex has %0d words, not %0d", lines, META_WORDS));
-        for (int i = 10; i < META_WORDS; i++)
+        for (int i = META_USED; i < META_WORDS; i++)
             if (meta_mem[i][31:0] != 0) fail($sformatf("meta.hex word %0d is %h, not 0", i, meta_mem[i][31:0]));
 
         sample_count = meta_mem[0][31:0];
@@ -212,10 +228,17 @@ module channelizer_tb;
         segment_a_frames = meta_mem[7][31:0];
         ready_hold_until = meta_mem[8][31:0];
         model_frames = meta_mem[9][31:0];
+        burst_samples = meta_mem[10][31:0];
+        expected_drops = meta_mem[11][31:0];
+        readback_count = meta_mem[12][31:0];
+        core_reset_case = test_name inside {"reset_core", "overflow"};
+        held_ready_case = test_name inside {"backpressure", "skip_one"};
 
         if (sample_count > MAX_SAMPLES) fail($sformatf("case has %0d samples, the bench holds %0d", sample_count, MAX_SAMPLES));
         if (frame_count > MAX_FRAMES) fail($sformatf("case has %0d frames, the bench holds %0d", frame_count, MAX_FRAMES));
         if (setup_count > MAX_SETUP) fail($sformatf("case has %0d setup writes, the bench holds %0d", setup_count, MAX_SETUP));
+        if (readback_count > MAX_READBACK)
+            fail($sformatf("case has %0d read-backs, the bench holds %0d", readback_count, MAX_READBACK));
 
         lines = 0;
         while (lines <= COEFS && coef_mem[lines][16] == 1'b0) lines++;
@@ -229,11 +252,19 @@ module channelizer_tb;
         lines = 0;
         while (lines <= MAX_OUTPUTS && expect_mem[lines][32] == 1'b0) lines++;
         if (lines != frame_count * BINS) fail($sformatf("expect.hex has %0d lines, meta.hex says %0d frames", lines, frame_count));
+        lines = 0;
+        while (lines <= MAX_READBACK && readback_mem[lines][48] == 1'b0) lines++;
+        if (lines != readback_count) fail($sformatf("readback.hex has %0d lines, meta.hex says %0d", lines, readback_count));
 
         // Each run needs its own kind of case
         if ((test_name == "reset_dc") != (dc_reset_last != NONE)) fail("dc reset in the case does not match the test");
-        if ((test_name == "reset_core") != (segment_a_samples != NONE)) fail("core reset in the case does not match the test");
-        if ((test_name == "backpressure") != (ready_hold_until != NONE)) fail("backpressure in the case does not match the test");
+        if (core_reset_case != (segment_a_samples != NONE)) fail("core reset in the case does not match the test");
+        if (held_ready_case != (ready_hold_until != NONE)) fail("backpressure in the case does not match the test");
+        if ((test_name == "overflow") != (burst_samples != 0)) fail("sample burst in the case does not match the test");
+        if (burst_samples != 0 && (burst_samples <= FIFO_WORDS || expected_drops != burst_samples - FIFO_WORDS
+                                   || segment_a_samples + burst_samples >= sample_count))
+            fail($sformatf("a burst of %0d samples dropping %0d does not fit the case", burst_samples, expected_drops));
+        if (burst_samples == 0 && expected_drops != 0) fail("drops in a case without a burst");
         if (dc_reset_last != NONE && (dc_reset_dropped < 2 || dc_reset_last + dc_reset_dropped + 1 >= sample_count))
             fail($sformatf("dc reset after sample %0d dropping %0d does not fit the case", dc_reset_last, dc_reset_dropped));
         if (segment_a_samples != NONE && (segment_a_samples >= sample_count || segment_a_frames > frame_count))
@@ -270,6 +301,7 @@ module channelizer_tb;
     bit dc_prompt = 1'b0;
     bit dc_released = 1'b0;
     bit dc_pending = 1'b0;
+    int unsigned burst_left = 0;
     logic [31:0] filler = 32'h1357_9BDF;
 
     // Reset state seen on the core clock
@@ -330,10 +362,12 @@ module channelizer_tb;
     // Demodulator ready
     ready_mode_t ready_mode = READY_ALWAYS;
     logic [15:0] stall_lfsr = 16'hACE1;
+    bit ready_hold = 1'b0;
 
     always @(posedge core_clk) begin
         stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
-        case (ready_mode)
+        if (ready_hold) dm_ready <= 1'b0;
+        else case (ready_mode)
             READY_ALWAYS: dm_ready <= 1'b1;
             READY_HELD:   dm_ready <= sample_next > ready_hold_until;
             default:      dm_ready <= stall_lfsr[1:0] != 2'b00;
@@ -401,6 +435,7 @@ module channelizer_tb;
 
     bit rg_linger = 1'b0;
     int unsigned rg_accesses = 0;
+    bit partition_wait_bounded = 1'b0;
 
     // Register port host. It samples and drives on the falling edge of rg_clk, half a cycle away from the port's
     // own edge, so that no simulator's ordering of processes within one time step matters.
@@ -422,6 +457,9 @@ module channelizer_tb;
                                address, RG_TIMEOUT_CYCLES));
         end while (rg_ack !== 1'b1);
         rdata = rg_rdata;
+        if (partition_wait_bounded && address[15] && address[11:9] != 3'b000 && waited > PARTITION_ACK_CYCLES)
+            fail($sformatf("%s of partition register %h acknowledged after %0d rg_clk cycles, more than %0d",
+                           write ? "write" : "read", address, waited, PARTITION_ACK_CYCLES));
 
         // Some accesses hold rg_req a little longer, and rg_ack and rg_rdata must stay with it
         repeat (rg_linger ? rg_accesses % 4 : 0) @(negedge rg_clk);
@@ -525,6 +563,10 @@ module channelizer_tb;
                 if (dc_reset_last != NONE && sample_next == dc_reset_last + 1 && sample_limit > sample_next) begin
                     dc_reset_in_stream();
                     idle = 1;
+                end else if (burst_left != 0 && sample_next < sample_limit) begin
+                    present_next();
+                    burst_left--;
+                    idle = 0;
                 end else if (idle < 15) begin
                     idle++;
                 end else if (sample_due()) begin
@@ -595,6 +637,7 @@ module channelizer_tb;
         int unsigned word;
 
         // Frame 1 has been through the FFT and frame 2 is not complete yet
+        partition_wait_bounded = 1'b1;
         wait_samples(3 * FRAME_SAMPLES - 24);
         reg_expect(REG_FRAMES, 32'd2, "FRAMES in frame 2");
         reg_read(REG_STATUS, value);
@@ -668,7 +711,33 @@ module channelizer_tb;
         reg_read(REG_FRAMES, frames_seen);
         if (frames_seen < 4 || frames_seen > model_frames)
             fail($sformatf("FRAMES read %0d after frame 3", frames_seen));
+
+        // Reference words 264 to 511 are never used by the channels, so a pattern written there stays. The
+        // eighteen words flip every address bit within that range both ways, and the reads go out in traffic,
+        // where they meet channel starts.
+        $display("%t spare reference words from sample %0d", $realtime, sample_next);
+        for (int p = 0; p < 4; p++)
+            for (int i = 0; i < SPARE_REFERENCES; i++)
+                reg_write(partition_address(p, PART_REF + 12'(spare_reference(i))), spare_pattern(p, i));
+        for (int round = 0; round < 3; round++)
+            for (int p = 0; p < 4; p++)
+                for (int i = 0; i < SPARE_REFERENCES; i++)
+                    reg_expect(partition_address(p, PART_REF + 12'(spare_reference(i))), spare_pattern(p, i),
+                               $sformatf("partition %0d REF[%0d] in round %0d", p, spare_reference(i), round));
+        $display("%t spare reference words done at sample %0d", $realtime, sample_next);
+        if (sample_next >= sample_count) fail("the spare reference reads ran past the traffic");
     endtask
+
+    localparam int SPARE_REFERENCES = 18;
+
+    function automatic logic [8:0] spare_reference(input int unsigned index);
+        if (index < 9) return 9'h1AA ^ (index == 0 ? 9'h000 : 9'(1 << (index - 1)));
+        return 9'h155 ^ (index == 9 ? 9'h000 : 9'(1 << (index - 10)));
+    endfunction
+
+    function automatic logic [31:0] spare_pattern(input int unsigned partition, input int unsigned index);
+        return 32'h9E37_79B9 * (32'(partition) * 32'd64 + 32'(index) + 32'd1);
+    endfunction
 
     function automatic logic [31:0] weight_pattern(input int unsigned word, input bit imaginary);
         logic [31:0] value;
@@ -684,6 +753,7 @@ module channelizer_tb;
         int unsigned checked;
 
         wait_samples(3 * FRAME_SAMPLES);
+        partition_wait_bounded = 1'b1;
         checked = 0;
         for (int i = 0; i < setup_count && checked < 16; i++) begin
             address = setup_mem[i][47:32];
@@ -741,6 +811,27 @@ module channelizer_tb;
         if (sample_next >= 5 * FRAME_SAMPLES - 1) fail("coefficient restored too late for frame 4");
     endtask
 
+    // The core logic resets only at the third core_clk edge with core_rst_n low, so an output offered
+    // against dm_ready low must still be on the port after the second
+    task automatic core_reset_with_output_held();
+        int unsigned waited;
+        ready_hold = 1'b1;
+        repeat (2) @(posedge core_clk);
+        waited = 0;
+        while (dm_valid !== 1'b1) begin
+            @(posedge core_clk);
+            waited++;
+            if (waited > 5000) fail("no output waiting on the demodulator port when the core reset was due");
+        end
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b0;
+        repeat (2) @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        if (dm_valid !== 1'b1) fail("dm_valid fell before the third core_clk edge of the core reset");
+        repeat (2) @(posedge core_clk);
+        ready_hold = 1'b0;
+    endtask
+
     // Core reset after segment A, with a write to a partition SRAM word held through two resets. The word is one
     // that setup leaves at 0.
     task automatic core_reset_in_traffic();
@@ -754,9 +845,7 @@ module channelizer_tb;
         repeat (4 * 16) @(posedge dc_clk);
 
         // First reset: the write is raised once the core is in reset and waits through it
-        @(posedge core_clk);
-        #(core_period_ns / 3.0);
-        core_rst_n = 1'b0;
+        core_reset_with_output_held();
         filler_on = 1'b1;
         $display("%t core reset", $realtime);
         fork
@@ -768,7 +857,7 @@ module channelizer_tb;
                 reg_write(address, 32'h0A07_F5F8);
             end
             begin
-                repeat (24) @(posedge core_clk);
+                repeat (20) @(posedge core_clk);
                 #(core_period_ns / 3.0);
                 core_rst_n = 1'b1;
                 dc_prompt = 1'b1;
@@ -811,6 +900,44 @@ module channelizer_tb;
         enable_and_stream(sample_count);
     endtask
 
+    // Core reset, then the enable is set while the history is being cleared and a burst of samples goes in
+    // back to back. The FIFO keeps the first 16 for the PFB and drops the rest, which DROPS counts.
+    task automatic overflow_in_traffic();
+        logic [31:0] status;
+
+        wait_samples(segment_a_samples);
+        repeat (4 * 16) @(posedge dc_clk);
+        core_reset_with_output_held();
+        filler_on = 1'b1;
+        $display("%t core reset", $realtime);
+        repeat (4) @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b1;
+        filler_on = 1'b0;
+        dc_prompt = 1'b1;
+        $display("%t core reset released", $realtime);
+
+        // The fillers are discarded while the enable is still 0
+        repeat (8) @(posedge dc_clk);
+        $display("segment A: %0d of %0d outputs before the core reset", segment_received, segment_a_frames * BINS);
+        start_segment(segment_a_frames, frame_count - segment_a_frames);
+        reg_write(REG_CONTROL, 32'h1);
+        burst_left = burst_samples;
+        sample_limit = segment_a_samples + burst_samples;
+        wait (burst_left == 0);
+        @(posedge dc_clk);
+        $display("%t burst of %0d samples presented", $realtime, burst_samples);
+
+        // The whole burst must have gone in before the PFB could take a sample. The stream waits for the
+        // end of the clear, because every sample until then would find the FIFO full.
+        reg_read(REG_STATUS, status);
+        if (status != 32'h0) fail($sformatf("STATUS read %h after the burst, so the history clear was over", status));
+        do reg_read(REG_STATUS, status); while (status[0] != 1'b1);
+        sample_limit = sample_count;
+        reg_expect(REG_DROPS, expected_drops, "DROPS after the burst");
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL after the burst");
+    endtask
+
     task automatic wait_outputs();
         int unsigned waited;
         wait_samples(sample_count);
@@ -833,16 +960,25 @@ module channelizer_tb;
 
     task automatic final_checks();
         logic [31:0] frames_expected;
-        if (segment_a_samples != NONE) frames_expected = (sample_count - segment_a_samples) / FRAME_SAMPLES;
+        logic [15:0] address;
+        if (segment_a_samples != NONE) frames_expected = (sample_count - segment_a_samples - expected_drops) / FRAME_SAMPLES;
         else frames_expected = model_frames;
         reg_expect(REG_SKIPS, expected_skips, "SKIPS at the end");
-        reg_expect(REG_DROPS, 32'h0, "DROPS at the end");
+        reg_expect(REG_DROPS, expected_drops, "DROPS at the end");
         reg_expect(REG_FRAMES, frames_expected, "FRAMES at the end");
         reg_expect(REG_STATUS, 32'h3, "STATUS at the end");
         reg_expect(REG_ID, ID_VALUE, "ID at the end");
         for (int p = 0; p < 4; p++)
             reg_expect(partition_address(p, PART_PSTATUS), {16'(segment_frames), 16'h0001},
                        $sformatf("PSTATUS of partition %0d at the end", p));
+
+        // Partition state after the last channel: references, notch words, powers and weights
+        partition_wait_bounded = 1'b1;
+        for (int i = 0; i < readback_count; i++) begin
+            address = readback_mem[i][47:32];
+            reg_expect(address, readback_mem[i][31:0], $sformatf("partition %0d word at offset %h at the end",
+                                                                  address[13:12], address[11:0]));
+        end
         if (mismatches != 0) fail($sformatf("%0d outputs differ from the model", mismatches));
     endtask
 
@@ -877,8 +1013,8 @@ module channelizer_tb;
             unchecked[b] = 1'b0;
         end
         load_case();
-        if (test_name == "backpressure") ready_mode = READY_HELD;
-        else if (test_name inside {"registers", "reset_dc", "reset_core", "reset_rg", "tones"}) ready_mode = READY_STALLS;
+        if (held_ready_case) ready_mode = READY_HELD;
+        else if (test_name != "workload") ready_mode = READY_STALLS;
         dm_ready = ready_mode != READY_HELD;
         start_segment(0, segment_a_samples != NONE ? segment_a_frames : frame_count);
 
@@ -895,6 +1031,7 @@ module channelizer_tb;
             "reset_dc":   dc_reset_in_traffic();
             "reset_rg":   rg_reset_in_traffic();
             "reset_core": core_reset_in_traffic();
+            "overflow":   overflow_in_traffic();
             default: ;
         endcase
 

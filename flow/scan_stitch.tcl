@@ -74,6 +74,25 @@ puts "synchronizer first stages, kept off chain ends: [llength $first_stages]"
 puts "$total scan flops in [dict size $flops] clock domains ([join [lmap d [dict keys $flops] { format "%s %d" $d [llength [dict get $flops $d]] }] {, }]), $count chains"
 
 set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_LATCH)]
+
+# A net that drives nothing goes, with its driver and, in turn, whatever fed only that driver
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} { return }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { return }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} { return }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] { remove_unloaded $input }
+}
+
 set tie_master [[ord::get_db] findMaster $::env(TIE_HIGH)]
 set lockups 0
 
@@ -131,17 +150,12 @@ for {set chain 0} {$chain < $count} {incr chain} {
         set launcher $flop
     }
 
-    # The chain's end takes over the scan output from its tie-off
+    # The chain's end takes over the scan output from its tie-off, and the tie with any buffers
+    # that synthesis or repair put after it goes
     set port [$block findBTerm $out_port]
     set old [$port getNet]
     $port disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-        set tie [[lindex [$old getITerms] 0] getInst]
-        if {[string match $::env(TIE_CELLS) [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old
-        }
-    }
+    if {$old ne "NULL"} { remove_unloaded $old }
     $port connect $previous
     puts "chain $chain: $in_port -> [llength $members] flops -> $out_port, ends on [[lindex $members end] getName]"
 }

@@ -39,6 +39,18 @@ proc macro_at {x y} {
     return NULL
 }
 
+# Hardened partitions hold their own clusters, so no point goes over their row, channels included
+set partitions {}
+if {[info exists ::env(SPARE_SKIP_CELLS)]} {
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ni $::env(SPARE_SKIP_CELLS)} continue
+        set box [$inst getBBox]
+        if {![llength $partitions]} { set partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        lassign $partitions x0 y0 x1 y1
+        set partitions [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+
 # Grid points, each at the middle of its tile. One that lands on a macro goes just outside the
 # macro's pin edge, where the logic that talks to it sits.
 set points {}
@@ -46,6 +58,10 @@ for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
         set y [expr {round([$core yMin] + ($row + 0.5) * $step_y)}]
+        if {[llength $partitions]} {
+            lassign $partitions x0 y0 x1 y1
+            if {$x > $x0 - $halo_x && $x < $x1 + $halo_x && $y > $y0 - $halo_y && $y < $y1 + $halo_y} continue
+        }
         set macro [macro_at $x $y]
         if {$macro ne "NULL"} {
             set box [$macro getBBox]
@@ -104,7 +120,7 @@ foreach point $points {
         set left [expr {$left + [$master getWidth]}]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             if {$master eq $flop_master && [$mterm getName] eq $::env(FLOP_CLOCK_PIN)} {
                 $iterm connect $clock_net
             } elseif {$master eq $flop_master && [$mterm getName] eq $::env(FLOP_RESET_PIN)} {

@@ -27,9 +27,9 @@ step() {
 # Reference model
 step model python3 -m pytest -q model/test_model.py
 
-# Function at both levels: the design description, the bench on the RTL and its mutants
-step canceller-function signoff run signoff/canceller.toml --only lock,design,bench,mutants --out "$out/canceller-function"
-step channelizer-function signoff run signoff/channelizer.toml --only lock,design,bench,mutants --out "$out/channelizer-function"
+# Function at both levels: the design description, the bench on the RTL, its coverage and mutants
+step canceller-function signoff run signoff/canceller.toml --only lock,design,bench,coverage,mutants --out "$out/canceller-function"
+step channelizer-function signoff run signoff/channelizer.toml --only lock,design,bench,coverage,mutants --out "$out/channelizer-function"
 
 # The partition through placement, with the flow's own stops (unconstrained endpoints, constraints
 # that match nothing, illegal macros, open supplies), its floorplan and scan targets and the proof
@@ -38,13 +38,13 @@ step canceller-place make canceller-place
 step canceller-plan make canceller-plan-check
 step canceller-equiv make canceller-equiv
 
-# The top on placed views of the partition, through placement and its floorplan targets
-step channelizer-place make canceller-abstract channelizer-place
+# The top on views of the placed partition, through placement and its floorplan targets
+step channelizer-place make canceller-abstract channelizer-place canceller_ABSTRACT_SOURCE=7_detail_place
 step channelizer-plan make channelizer-plan-check
 
 # Constraints and taps of both levels before routing
 step canceller-early signoff run signoff/canceller.toml --early build/canceller/7_detail_place.def --out "$out/canceller-early"
-step channelizer-early signoff run signoff/channelizer.toml -D views=build/canceller/abstract --early build/channelizer/7_detail_place.def --out "$out/channelizer-early"
+step channelizer-early signoff run signoff/channelizer.toml --early build/channelizer/7_detail_place.def --out "$out/channelizer-early"
 
 if ((failed)); then echo "failed: ${failures[*]}"; fi
 echo "ci: $passed passed, $failed failed"

@@ -84,7 +84,7 @@ which is the project's sign-off.
     make sim                  # the bench in the four-state simulator
     python3 model/gen_cases.py
 
-`make ci` runs the model's self-test, `signoff run --only lock,design,bench,mutants` on
+`make ci` runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition and the top through placement with the flow's own stops, the
 floorplan and scan check, the equivalence proof of the placed partition, and
 `signoff run --early` on both placed levels. `build/` should be a link to a folder

@@ -1,9 +1,9 @@
 Canceller: first whole sign-off
 ===============================
 
-The routed partition went through the
-whole sign-off twice, first at commit 940d567 and then at 619f283. The first run failed five checks, and the second, after two fixes
-in the flow and one in the configuration, leaves only the partition's TopMetal2 density
+The routed partition went through the whole sign-off twice, first at commit 940d567 and
+then at 619f283. The first run failed five checks, and the second, after two fixes in
+the flow and one in the configuration, leaves only the partition's TopMetal2 density
 open.
 
 First run

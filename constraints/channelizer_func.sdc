@@ -18,6 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 # Test controls
 # Functional operation has the reset synchronizers in the path, so the bypass is held off.
 set_case_analysis 0 [get_ports test_mode]
+# Functional operation never shifts, so every flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -40,7 +42,7 @@ set_output_delay {*}$outside -max 4.3 $dm_outputs
 set_output_delay {*}$outside -min 0.0 $dm_outputs
 
 # Core reset and test ports, 40% of core_clk
-set core_inputs [get_ports {core_rst_n scan_en scan_in[*]}]
+set core_inputs [get_ports {core_rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 3.478 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 3.478 [get_ports {scan_out[*]}]

@@ -44,7 +44,8 @@ module canceller_x_tb;
     x_watch #(.NAME("bin_ready")) u_bin_ready (.clk(clk), .armed(armed), .value(bin_ready));
     x_watch #(.NAME("ch_valid")) u_ch_valid (.clk(clk), .armed(armed), .value(ch_valid));
     x_watch #(.NAME("cr_ack")) u_cr_ack (.clk(clk), .armed(armed), .value(cr_ack));
-    x_watch #(.NAME("scan_out"), .WIDTH(4)) u_scan_out (.clk(clk), .armed(armed), .value(scan_out));
+    // scan_out carries the last flop of each chain in functional use, a data flop that may hold
+    // anything until it is written, so it is no control output and is not watched.
 
     // REF[0], cleared after reset
     localparam logic [11:0] ADDRESS = 12'h200;
@@ -76,8 +77,7 @@ module canceller_x_tb;
         u_bin_ready.report();
         u_ch_valid.report();
         u_cr_ack.report();
-        u_scan_out.report();
-        unknown = u_bin_ready.unknown + u_ch_valid.unknown + u_cr_ack.unknown + u_scan_out.unknown;
+        unknown = u_bin_ready.unknown + u_ch_valid.unknown + u_cr_ack.unknown;
         $display("read of 0x%03h: %h after %0d cycles, expected %h", ADDRESS, value, waited, EXPECTED);
         $display("FIGURE x_control_unknown_samples %0d", unknown);
         $display("FIGURE x_register_read_cycles %0d", waited);

@@ -1,9 +1,4 @@
-// Scan shift of every chain at the tester clock, checked at the scan outputs
-//
-// Each chain gets 0011 repeated, then a run of zeros long enough to fill it with a single one
-// whose position depends on the chain, then 0011 again. After exactly the traced length every
-// bit must come back at scan_out (inverted where the chain inverts), and the single one gives
-// the length the simulation sees. The chain table holds length | inversion << 16 per chain.
+// Tester side of a scan shift: streams into every chain, checks what comes out
 module scan_shift_driver #(
     parameter int CHAINS = 4,
     parameter realtime PERIOD = 50ns
@@ -21,7 +16,8 @@ module scan_shift_driver #(
     int segment;
     int cycles;
 
-    // bit t of chain c's stream
+    // Bit t of chain c: 0011 repeated, then zeros with a single one whose place depends on the chain,
+    // so that the whole chain holds zeros at once and a swapped chain shows.
     function automatic logic stream(int c, int t);
         if (t >= segment && t < 2 * segment) return t == segment + 8 + c;
         return (t + c) % 4 >= 2;
@@ -36,6 +32,7 @@ module scan_shift_driver #(
         int bypass;
         if (!$value$plusargs("chains=%s", table_file)) $fatal(1, "no +chains=FILE");
         for (int c = 0; c < CHAINS; c++) table_word[c] = 'x;
+        // length | inversion << 16 of each chain
         $readmemh(table_file, table_word);
         longest = 0;
         for (int c = 0; c < CHAINS; c++) begin

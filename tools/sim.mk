@@ -21,3 +21,9 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	  --top channelizer_tb --seed $(SIM_SEED) +test=$* +period_ns=8.695 > $(BUILD)/sim/$*.log 2>&1; \
 	  status=$$?; echo "$*: $$(grep -E 'BENCH (PASS|FAIL)' $(BUILD)/sim/$*.log | tail -1) (exit $$status)"; \
 	  grep -q 'BENCH PASS' $(BUILD)/sim/$*.log && test $$status -eq 0
+
+# Netlists and the RTL of a level in the same simulator, from an unknown start, for the checks
+# of checks/checks.mk. $(1) netlists or sources, $(2) top module, $(3) plusargs
+SIM_FROM_X = $(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS)
+sim_netlist = $(SIM_FROM_X) $(1) --top $(2) $(3)
+sim_rtl = $(SIM_FROM_X) -f rtl/$(1).f $(2) --top $(3)

@@ -139,3 +139,29 @@ flat-timing: checks/flat_timing.tcl $(if $(flat_routed),,$(OWN)/channelizer/plac
 	  status=0; for run in $(FLAT_RUNS); do \
 	    grep -E '^(FIGURE|FAIL|PASS)|sinks:|inside|without parasitics|not measured|Error' $(FLAT_DIR)/$$run.log | sed "s/^/$$run: /"; \
 	    grep -q '^PASS' $(FLAT_DIR)/$$run.log || status=1; done; exit $$status
+
+# Pin order of a finished level
+$(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def checks/pin_order.tcl
+	@env DEF=$< OUT=$@ LEFS='$(call PLAN_LEFS,$*)' $(RUN_CHECK) checks/pin_order.tcl > $(BUILD)/$*/reports/pin_order.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/reports/pin_order.log; exit 1; }
+
+# Views of both levels for the chip team
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(foreach level,canceller channelizer,$(BUILD)/$(level)/pin_order.csv)
+	@for level in canceller channelizer; do \
+	  dir=$(HANDOFF)/$$level; mkdir -p $$dir; \
+	  cp $(BUILD)/$$level/final.gds $$dir/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $$dir/$$level.v; \
+	  for corner in slow typ fast; do cp $(BUILD)/$$level/final_$$corner.spef $$dir/$${level}_$$corner.spef; done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$dir/; \
+	  cp $(BUILD)/$$level/pin_order.csv $$dir/$${level}_pins.csv; \
+	done
+	@cp $(BUILD)/canceller/abstract/canceller.lef $(BUILD)/canceller/abstract/canceller_*.lib $(HANDOFF)/canceller/
+	@test ! -d $(BUILD)/channelizer/abstract || cp $(BUILD)/channelizer/abstract/channelizer.lef $(BUILD)/channelizer/abstract/channelizer_*.lib $(HANDOFF)/channelizer/
+	@echo "views of both levels in $(HANDOFF)"
+
+# Both levels rebuilt and signed off, with the project's own checks
+.PHONY: signoff
+signoff:
+	@checks/signoff.sh

@@ -410,6 +410,13 @@ centre, the frame buffer east of centre. core_clk and core_rst_n enter on a free
 of the south edge near the centre. The down-converter ports are on the west edge, the
 demodulator ports on the east edge, and the register and test ports on the south edge.
 
+The outlines follow from the frozen RTL. The routed partition has 258,410 um2 of
+placed cells besides fill and decap, so its core is (300,315 + 258,410) / 0.52 =
+1,074,470 um2, which as a 2:1 rectangle is 1,466 x 733 um; the flow's rows and sites give
+a core of 1,461.6 x 733.3 um (52.2%) and a die of 1,471.2 x 748.4 um. The top is then
+four partitions, three channels of 30 um and 60 um at each end, 6,095 um wide, and a
+partition plus the 400 um strip, 1,153 um high in the core.
+
 Core clock insertion is at most 5.1 ns from core_clk to any flop or SRAM, of which at
 most 2.7 ns inside a partition, and skew at most 0.7 ns over all levels. Every sink is
 aimed at about 4.0 ns at the slow corner, about 2.0 ns of it inside the partition.
@@ -430,6 +437,14 @@ whole. The top has ten chains of its own, 26 in all at its scan ports, with leng
 within 10% of the longest. A chain stays in one clock domain and crosses to another
 only through a lockup latch. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 the test enable on scan_en.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 65f303d (three MAC lanes, 26 scan ports). The first whole
+sign-off runs called for no RTL change: their fixes were in the flow and the
+constraints. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in runs/.
 
 Verification
 ------------

@@ -11,6 +11,12 @@ synth = "build/channelizer/1_synth.v"
 def = "build/channelizer/final.def"
 gds = "build/channelizer/final.gds"
 
+# Supply taps: five per rail on TopMetal2, at 10, 30, 50, 70 and 90% of the die width, on the
+# straps nearest the horizontal centre line (written by flow/power_taps.tcl)
+[power]
+sources.VDD = [["TopMetal2", 610.46, 597.56], ["TopMetal2", 1831.39, 597.56], ["TopMetal2", 3052.32, 597.56], ["TopMetal2", 4273.25, 597.56], ["TopMetal2", 5494.18, 597.56]]
+sources.VSS = [["TopMetal2", 610.46, 567.56], ["TopMetal2", 1831.39, 567.56], ["TopMetal2", 3052.32, 567.56], ["TopMetal2", 4273.25, 567.56], ["TopMetal2", 5494.18, 567.56]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/channelizer_func.sdc"]

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels rebuilt to GDS, the sign-off command at each level, and the
+# project's own checks of what the command does not measure. Logs go to build/signoff-run/.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-run
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+        tail -8 "$out/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Layout of both levels, the partition first, then the top on its views
+step canceller-layout make canceller-final canceller-abstract
+step channelizer-layout make channelizer-final
+
+# The sign-off command, one whole run at a time
+step canceller-signoff signoff run signoff/canceller.toml --out build/signoff/canceller
+step channelizer-signoff signoff run signoff/channelizer.toml --out build/signoff/channelizer
+
+# Targets that the command does not measure
+step canceller-checks make canceller-checks
+step channelizer-checks make channelizer-checks
+step scan-shift make canceller-scan-sim channelizer-scan-sim
+step x-start make canceller-x-sim channelizer-x-sim
+step flat-timing make flat-timing
+step handoff make handoff
+
+if ((failed)); then echo "failed: ${failures[*]}"; fi
+echo "signoff: $passed passed, $failed failed"
+((failed == 0))

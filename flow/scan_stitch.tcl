@@ -110,6 +110,12 @@ for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lrange $chain_ports [expr {2 * $chain}] [expr {2 * $chain + 1}]] in_port out_port
     set members [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
 
+    # A chain starts in the largest domain, the one its scan input is timed against in function,
+    # so that no path runs from a scan input straight into another clock's flop
+    set first_domain [clock_root [[lindex $members 0] findITerm $::env(FLOP_CLOCK_PIN)]]
+    set last_domain [clock_root [[lindex $members end] findITerm $::env(FLOP_CLOCK_PIN)]]
+    if {$first_domain ne $largest && $last_domain eq $largest} { set members [lreverse $members] }
+
     # The last flop must not be a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
     while {$last > 0 && [[lindex $members $last] getName] in $first_stages} { incr last -1 }

@@ -7,6 +7,7 @@
 #   make canceller-abstract   its LEF and timing views for the top
 #   make canceller-checks     clock tree, utilization, decap, spare-cell and scan checks
 #   make channelizer-place    the top on placed copies of the partition
+#   make channelizer-final    the top through routing to its filled GDS, merged with the partitions
 #   make LEVEL-pictures       layout pictures of the floorplan, grid and placement
 #   make LEVEL-equiv          proof that the placed netlist equals the RTL
 #   make clean
@@ -117,7 +118,7 @@ define level_rules
 $(call synth_rules,$(1))
 $(call layout_stage,$(1),floorplan,1_synth.v,2_floorplan,flow/floorplan.tcl flow/$(1)_plan.tcl)
 $(call layout_stage,$(1),scan,2_floorplan.odb,3_scan,flow/scan_swap.tcl)
-$(call layout_stage,$(1),pdn,3_scan.odb,4_pdn,flow/pdn.tcl)
+$(call layout_stage,$(1),pdn,3_scan.odb,4_pdn,flow/pdn.tcl $(wildcard flow/$(1)_pdn.tcl))
 $(call layout_stage,$(1),global_place,4_pdn.odb,5_global_place,flow/global_place.tcl flow/stage_check.tcl)
 $(call layout_stage,$(1),stitch,5_global_place.odb,6_stitch,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),detail_place,6_stitch.odb,7_detail_place,flow/detail_place.tcl flow/stage_check.tcl)
@@ -131,9 +132,15 @@ $(BUILD)/$(1)/reports/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
 $(1)-pictures: $(foreach stage,2_floorplan 4_pdn 7_detail_place,$(BUILD)/$(1)/reports/$(stage).png)
 endef
 
-# Back end of a partition: spare cells, clock tree, decap, routing and fill
+# Back end of a level: spare cells, clock tree, decap, routing and fill
 BACKEND_STAGES := spares clock_tree decap global_route detail_route fill route final checks
-.PHONY: $(addprefix canceller-,$(BACKEND_STAGES))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(BACKEND_STAGES)))
+
+# A partition's view of another corner, named after the slow one
+block_lib_corner = $(subst _slow.lib,_$(2).lib,$(1))
+
+# Checks of a final layout, unless the level names its own
+FINAL_CHECKS := clock-slow clock-fast utilization decap spare_cells scan
 
 define backend_rules
 $(call layout_stage,$(1),spares,7_detail_place.odb,8_spares,flow/spare_cells.tcl)
@@ -159,18 +166,20 @@ $(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.spef
 # Timing at each corner in a session of its own, on the SDC and propagated clocks
 $(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final_%.spef flow/timing.tcl $$($(1)_SDC)
 	@echo "$(1) timing at $$*: openroad, log in $(BUILD)/$(1)/reports/final_$$*.log"
-	@env $$(call level_env,$(1)) CELL_LIB=$$(call corner_cell_lib,$$*) MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*)' \
+	@env $$(call level_env,$(1)) CELL_LIB=$$(call corner_cell_lib,$$*) \
+	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),$$*)' \
 	  CORNER=$$* IN=$(BUILD)/$(1)/final.def SPEF=$$< \
 	  $$(RUN_TIMER) -log $(BUILD)/$(1)/reports/final_$$*.log flow/timing.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/reports/final_$$*.log; exit 1; }
 
 $(1)-timing: $(foreach corner,slow fast,$(BUILD)/$(1)/reports/final_$(corner).summary.txt)
 	@cat $$^
 
-# GDS: the DEF with the kit's cell and SRAM layouts, then density fill drawn apart and added
-$(1)_gds_env = DESIGN=$(1) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$$(call sram_lef,$$($(1)_MACROS))' \
-  CELL_GDS=$(CELL_GDS) MACRO_GDS='$$(call sram_gds,$$($(1)_MACROS))' LAYER_MAP=$(LAYER_MAP) IN=$(BUILD)/$(1)/final.def
+# GDS: the DEF with the kit's cell and SRAM layouts and the partitions' own, then density fill
+# drawn apart and added
+$(1)_gds_env = DESIGN=$(1) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$$(call sram_lef,$$($(1)_MACROS)) $$($(1)_BLOCK_LEFS)' \
+  CELL_GDS=$(CELL_GDS) MACRO_GDS='$$(call sram_gds,$$($(1)_MACROS))' BLOCK_GDS='$$($(1)_BLOCK_GDS)' LAYER_MAP=$(LAYER_MAP) IN=$(BUILD)/$(1)/final.def
 
-$(BUILD)/$(1)/gds/unfilled.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
+$(BUILD)/$(1)/gds/unfilled.gds: $(BUILD)/$(1)/final.odb $$($(1)_BLOCK_GDS) flow/gds_merge.py
 	@mkdir -p $$(dir $$@)
 	@echo "$(1) GDS merge: KLayout, log in $(BUILD)/$(1)/gds/merge.log"
 	@env $$($(1)_gds_env) OUT=$$@ $$(RUN_GDS) flow/gds_merge.py > $(BUILD)/$(1)/gds/merge.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds/merge.log; exit 1; }
@@ -178,7 +187,7 @@ $(BUILD)/$(1)/gds/unfilled.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
 $(BUILD)/$(1)/gds/fill.gds: $(BUILD)/$(1)/gds/unfilled.gds flow/metal_fill.drc
 	@echo "$(1) density fill: KLayout, log in $(BUILD)/$(1)/gds/fill.log"
 	@$$(RUN_FILL) -r flow/metal_fill.drc -rd input=$$< -rd top_cell=$(1) -rd output=$$@ -rd threads=$(THREADS) \
-	  -rd macros='{$$(subst $$(space),$$(comma),$$(strip $$($(1)_MACROS)))}' > $(BUILD)/$(1)/gds/fill.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds/fill.log; exit 1; }
+	  -rd macros='{$$(subst $$(space),$$(comma),$$(strip $$($(1)_MACROS) $$($(1)_BLACKBOXES)))}' $$($(1)_metal_fill) > $(BUILD)/$(1)/gds/fill.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds/fill.log; exit 1; }
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds/fill.gds flow/gds_merge.py
 	@echo "$(1) filled GDS: KLayout, log in $(BUILD)/$(1)/gds/final.log"
@@ -194,7 +203,7 @@ $(1)_check_env = $$(call level_env,$(1)) $$($(1)_checks) IN=$(BUILD)/$(1)/final.
 $(1)-check-clock-%: $(BUILD)/$(1)/final_%.spef
 	@echo "$(1) clock tree at $$*, log in $(BUILD)/$(1)/reports/check_clock_$$*.log"
 	@env $$($(1)_check_env) CORNER=$$* SPEF=$$< CELL_LIB=$$(call corner_cell_lib,$$*) \
-	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*)' \
+	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),$$*)' \
 	  $$(RUN_TIMER) checks/clock_tree.tcl > $(BUILD)/$(1)/reports/check_clock_$$*.log 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(BUILD)/$(1)/reports/check_clock_$$*.log; exit $$$$status
 
@@ -209,17 +218,32 @@ $(1)-check-scan: $(BUILD)/$(1)/final.odb
 	@echo "$(1) scan chains"
 	@env $$($(1)_check_env) NETLIST=$(BUILD)/$(1)/final.v $$(RUN_GDS) checks/scan_chains.py
 
-$(1)-checks: $(1)-check-clock-slow $(1)-check-clock-fast $(1)-check-utilization $(1)-check-decap $(1)-check-spare_cells $(1)-check-scan
+$(1)-checks: $$(addprefix $(1)-check-,$$(or $$($(1)_CHECKS),$(FINAL_CHECKS)))
 
-$(1)-final: $(1)-gds $(1)-abstract $(1)-timing $(1)-checks
+$(1)-final: $(1)-gds $(1)-timing $(1)-checks
 endef
 
 space := $(subst ,, )
 comma := ,
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(eval $(call backend_rules,canceller))
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 $(eval $(call abstract_rules,canceller))
+canceller-final: canceller-abstract
+
+# Supply taps of the top for the sign-off's power sources, and its drop when fed only there
+$(BUILD)/channelizer/reports/power_taps.toml: $(BUILD)/channelizer/final.odb flow/power_taps.tcl
+	@echo "channelizer supply taps: openroad, in $@"
+	@env $(call level_env,channelizer) $(channelizer_taps) IN=$(BUILD)/channelizer/final.def OUT=$@ \
+	  $(RUN_TIMER) flow/power_taps.tcl > $(BUILD)/channelizer/reports/power_taps.log 2>&1 || { tail -20 $(BUILD)/channelizer/reports/power_taps.log; exit 1; }
+
+channelizer-check-ir: $(BUILD)/channelizer/reports/power_taps.toml flow/ir_drop.tcl
+	@echo "channelizer static drop at the taps, log in $(BUILD)/channelizer/reports/ir_drop.log"
+	@env $(call level_env,channelizer) $(channelizer_ir) CORNERS= CELL_LIB=$(CELL_LIB_TYP) \
+	  MACRO_LIBS='$(call sram_lib_typ,$(channelizer_MACROS)) $(call block_lib_corner,$(channelizer_BLOCK_LIBS),typ)' \
+	  IN=$(BUILD)/channelizer/final.odb TAPS=$< OUT=$(BUILD)/channelizer/reports/ir_drop.txt \
+	  $(RUN_PNR) -log $(BUILD)/channelizer/reports/ir_drop.log flow/ir_drop.tcl > /dev/null; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(BUILD)/channelizer/reports/ir_drop.log; exit $$status
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 clean:

@@ -7,9 +7,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Insertion counts the late derate. Skew is the spread of the arrivals themselves, so the derates
-# are taken off for it.
+# are taken off for it. A hardened block's flops count by the latency inside it that its view gives.
 proc latencies {file} {
-    report_clock_latency > $file
+    report_clock_latency -include_internal_latency > $file
     set text [read [set channel [open $file]]]
     close $channel
     set found {}

@@ -14,8 +14,11 @@ set_timing_derate -late 1.05 -net_delay
 # Test controls
 # Functional operation has the reset synchronizers in the path, so the bypass is held off.
 set_case_analysis 0 [get_ports test_mode]
-# Functional operation never shifts, so every flop takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# Functional operation never shifts, so every flop takes its functional input. The flow leaves
+# scan_en free, so that its repair also meets the scan paths that shift mode times.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -27,7 +30,7 @@ set_load 0.020 [all_outputs]
 # out 5.652 ns before the next edge.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set inputs [delete_from_list [all_inputs] [get_ports {core_clk test_mode scan_en}]]
+set inputs [delete_from_list [all_inputs] [get_ports {core_clk test_mode}]]
 set_input_delay {*}$outside -max 5.652 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 5.652 [all_outputs]

@@ -18,8 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 # Test controls
 # Functional operation has the reset synchronizers in the path, so the bypass is held off.
 set_case_analysis 0 [get_ports test_mode]
-# Functional operation never shifts, so every flop takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# Functional operation never shifts, so every flop takes its functional input. The flow leaves
+# scan_en free, so that its repair also meets the scan paths that shift mode times.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -42,7 +45,7 @@ set_output_delay {*}$outside -max 4.3 $dm_outputs
 set_output_delay {*}$outside -min 0.0 $dm_outputs
 
 # Core reset and test ports, 40% of core_clk
-set core_inputs [get_ports {core_rst_n scan_in[*]}]
+set core_inputs [get_ports {core_rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 3.478 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 3.478 [get_ports {scan_out[*]}]
@@ -73,3 +76,10 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 # Hold between asynchronous clocks has no meaning; the handshake synchronizers take the metastability.
 set_false_path -hold -from [get_clocks rg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rg_clk]
+
+# Scan inputs in function
+# A chain that lies in the dc_clk or rg_clk domain still shows a path from its scan input,
+# timed against core_clk from the mean clock arrival, into that domain, although scan_en keeps
+# the scan input from being taken. The path is bounded by one core period counted with both
+# clock latencies, since the port's delay already counts from the launching latency.
+set_max_delay 8.695 -from [get_ports {scan_in[*]}] -to [get_clocks {dc_clk rg_clk}]

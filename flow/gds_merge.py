@@ -8,7 +8,7 @@ import klayout.db as db
 
 def main():
     environment = os.environ
-    libraries = environment["CELL_GDS"].split() + environment["MACRO_GDS"].split()
+    libraries = environment["CELL_GDS"].split() + environment["MACRO_GDS"].split() + environment.get("BLOCK_GDS", "").split()
     layouts = []
     for path in libraries:
         layout = db.Layout()
@@ -18,7 +18,9 @@ def main():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = environment["LAYER_MAP"]
-    config.lef_files = [environment["TECH_LEF"], environment["CELL_LEF"]] + environment["MACRO_LEFS"].split()
+    # The reader takes relative LEF paths from the DEF's folder, so all are made absolute
+    lefs = [environment["TECH_LEF"], environment["CELL_LEF"]] + environment["MACRO_LEFS"].split()
+    config.lef_files = [os.path.abspath(path) for path in lefs]
     config.read_lef_with_def = False
     config.macro_layouts = layouts
     config.produce_labels = True
@@ -41,6 +43,33 @@ def main():
     missing = sorted(used - known - vias)
     if missing:
         sys.exit(f"{len(missing)} cells have no layout in {', '.join(libraries)}: {', '.join(missing[:10])}")
+
+    # A hardened block's GDS holds the kit's cells and SRAMs too, which come over as copies named
+    # CELL$N. Each copy that equals the kit's cell is replaced by it, so every cell stays one.
+    for layout in layouts[len(libraries) - len(environment.get("BLOCK_GDS", "").split()):]:
+        block = design.cell(layout.top_cell().name)
+        if block is None:
+            continue
+        before = block.child_instances()
+        merged = 0
+        for index in list(block.each_child_cell()):
+            copy = design.cell(index)
+            original = design.cell(copy.name.split("$")[0])
+            if "$" not in copy.name or original is None:
+                continue
+            if not db.LayoutDiff().compare(copy, original, db.LayoutDiff.Silent | db.LayoutDiff.SmartCellMapping):
+                continue
+            for parent in list(copy.each_parent_cell()):
+                for instance in design.cell(parent).each_inst():
+                    if instance.cell_index == copy.cell_index():
+                        instance.cell_index = original.cell_index()
+            if copy.parent_cells():
+                sys.exit(f"{copy.name} is still placed after its merge into {original.name}")
+            copy.prune_cell()
+            merged += 1
+        if block.child_instances() != before or block.child_instances() != layout.top_cell().child_instances():
+            sys.exit(f"{block.name} has {block.child_instances()} instances after the merge, its GDS {layout.top_cell().child_instances()}")
+        print(f"{block.name}: {merged} copies of the kit's cells merged, {before} instances kept")
 
     # Density fill, drawn apart from the design, goes into the top cell as it is
     if environment.get("FILL"):

@@ -20,6 +20,44 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "edge diodes: $diodes"
+
+# The same at the hardened blocks named, whose views carry no gate or driver behind a pin: a
+# diode just outside each input pin, and one beside every gate that an output pin drives
+if {[info exists ::env(DIODE_BLOCKS)]} {
+    set block_diodes 0
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(DIODE_BLOCKS)} continue
+        set outline [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal]} {
+                set pin [$iterm getBBox]
+                set x [$pin xMin]
+                set y [expr {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax] ? [$outline yMin] - $row_height : [$outline yMax]}]
+                set places [list [list $x $y]]
+            } elseif {[$iterm isOutputSignal]} {
+                set places {}
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                    set box [[$load getInst] getBBox]
+                    lappend places [list [$box xMin] [$box yMin]]
+                }
+            } else {
+                continue
+            }
+            foreach place $places {
+                set diode [odb::dbInst_create $block $diode_master "block_diode_$block_diodes"]
+                $diode setLocation {*}$place
+                $diode setPlacementStatus PLACED
+                [$diode findITerm $::env(DIODE_PIN)] connect $net
+                incr block_diodes
+            }
+        }
+    }
+    puts "block diodes: $block_diodes"
+}
 global_connect
 detailed_placement
 check_placement -verbose

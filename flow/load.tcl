@@ -24,7 +24,34 @@ if {[file extension $::env(IN)] eq ".v"} {
 } else {
     read_db $::env(IN)
 }
+# Other modes of a level, timed and repaired beside the main one once the clock tree is built. Naming
+# the main mode drops what was read into it, so its constraints are read again.
+proc read_other_modes {} {
+    if {![info exists ::env(OTHER_MODES)]} return
+    set_mode $::env(MAIN_MODE)
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    # A mode's scenes come first, since its port budgets count from the tree's arrival in them
+    foreach {mode sdc} $::env(OTHER_MODES) {
+        set_mode $mode
+        foreach corner $::env(CORNERS) {
+            set suffix [expr {$corner eq [lindex $::env(CORNERS) 0] ? "" : "_[string toupper $corner]"}]
+            define_scene ${mode}_$corner -mode $mode -liberty [list $::env(CELL_LIB$suffix) {*}$::env(MACRO_LIBS$suffix)]
+        }
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode $::env(MAIN_MODE)
+}
+
+# A level whose stages behind the clock tree time it as built gets propagated clocks there, and the
+# port budgets that count from the tree's arrival
+if {[info exists ::env(TREE_BUILT)]} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
+if {[info exists ::env(TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+    read_other_modes
+}
 source $::env(RC_FILE)
 
 set block [ord::get_db_block]

@@ -37,6 +37,9 @@ if {$::env(PDN_BLOCK_CELLS) ne ""} {
 
 pdngen -failed_via_report $::env(REPORTS)/pdn.failed_vias.txt
 
+# The level's own additions to the grid
+if {[info exists ::env(PDN_EXTRA)]} { source $::env(PDN_EXTRA) }
+
 # Each supply net is one connected grid
 check_power_grid -net VDD -floorplanning -error_file $::env(REPORTS)/pdn.VDD.errors.txt
 check_power_grid -net VSS -floorplanning -error_file $::env(REPORTS)/pdn.VSS.errors.txt

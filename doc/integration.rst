@@ -46,7 +46,7 @@ Clocks and resets
 The three clocks are asynchronous to each other. The chip's clock tree should bring
 core_clk to the block's core_clk pin with the latency the top's Liberty view gives, so
 that the block's own port budgets hold. core_rst_n is synchronized inside, assertion
-included, so core_clk must run for at least four cycles while core_rst_n is low. dc_rst_n
+included, so core_clk must run for at least five cycles while core_rst_n is low. dc_rst_n
 and rg_rst_n assert asynchronously and release through synchronizers.
 
 Partition budgets

@@ -26,7 +26,7 @@ Top-level ports
      - in
      - 1
      - core_clk
-     - core reset, active low; hold at least 4 core_clk cycles with the clock running
+     - core reset, active low; hold at least 5 core_clk cycles with the clock running
    * - dc_clk
      - in
      - 1

@@ -340,11 +340,12 @@ synchronizer passes its raw port straight through.
    * - reset
      - what it does
    * - core_rst_n
-     - The core logic and all four partitions reset. Assertion is synchronized: the
-       coefficient SRAMs' enables are turned off two core_clk edges after the port falls
-       and the core logic resets on the third, so that no enabled coefficient access is
-       cut and the coefficients survive. core_clk must run for four cycles with the
-       port low. Release takes two edges. Afterwards CONTROL.enable is 0, the history
+     - The core logic and all four partitions reset. Assertion is synchronized through a
+       two-flop synchronizer: the coefficient SRAMs' enables are turned off three core_clk
+       edges after the port falls and the core logic resets on the fourth, so that no
+       enabled coefficient access is cut and the coefficients survive. The partitions'
+       own synchronizers assert at once, since they clear their SRAMs anyway. core_clk
+       must run for five cycles with the port low. Release takes three edges. Afterwards CONTROL.enable is 0, the history
        is cleared again, both frame-buffer halves are free, and each partition clears
        its SRAMs. Both dc_fifo pointers clear. A register request that was waiting in
        the bridge is carried out once the core is out of reset, if rg_req is still high.

@@ -116,6 +116,22 @@ for {set chain 0} {$chain < $count} {incr chain} {
     set last_domain [clock_root [[lindex $members end] findITerm $::env(FLOP_CLOCK_PIN)]]
     if {$first_domain ne $largest && $last_domain eq $largest} { set members [lreverse $members] }
 
+    # No lockup latch may follow a synchronizer's first stage, whose output must feed its second
+    # stage alone: a first stage just ahead of a change of domain trades places with the flop
+    # before it in its own domain
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        set here [lindex $members $index]
+        set before [lindex $members [expr {$index - 1}]]
+        if {[clock_root [$here findITerm $::env(FLOP_CLOCK_PIN)]] eq [clock_root [$before findITerm $::env(FLOP_CLOCK_PIN)]]} continue
+        if {[$before getName] ni $first_stages} continue
+        set swap [expr {$index - 2}]
+        while {$swap >= 0 && [[lindex $members $swap] getName] in $first_stages} { incr swap -1 }
+        if {$swap < 0} { error "chain $chain has no flop to trade with [$before getName]" }
+        set other [lindex $members $swap]
+        set members [lreplace $members $swap $swap $before]
+        set members [lreplace $members [expr {$index - 1}] [expr {$index - 1}] $other]
+    }
+
     # The last flop must not be a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
     while {$last > 0 && [[lindex $members $last] getName] in $first_stages} { incr last -1 }

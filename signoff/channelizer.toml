@@ -70,3 +70,44 @@ reason = "test_mode bypasses the synchronizer only for scan shift, exercised by 
 module = "core_reset_sync"
 text = ["test_mode ? 1'b0 : quiet_q", "test_mode ? rst_n_in : held_n"]
 reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"
+
+# Crossings between the three clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dc_fifo.write_gray", "u_dc_fifo.read_gray", "u_dc_fifo.drop_toggle", "u_reg_bridge.port_req", "u_reg_bridge.core_busy", "u_reg_bridge.core_done"]
+reason = "Gray-coded FIFO pointers, the drop toggle and the bridge's request, busy and done levels, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.held_n", "u_dc_reset_sync.synced"]
+reason = "each domain's synchronized reset enters the other domain's reset synchronizer, so that either reset clears both FIFO pointers and both bridge sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dc_fifo.words"]
+to = ["u_dc_fifo.smp_data"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.port_addr", "u_reg_bridge.port_write", "u_reg_bridge.port_wdata"]
+to = ["u_reg_bridge.reg_addr", "u_reg_bridge.reg_write", "u_reg_bridge.reg_wdata"]
+reason = "request fields, held by the port side while its request is up and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.rdata"]
+to = ["u_reg_bridge.rg_rdata"]
+reason = "read data, held by the core while done is up and taken by the port side on the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_bridge.port_addr", "u_dc_fifo.words"]
+to = ["scan_out"]
+reason = "in function a scan output carries the last flop of its chain, which nothing reads; scan_en is 0 and the chains only shift in shift mode, where every clock port is the one test clock"
+
+# Lockup latches where a top chain passes from one clock domain to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains on the scan chains, open while the launching clock is low"

@@ -321,8 +321,8 @@ module channelizer_tb;
         end
         core_settled = power_on_done && core_high_edges >= 3;
 
-        // The core resets at the third edge with its reset port low, so the output is idle from the fourth
-        if (core_low_edges >= 4 && dm_valid !== 1'b0) fail($sformatf("dm_valid is %b while the core is in reset", dm_valid));
+        // The core resets at the fourth edge with its reset port low, so the output is idle from the fifth
+        if (core_low_edges >= 5 && dm_valid !== 1'b0) fail($sformatf("dm_valid is %b while the core is in reset", dm_valid));
     end
 
     // Port rule checks
@@ -811,8 +811,8 @@ module channelizer_tb;
         if (sample_next >= 5 * FRAME_SAMPLES - 1) fail("coefficient restored too late for frame 4");
     endtask
 
-    // The core logic resets only at the third core_clk edge with core_rst_n low, so an output offered
-    // against dm_ready low must still be on the port after the second
+    // The core logic resets only at the fourth core_clk edge with core_rst_n low, so an output offered
+    // against dm_ready low must still be on the port after the third
     task automatic core_reset_with_output_held();
         int unsigned waited;
         ready_hold = 1'b1;
@@ -825,9 +825,9 @@ module channelizer_tb;
         end
         #(core_period_ns / 3.0);
         core_rst_n = 1'b0;
-        repeat (2) @(posedge core_clk);
+        repeat (3) @(posedge core_clk);
         #(core_period_ns / 3.0);
-        if (dm_valid !== 1'b1) fail("dm_valid fell before the third core_clk edge of the core reset");
+        if (dm_valid !== 1'b1) fail("dm_valid fell before the fourth core_clk edge of the core reset");
         repeat (2) @(posedge core_clk);
         ready_hold = 1'b0;
     endtask

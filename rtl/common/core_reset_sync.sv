@@ -1,9 +1,9 @@
 // Core reset with synchronous assertion, so the SRAM enables can be quieted first
 //
-// The raw reset is sampled once. quiet rises at the second edge that sees the port low
-// and rst_n_out falls one edge later, so no enabled SRAM access is cut by the reset.
-// Both return at the second edge with the port high. There is no asynchronous clear,
-// because assertion has to wait for the quiet cycle, so the clock must run meanwhile.
+// The raw reset passes a two-flop synchronizer. quiet rises at the third edge that sees the
+// port low and rst_n_out falls one edge later, so no enabled SRAM access is cut by the reset.
+// Both return at the third edge with the port high. There is no asynchronous clear, because
+// assertion has to wait for the quiet cycle, so the clock must run meanwhile.
 module core_reset_sync (
     input  logic clk,
     input  logic rst_n_in,
@@ -13,13 +13,15 @@ module core_reset_sync (
 );
 
     logic sample_n;
+    logic synced_n;
     logic quiet_q;
     logic held_n;
 
     always_ff @(posedge clk) begin
         sample_n <= rst_n_in;
-        quiet_q  <= !sample_n;
-        held_n   <= sample_n || !quiet_q;
+        synced_n <= sample_n;
+        quiet_q  <= !synced_n;
+        held_n   <= synced_n || !quiet_q;
     end
 
     assign quiet     = test_mode ? 1'b0 : quiet_q;

@@ -442,9 +442,11 @@ the test enable on scan_en.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 65f303d (three MAC lanes, 26 scan ports). The first whole
-sign-off runs called for no RTL change: their fixes were in the flow and the
-constraints. A later RTL change needs a reason from a report, a review or a failing
+The RTL was frozen at commit 65f303d (three MAC lanes, 26 scan ports). The first whole
+sign-off of the top then called for one change: its crossing check found the core
+reset synchronizer's first stage feeding two flops, and the synchronizer became a plain
+two-flop chain ahead of the quiet and reset flops (commit 69a032e, at which the RTL is
+frozen now). A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded in runs/.
 
 Verification

@@ -65,10 +65,61 @@ did not produce that figure.
      - 25,549
      - 443,541
 
-Hold is shown before any hold repair: the tree is not built at placement.
+   * - routed, first sign-off
+     - canceller
+     - 940d567
+     - sign-off, 5 checks failing
+     - +0.724
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - -
+     - 252,320
+   * - routed, sign-off OPEN
+     - canceller
+     - 69a032e
+     - sign-off OPEN (TopMetal2 density)
+     - +0.792
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 17,817
+     - 258,410
+   * - routed top, slack run
+     - channelizer
+     - c120f8e
+     - final, sign-off slack -0.183 (2 endpoints)
+     - -0.183
+     - -0.314
+     - +0.110
+     - 1 edge
+     - 0
+     - 28,447
+     - 471,405
+   * - routed top, whole sign-off
+     - channelizer
+     - 69a032e
+     - sign-off (runs/channelizer_signoff.rst)
+     - +0.357 flat
+     - 0
+     - +0.006 flat
+     - 0
+     - 0
+     - 29,183
+     - 478,976
+
+Hold is shown before any hold repair where the stage is placement, since the tree is
+not built there. DRC is the router's count; the kit's DRC deck is in each level's
+sign-off record.
 
 Records
 -------
 
 * `MAC lanes <mac_lanes.rst>`_: the sizing parameter set from the first synthesis.
 * `Scan chains <scan_chains.rst>`_: chain counts that balance the top's ports.
+* `Canceller sign-off <canceller_signoff.rst>`_: the partition's two whole runs.
+* `Top back end <top_backend.rst>`_: supply bridges, trees balanced to the partitions,
+  scan ports against other domains.
+* `Channelizer sign-off <channelizer_signoff.rst>`_: the top's whole run.

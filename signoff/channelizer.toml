@@ -46,6 +46,7 @@ name = "canceller"
 lef = "$views/canceller.lef"
 gds = "build/canceller/final.gds"
 lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
+report = "build/signoff/canceller/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -23,11 +23,61 @@ open items; see [What is closed and what is open](#what-is-closed-and-what-is-op
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures are from commit 69a032e's build (the sign-off configuration of the top as in the
+commit that follows it). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3%
+setup uncertainty, and hold at the fast corner (1.32 V, -40 C), with extracted
+parasitics. "sign-off" is the `signoff` command's whole run, "flat" the project's own
+timing of the top with the four partitions as their netlists and parasitics
+(checks/flat_timing.tcl).
+
+| target | required | canceller | channelizer | source |
+|---|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) | setup +0.792 ns | flat setup +0.357 ns | sign-off; flat |
+| hold, fast corner | no violation | +0.031 ns | flat +0.006 ns | sign-off; flat |
+| shift mode at 20 MHz | met | setup +14.35, hold +0.031 ns | flat setup +17.93, hold +0.006 ns | sign-off; flat |
+| clock insertion | 5.1 ns, 2.7 ns of it in a partition | 2.16 ns (sign-off), 2.31 ns flat | 4.61 ns flat | flat |
+| clock skew, all levels | 0.7 ns | 0.09 ns | 0.36 ns flat | sign-off; flat |
+| backlogged channel interval | at most 64 cycles | 51 | | bench, workload run |
+| port to last weight write | at most 60 cycles | 50, an assertion in every run | | bench |
+| utilization | 52% per partition | 52.2% | 76.3% of the core, partitions included | sign-off; flow |
+| outline | 2:1 partition | die 1,471.2 x 748.4 um | core 6,095.0 x 1,152.9 um | sign-off; flow |
+| channels between partitions | at most 40 um | | 30 um | flow/channelizer.mk |
+| IR drop at the workload's power | 0.6% partition, 1.0% top | 0.024% | passes at five taps per rail | sign-off |
+| decap | at least 5% of cell area | 39.8% | 38.4% | checks/decap.tcl |
+| spare cells | every flop within 150 um | 127.1 um | 138.3 um | checks/spare_cells.tcl |
+| scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 (5.9%) | scan shift simulation: all intact |
+| antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
+| DRC, LVS | clean on the filled, merged GDS | LVS clean; DRC clean but TopMetal2 density | see below | sign-off |
+| placed cells | about 18,000 per partition | 17,817 | 29,183 (top logic) | sign-off; flow |
+| power at the workload | | 8.30 mW | | sign-off |
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed: the specification and interface, the review table (R1 to R10 and the second
+round's S1 to S6, each with its run), the bit-exact model and its ten bench cases, the
+full RTL of both levels, the self-checking bench (ten runs, all passing from random
+register and memory contents, 26 of 30 and 29 of 30 mutants caught, every RTL line
+covered), constraints by mode, and the flow of both levels to a filled GDS with views.
+The canceller's whole sign-off run passes 27 checks. The project's own checks pass:
+flat timing in both modes at both corners, insertion and skew, the scan shift through
+all 26 chains of the netlist, the X-start simulation of both levels on RTL and netlist,
+utilization, decap, spare distance and chain balance.
+
+Open, each in signoff/pending with its reason:
+
+* The partition's own GDS has no TopMetal2, so the kit's global TopMetal2 density rule
+  (TM2.c, 25%) fails on the partition alone. TopMetal2 is the top's layer, and the
+  merged top GDS meets the rule (34.9% in the flow's density check).
+* Because of that row the partition's run is OPEN, not PASS, and the top cannot take the
+  partition as signed off: its lvs item inside the partition and its levels check stay
+  open.
+* The top's whole run of commit 69a032e failed one crossing entry that named the chain
+  ends of the old stitch; the entry was corrected in the next commit and the crossings
+  check was run again on its own (runs/channelizer_signoff.rst).
+
+The RTL is frozen at commit 69a032e, whose core reset synchronizer change was called
+for by the top's crossing check. The locked planned sizes (36,000 and 28,000 cells) are
+twice the statement of work's estimates; the design is sized to the estimates.
 
 ## Layout of the repository
 

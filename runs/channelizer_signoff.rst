@@ -39,7 +39,10 @@ Results of the run on 69a032e
   partition's GDS as signed off. The configuration now points at the partition's
   report, and the item stands in signoff/pending, as does the levels check that
   follows from it.
-* drc: see the last lines below.
+* drc: the kit's deck with its extra rules on the 7 mm2 merged die had not finished
+  when the session's time ran out, so the top's DRC is unchecked by this run; the
+  density deck alone passed every rule on the merged GDS in the flow's own check
+  (TopMetal2 34.9%, Activ 35.5%, Metal1 35.1%).
 
 The project's own checks on the same build:
 

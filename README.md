@@ -47,7 +47,7 @@ timing of the top with the four partitions as their netlists and parasitics
 | spare cells | every flop within 150 um | 127.1 um | 138.3 um | checks/spare_cells.tcl |
 | scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 (5.9%) | scan shift simulation: all intact |
 | antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
-| DRC, LVS | clean on the filled, merged GDS | LVS clean; DRC clean but TopMetal2 density | see below | sign-off |
+| DRC, LVS | clean on the filled, merged GDS | LVS clean; DRC clean but TopMetal2 density | LVS clean but inside the partition; DRC run unfinished, density deck clean | sign-off; flow |
 | placed cells | about 18,000 per partition | 17,817 | 29,183 (top logic) | sign-off; flow |
 | power at the workload | | 8.30 mW | | sign-off |
 
@@ -74,6 +74,10 @@ Open, each in signoff/pending with its reason:
 * The top's whole run of commit 69a032e failed one crossing entry that named the chain
   ends of the old stitch; the entry was corrected in the next commit and the crossings
   check was run again on its own (runs/channelizer_signoff.rst).
+* The kit's DRC deck, extra rules included, on the top's merged 7 mm2 GDS had not
+  finished when the session ended, so the top's DRC is not yet checked by the sign-off.
+  The density deck passed on the merged GDS in the flow.
+* Fast-corner hold inside the partitions is met by only 6 ps in the flat timing.
 
 The RTL is frozen at commit 69a032e, whose core reset synchronizer change was called
 for by the top's crossing check. The locked planned sizes (36,000 and 28,000 cells) are

@@ -41,7 +41,7 @@ Results of the run on 69a032e
   follows from it.
 * drc: the kit's deck with its extra rules on the 7 mm2 merged die had not finished
   when the session's time ran out, so the top's DRC is unchecked by this run; the
-  density deck alone passed every rule on the merged GDS in the flow's own check
+  density deck alone passed every rule on the merged GDS of the build of commit d802103
   (TopMetal2 34.9%, Activ 35.5%, Metal1 35.1%).
 
 The project's own checks on the same build:

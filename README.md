@@ -47,7 +47,7 @@ timing of the top with the four partitions as their netlists and parasitics
 | spare cells | every flop within 150 um | 127.1 um | 138.3 um | checks/spare_cells.tcl |
 | scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 (5.9%) | scan shift simulation: all intact |
 | antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
-| DRC, LVS | clean on the filled, merged GDS | LVS clean; DRC clean but TopMetal2 density | LVS clean but inside the partition; DRC run unfinished, density deck clean | sign-off; flow |
+| DRC, LVS | clean on the filled, merged GDS | LVS clean; DRC clean but TopMetal2 density | LVS clean but inside the partition; DRC run unfinished, density deck clean at d802103 | sign-off; flow |
 | placed cells | about 18,000 per partition | 17,817 | 29,183 (top logic) | sign-off; flow |
 | power at the workload | | 8.30 mW | | sign-off |
 
@@ -67,7 +67,7 @@ Open, each in signoff/pending with its reason:
 
 * The partition's own GDS has no TopMetal2, so the kit's global TopMetal2 density rule
   (TM2.c, 25%) fails on the partition alone. TopMetal2 is the top's layer, and the
-  merged top GDS meets the rule (34.9% in the flow's density check).
+  merged top GDS meets the rule (34.9% in the density check of commit d802103's build).
 * Because of that row the partition's run is OPEN, not PASS, and the top cannot take the
   partition as signed off: its lvs item inside the partition and its levels check stay
   open.
@@ -76,7 +76,7 @@ Open, each in signoff/pending with its reason:
   check was run again on its own (runs/channelizer_signoff.rst).
 * The kit's DRC deck, extra rules included, on the top's merged 7 mm2 GDS had not
   finished when the session ended, so the top's DRC is not yet checked by the sign-off.
-  The density deck passed on the merged GDS in the flow.
+  The density deck passed on the merged GDS of the build of commit d802103.
 * Fast-corner hold inside the partitions is met by only 6 ps in the flat timing.
 
 The RTL is frozen at commit 69a032e, whose core reset synchronizer change was called

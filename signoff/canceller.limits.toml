@@ -1,6 +1,8 @@
 # Canceller partition: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
+# A ceiling on synthesized size, not the planned size: twice the specification's estimate of
+# about 18,000 cells, since synthesis settings alone move the count by half.
 cells = 36000
 
 [limits]
@@ -10,8 +12,9 @@ ir_drop_pct = 0.6
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+# The kit's density rules are global rules of the filled chip. The partition carries no
+# TopMetal2, which is the top's supply layer and runs over it, so density is judged on the
+# top's filled, merged GDS, which holds every partition.
 
 [[timing.clock]]
 name = "core_clk"
@@ -24,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline: the partition at 52% utilization, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 1120000

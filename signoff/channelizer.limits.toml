@@ -1,6 +1,8 @@
 # Channelizer top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
+# A ceiling on synthesized size, not the planned size: twice the specification's estimate of
+# about 14,000 cells, since synthesis settings alone move the count by half.
 cells = 28000
 
 [limits]
@@ -10,6 +12,7 @@ ir_drop_pct = 1.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# The kit's density rules, on the filled GDS merged with the four partitions
 [decks]
 density = true
 
@@ -85,3 +88,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_channel_interval_cycles"
 max = 64
+
+# Outline: four partitions in a row along the north edge, channels of at most 40 um, and the
+# strip of the top's own logic and SRAMs below them
+[[goal]]
+figure = "die_area_um2"
+max = 7250000

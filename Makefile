@@ -52,6 +52,7 @@ level_env = \
   SDC=$($(1)_SDC) \
   SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
   RC_FILE=$(RC_FILE) \
+  EXTRACTION_RULES=$(EXTRACTION_RULES) \
   REPORTS=$(BUILD)/$(1)/reports \
   $(common_settings)
 
@@ -133,7 +134,7 @@ $(1)-pictures: $(foreach stage,2_floorplan 4_pdn 7_detail_place,$(BUILD)/$(1)/re
 endef
 
 # Back end of a level: spare cells, clock tree, decap, routing and fill
-BACKEND_STAGES := spares clock_tree decap global_route detail_route fill route final checks
+BACKEND_STAGES := spares clock_tree decap global_route detail_route route_repair fill route final checks
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(BACKEND_STAGES)))
 
 # A partition's view of another corner, named after the slow one
@@ -142,13 +143,24 @@ block_lib_corner = $(subst _slow.lib,_$(2).lib,$(1))
 # Checks of a final layout, unless the level names its own
 FINAL_CHECKS := clock-slow clock-fast utilization decap spare_cells scan
 
+# Final timing of one mode at one corner. $(1) level, $(2) mode, $(3) corner
+define timing_rule
+$(BUILD)/$(1)/reports/final_$(2)_$(3).summary.txt: $(BUILD)/$(1)/final_$(3).spef flow/timing.tcl constraints/$(1)_$(2).sdc
+	@echo "$(1) timing of $(2) at $(3): openroad, log in $(BUILD)/$(1)/reports/final_$(2)_$(3).log"
+	@env $$(call level_env,$(1)) CELL_LIB=$$(call corner_cell_lib,$(3)) \
+	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$(3)) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),$(3))' \
+	  SDC=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) IN=$(BUILD)/$(1)/final.def SPEF=$$< \
+	  $$(RUN_TIMER) -log $(BUILD)/$(1)/reports/final_$(2)_$(3).log flow/timing.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/reports/final_$(2)_$(3).log; exit 1; }
+endef
+
 define backend_rules
 $(call layout_stage,$(1),spares,7_detail_place.odb,8_spares,flow/spare_cells.tcl)
 $(call layout_stage,$(1),clock_tree,8_spares.odb,9_clock_tree,flow/clock_tree.tcl)
 $(call layout_stage,$(1),decap,9_clock_tree.odb,10_decap,flow/decap.tcl)
 $(call layout_stage,$(1),global_route,10_decap.odb,11_global_route,flow/global_route.tcl)
 $(call layout_stage,$(1),detail_route,11_global_route.odb,12_detail_route,flow/detail_route.tcl)
-$(call layout_stage,$(1),fill,12_detail_route.odb,13_fill,flow/fill_cells.tcl)
+$(call layout_stage,$(1),route_repair,12_detail_route.odb,12_route_repair,flow/route_repair.tcl)
+$(call layout_stage,$(1),fill,12_route_repair.odb,13_fill,flow/fill_cells.tcl)
 $(call layout_stage,$(1),final,13_fill.odb,final,flow/final.tcl)
 
 $(1)-route: $(1)-fill
@@ -163,15 +175,10 @@ $(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.spef
 	@grep -q '^\*C_UNIT 1 PF' $$< || { echo "$$<: no capacitance unit of 1 PF to scale"; exit 1; }
 	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(RC_SCALE_$$*) PF/' $$< > $$@
 
-# Timing at each corner in a session of its own, on the SDC and propagated clocks
-$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final_%.spef flow/timing.tcl $$($(1)_SDC)
-	@echo "$(1) timing at $$*: openroad, log in $(BUILD)/$(1)/reports/final_$$*.log"
-	@env $$(call level_env,$(1)) CELL_LIB=$$(call corner_cell_lib,$$*) \
-	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$*) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),$$*)' \
-	  CORNER=$$* IN=$(BUILD)/$(1)/final.def SPEF=$$< \
-	  $$(RUN_TIMER) -log $(BUILD)/$(1)/reports/final_$$*.log flow/timing.tcl > /dev/null || { tail -20 $(BUILD)/$(1)/reports/final_$$*.log; exit 1; }
+# Timing of each mode at each corner in a session of its own, on the SDC and propagated clocks
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call timing_rule,$(1),$(mode),$(corner)))))
 
-$(1)-timing: $(foreach corner,slow fast,$(BUILD)/$(1)/reports/final_$(corner).summary.txt)
+$(1)-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/$(1)/reports/final_$(mode)_$(corner).summary.txt))
 	@cat $$^
 
 # GDS: the DEF with the kit's cell and SRAM layouts and the partitions' own, then density fill

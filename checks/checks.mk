@@ -165,3 +165,34 @@ handoff: $(foreach level,canceller channelizer,$(BUILD)/$(level)/pin_order.csv)
 .PHONY: signoff
 signoff:
 	@checks/signoff.sh
+
+# Local cell density, congestion, timing and static drop of a routed stage, for comparing placements
+SPREAD_STAGE ?= 11_global_route
+define spread_rule
+.PHONY: $(1)-spread
+$(1)-spread: $(BUILD)/$(1)/$(SPREAD_STAGE).odb checks/placement_spread.tcl
+	@env $$(call level_env,$(1)) TREE_BUILT=1 BIN=40 PARASITICS=-global_routing SUPPLY_VOLTAGE=1.08 IN=$$< \
+	  $$(RUN_PNR) -log $(BUILD)/$(1)/reports/spread.log checks/placement_spread.tcl > /dev/null; \
+	  status=$$$$?; grep -E '^(FIGURE|FAIL)|Error' $(BUILD)/$(1)/reports/spread.log; \
+	  grep -A8 'Final congestion report' $(BUILD)/$(1)/$(SPREAD_STAGE).log; exit $$$$status
+endef
+$(foreach level,canceller channelizer,$(eval $(call spread_rule,$(level))))
+
+# Hold at the fast corner as the flow's repair at global route estimated it, against the
+# extraction of the final layout, endpoint by endpoint
+define hold_correlation_rule
+.PHONY: $(1)-hold-correlation
+$(1)-hold-correlation: $(BUILD)/$(1)/11_global_route.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef checks/hold_correlation.tcl checks/hold_gap.py
+	@mkdir -p $(OWN)/$(1)
+	@for stage in global_route final; do \
+	  env $$(call level_env,$(1)) CORNERS='slow fast' \
+	    CELL_LIB_SLOW=$(CELL_LIB) MACRO_LIBS_SLOW='$$(call sram_lib,$$($(1)_MACROS)) $$($(1)_BLOCK_LIBS)' \
+	    CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST='$$(call sram_lib_fast,$$($(1)_MACROS)) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),fast)' \
+	    IN=$$$$(if [ $$$$stage = final ]; then echo $(BUILD)/$(1)/final.def; else echo $(BUILD)/$(1)/11_global_route.odb; fi) \
+	    PARASITICS=$$$$(if [ $$$$stage = final ]; then echo $(BUILD)/$(1)/final_%s.spef; else echo global_routing; fi) \
+	    OUT=$(OWN)/$(1)/hold_$$$$stage.csv \
+	    $$(RUN_PNR) -log $(OWN)/$(1)/hold_$$$$stage.log checks/hold_correlation.tcl > /dev/null || { tail -5 $(OWN)/$(1)/hold_$$$$stage.log; exit 1; }; \
+	done
+	@python3 checks/hold_gap.py $(OWN)/$(1)/hold_global_route.csv $(OWN)/$(1)/hold_final.csv
+endef
+$(foreach level,canceller channelizer,$(eval $(call hold_correlation_rule,$(level))))

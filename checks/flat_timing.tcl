@@ -39,8 +39,6 @@ if {$::env(TOP_TREE) && [llength $bare]} { fail "[llength $bare] loaded drivers 
 # Clocks are ideal until the top's tree is built. An unbuffered clock net of the placed top would
 # give a latency of 10 ns, and OpenSTA cannot propagate the partitions' trees alone.
 set ::clock_tree_built $::env(TOP_TREE)
-# The constraints are read as the sign-off reads them, with its mode named
-set ::env(SIGNOFF_MODE) $::env(MODE)
 read_sdc $::env(SDC)
 if {$::env(TOP_TREE)} { set_propagated_clock [all_clocks] }
 

@@ -43,7 +43,9 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # Instances by kind
 set macros {}
@@ -145,8 +147,11 @@ verdict clock_root [expr {!$covered && $off_middle < 0.15}] \
 # Macros: place and orientation by level
 set macro_faults {}
 if {$level eq "canceller"} {
-    set aspect [expr {$core_width / $core_height}]
-    verdict aspect [expr {abs($aspect - [setting ASPECT]) < 0.02}] [format "core %.1f x %.1f um, %.3f : 1" $core_width $core_height $aspect]
+    # The die is the outline the top sees: its width within one site of the aspect times its height
+    set wanted [setting DIE_ASPECT]
+    set off [expr {abs($die_width - $wanted * $die_height)}]
+    verdict aspect [expr {$off <= $site_width}] \
+        [format "die %.2f x %.2f um, %.4f : 1, %.2f um from %s : 1" $die_width $die_height [expr {$die_width / $die_height}] $off $wanted]
     set target [setting UTILIZATION]
     verdict utilization [expr {$utilization <= $target + 1.0 && $utilization >= $target - 8.0}] \
         [format "%.1f%% of the core, target %s%% once the tree and repairs are in" $utilization $target]

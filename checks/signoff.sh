@@ -29,9 +29,16 @@ step() {
 step canceller-layout make canceller-final canceller-abstract
 step channelizer-layout make channelizer-final
 
-# The sign-off command, one whole run at a time
-step canceller-signoff signoff run signoff/canceller.toml --out build/signoff/canceller
-step channelizer-signoff signoff run signoff/channelizer.toml --out build/signoff/channelizer
+# The sign-off command, one whole run at a time. It exits 0 on OPEN and PARTIAL too, so a level
+# counts as passed only when its last line is the verdict SIGNOFF PASS.
+signed_off() {
+    local level=$1
+    signoff run signoff/$level.toml --out build/signoff/$level | tee "$out/$level.verdict"
+    local status=${PIPESTATUS[0]}
+    ((status == 0)) && [[ $(tail -1 "$out/$level.verdict") == "SIGNOFF PASS" ]]
+}
+step canceller-signoff signed_off canceller
+step channelizer-signoff signed_off channelizer
 
 # Targets that the command does not measure
 step canceller-checks make canceller-checks

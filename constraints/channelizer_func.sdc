@@ -18,11 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 # Test controls
 # Functional operation has the reset synchronizers in the path, so the bypass is held off.
 set_case_analysis 0 [get_ports test_mode]
-# Functional operation never shifts, so every flop takes its functional input. The flow leaves
-# scan_en free, so that its repair also meets the scan paths that shift mode times.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Functional operation never shifts, so every flop takes its functional input. The scan paths
+# are timed and repaired in the shift mode, which the flow carries beside this one.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

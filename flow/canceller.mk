@@ -5,10 +5,10 @@ canceller_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 canceller_SDC := constraints/canceller_func.sdc
 canceller_BLACKBOXES :=
 
-# Floorplan: a 2:1 core at 52% of cells and macros once the tree and repairs have grown the cells
+# Floorplan: a 2:1 die at 52% of cells and macros once the tree and repairs have grown the cells
 canceller_floorplan = \
   UTILIZATION=52 \
-  ASPECT=2 \
+  DIE_ASPECT=2 \
   CELL_GROWTH=1.15 \
   CORE_MARGIN='4.8 7.56' \
   MACRO_HALO='10 10' \
@@ -45,8 +45,11 @@ canceller_detail_place = \
   REPAIR_SETUP=1 \
   SETUP_MARGIN=0
 
-# Timing views of the corners that the back end repairs at; hold is judged at both
+# Timing views of the corners that the back end repairs at; hold is judged at both. Behind the clock
+# tree scan shift is timed too.
 canceller_corners = \
+  MAIN_MODE=func \
+  OTHER_MODES='shift constraints/canceller_shift.sdc' \
   CORNERS='slow fast' \
   CELL_LIB_FAST=$(CELL_LIB_FAST) \
   MACRO_LIBS_FAST='$(call sram_lib_fast,$(canceller_MACROS))'
@@ -83,6 +86,8 @@ canceller_clock_tree = \
 # plain fill has too little active area and Metal1 for the kit's density minimums of both, and
 # filler squares do not fit between the rails of a row.
 canceller_decap = \
+  TREE_BUILT=1 \
+  $(canceller_corners) \
   DECAP_CELLS='sg13g2_decap_*' \
   DECAP_SHARE=40 \
   DECAP_MIN_SHARE=5 \
@@ -91,6 +96,7 @@ canceller_decap = \
 
 # Global route with repair and antenna diodes
 canceller_global_route = \
+  TREE_BUILT=1 \
   $(canceller_corners) \
   DIODE_CELL=sg13g2_antennanp \
   DIODE_PIN=A \
@@ -102,20 +108,27 @@ canceller_global_route = \
   HOLD_BUFFER_PERCENT=20 \
   ANTENNA_MARGIN=30
 
-# Detailed route and fill
+# Detailed route, repair on its extracted parasitics, and fill
 canceller_detail_route = \
+  TREE_BUILT=1 \
+  $(canceller_corners)
+
+canceller_route_repair = \
+  TREE_BUILT=1 \
   $(canceller_corners) \
-  EXTRACTION_RULES=$(EXTRACTION_RULES)
+  ROUTED_REPAIR_ROUNDS=3 \
+  ROUTED_HOLD_MARGIN=0.05 \
+  ROUTED_SETUP_MARGIN=0
 
 canceller_fill = \
+  TREE_BUILT=1 \
   $(canceller_corners) \
-  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
-  EXTRACTION_RULES=$(EXTRACTION_RULES)
+  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'
 
 canceller_final = \
+  TREE_BUILT=1 \
   $(canceller_corners) \
-  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
-  EXTRACTION_RULES=$(EXTRACTION_RULES)
+  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'
 
 # Checks of the final layout. The partition's share of the chip's 0.7 ns of skew is half of it, and the
 # rest is the top's tree and the balance between partitions.

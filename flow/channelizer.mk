@@ -107,6 +107,7 @@ channelizer_clock_tree = \
 # Decap before detailed routing, as in the partition
 channelizer_decap = \
   TREE_BUILT=1 \
+  $(channelizer_corners) \
   DECAP_CELLS='sg13g2_decap_*' \
   DECAP_SHARE=40 \
   DECAP_MIN_SHARE=5 \
@@ -129,23 +130,27 @@ channelizer_global_route = \
   HOLD_BUFFER_PERCENT=20 \
   ANTENNA_MARGIN=30
 
-# Detailed route and fill
+# Detailed route, repair on its extracted parasitics, and fill
 channelizer_detail_route = \
   TREE_BUILT=1 \
+  $(channelizer_corners)
+
+channelizer_route_repair = \
+  TREE_BUILT=1 \
   $(channelizer_corners) \
-  EXTRACTION_RULES=$(EXTRACTION_RULES)
+  ROUTED_REPAIR_ROUNDS=3 \
+  ROUTED_HOLD_MARGIN=0.05 \
+  ROUTED_SETUP_MARGIN=0
 
 channelizer_fill = \
   TREE_BUILT=1 \
   $(channelizer_corners) \
-  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
-  EXTRACTION_RULES=$(EXTRACTION_RULES)
+  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'
 
 channelizer_final = \
   TREE_BUILT=1 \
   $(channelizer_corners) \
-  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
-  EXTRACTION_RULES=$(EXTRACTION_RULES)
+  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'
 
 # Density fill: the partitions bring their own up to TopMetal1, and the top fills TopMetal2 over them
 channelizer_metal_fill = \

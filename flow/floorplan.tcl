@@ -28,8 +28,22 @@ puts [format "netlist with scan flops: cells %.0f um2, macros %.0f um2" $cell_ar
 if {[info exists ::env(UTILIZATION)]} {
     # Core: the cells grown by the clock tree and repairs, and the macros, at the target utilization
     set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
-    set rows [expr {round(sqrt($core_area / $::env(ASPECT)) / $row_height)}]
-    set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+    lassign $::env(CORE_MARGIN) margin_x margin_y
+    if {[info exists ::env(DIE_ASPECT)]} {
+        # The die, which is the outline the parent sees, is the rectangle: its height h solves
+        # (aspect h - 2 mx) (h - 2 my) = core area, the rows round it, and the width follows the
+        # rounded height to the nearest site, so the ratio is off by half a site at most.
+        set aspect $::env(DIE_ASPECT)
+        set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
+        set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
+        set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+        set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+        set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+        set sites [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width)}]
+    } else {
+        set rows [expr {round(sqrt($core_area / $::env(ASPECT)) / $row_height)}]
+        set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+    }
 } else {
     # Core: the partitions in a row along the north edge, with the strip below them
     set partition [[ord::get_db] findMaster $::env(PARTITION)]
@@ -45,7 +59,8 @@ set core_height [expr {$rows * $row_height}]
 lassign $::env(CORE_MARGIN) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um" $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um (%.4f:1, %.0f um2)" $core_width $core_height $rows $sites $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $die_width $die_height] \

@@ -53,6 +53,9 @@ if {[info exists ::env(TREE_BUILT)]} {
     read_other_modes
 }
 source $::env(RC_FILE)
+# Wire estimates foretell the extraction from its own rules, so that repairs before routing see the
+# parasitics that the final timing will
+set_extraction_rules_file -flow $::env(EXTRACTION_RULES)
 
 set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]]} { set_routing_layers -signal $::env(SIGNAL_LAYERS) }
@@ -127,6 +130,13 @@ proc report_stage {stage} {
     puts $summary "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
     puts $summary "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
     puts $summary "worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes {
+            puts $summary [format "scene %s setup %.3f ns hold %.3f ns" $scene \
+                [sta::worst_slack -max -corner $scene] [sta::worst_slack -min -corner $scene]]
+        }
+    }
     set cells 0
     set cell_area 0.0
     set macro_area 0.0

@@ -1,4 +1,4 @@
-# Timing of the final layout at one corner, on extracted parasitics and propagated clocks
+# Timing of the final layout in one mode at one corner, on extracted parasitics and propagated clocks
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -12,14 +12,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set reports $::env(REPORTS)/final_$::env(CORNER)
+set reports $::env(REPORTS)/final_$::env(MODE)_$::env(CORNER)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $reports.setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.rpt
 report_clock_latency > $reports.latency.rpt
 
 set summary [open $reports.summary.txt w]
-puts $summary "corner $::env(CORNER)"
+puts $summary "mode $::env(MODE), corner $::env(CORNER)"
 puts $summary "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 puts $summary "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
 puts $summary "worst hold slack [format %.3f [sta::worst_slack -min]] ns"

@@ -2,10 +2,13 @@
 include = "signoff/canceller.limits.toml"
 design = "designs/canceller.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/canceller/1_synth.v"
-def = "build/canceller/final.def"
-gds = "build/canceller/final.gds"
+synth = "$build/canceller/1_synth.v"
+def = "$build/canceller/final.def"
+gds = "$build/canceller/final.gds"
 
 [[mode]]
 name = "func"

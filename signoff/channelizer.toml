@@ -1,15 +1,16 @@
 # Channelizer top level: what the implementation gives the sign-off
 include = "signoff/channelizer.limits.toml"
 design = "design.json"
-patience = 3
+patience = 10
 
 [vars]
-views = "build/canceller/abstract"
+build = "build"
+views = "$build/canceller/abstract"
 
 [files]
-synth = "build/channelizer/1_synth.v"
-def = "build/channelizer/final.def"
-gds = "build/channelizer/final.gds"
+synth = "$build/channelizer/1_synth.v"
+def = "$build/channelizer/final.def"
+gds = "$build/channelizer/final.gds"
 
 # Supply taps: five per rail on TopMetal2, at 10, 30, 50, 70 and 90% of the die width, on the
 # straps nearest the horizontal centre line (written by flow/power_taps.tcl)
@@ -44,9 +45,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "canceller"
 lef = "$views/canceller.lef"
-gds = "build/canceller/final.gds"
+gds = "$build/canceller/final.gds"
 lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
-report = "build/signoff/canceller/report.json"
+report = "$build/signoff/canceller/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -66,6 +66,42 @@ joins them from its horizontal TopMetal2 straps, which cover the whole die and a
 block's supply pins. The static drop budget of 2% at 1.25 times full load is shared as
 1.0% for the top and 0.6% for a partition, measured at the workload's own power.
 
+Sign-off levels
+---------------
+
+Each level is signed off on its own layout, the partition first, and the top takes the
+partition's signed-off GDS and views as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck or check
+     - canceller
+     - channelizer
+   * - DRC, the kit's main rules
+     - its own filled GDS, Metal1 to TopMetal1
+     - the merged, filled GDS with the four partitions in it
+   * - DRC, the kit's extra rules
+     - in its whole run
+     - in a run of DRC alone, since they take hours on the top's die
+   * - density rules
+     - not judged
+     - on the merged, filled GDS, every layer, TopMetal2 included
+   * - LVS
+     - its own GDS against its netlist
+     - the top's GDS against its netlist, each partition compared at its pins
+   * - antennas
+     - its own nets, with a diode beside every gate that an input pin drives
+     - the top's nets, with diodes at the partitions' pins
+   * - timing
+     - its own constraints and extracted parasitics
+     - the partitions as their timing views; flat timing over both levels is the
+       project's own script
+
+Density is a rule of the filled chip, not of a block. The partition carries no TopMetal2,
+which is the top's supply layer running over it, and its own fill stops at TopMetal1, so
+its density is judged only as part of the top's merged GDS.
+
 Test
 ----
 

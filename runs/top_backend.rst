@@ -58,7 +58,28 @@ already carries about 4.4 ns of launching latency, while the crossing bound betw
 core_clk and rg_clk ignores latency. Chains now start in the largest domain, and the
 func constraints bound the scan inputs into the dc_clk and rg_clk domains by one core
 period with both latencies. Earlier the flat timing had found scan_en timed into the
-dc-domain FIFO words as a crossing (-0.85 ns); functional operation never shifts, so
-the sign-off reads scan_en as 0 in func, while the flow leaves it free so that its
-repair meets the scan paths. The flow's own final timing report therefore still shows
-those scan_en paths (-0.85 ns), which the sign-off does not time.
+dc-domain FIFO words as a crossing (-0.85 ns). Functional operation never shifts, so
+every functional constraint, the flow's included, now holds scan_en at 0, and the flow
+carries shift mode as a second scenario behind the tree, where the scan paths are timed
+and repaired. The flow's final reports (``make channelizer-timing``) cover func and shift
+at both corners and show the same worst paths as the sign-off; on the build of commit
+ca62e51 the flow reads func setup +0.607 ns at the slow corner and hold +0.103 ns at the
+fast one. scan_en itself is a constant in both modes, so neither the flow nor the
+sign-off times the net from the scan_en port to the scan flops; the tester holds scan_en
+for several shift cycles on either side of a capture, and the net's slew and load are
+still checked.
+
+The band at the die's middle
+----------------------------
+
+Both pictures of the top show a wide pink band at the die's horizontal middle, from the
+south edge up through the partition row. It is not in the layout. The viewer draws it on
+the TopMetal2 layer at the origin of the two supply ports, VDD and VSS, whose DEF ports
+hold every TopMetal2 strap relative to one point at the die's horizontal middle. In the
+merged GDS of commit ca62e51 a window 70 um wide and 600 um high at the middle holds
+8,400 um2 of TopMetal2, which is the 20 horizontal straps that cross it and nothing else,
+and the top's database has no placement or routing blockage at all. What does lie there is
+the 30 um channel between u_canceller_1 and u_canceller_2, with no strap in it on this
+build (on the 69a032e build one TopMetal1 VDD strap of the strip's grid ran up it), and
+below it the 120 um clock stretch between the coefficient SRAMs and the frame buffer,
+where the root delay cells and the first clock buffers stand.

@@ -17,6 +17,7 @@ BUILD := build
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/units.mk
 include flow/common.mk
 include flow/canceller.mk
 include flow/channelizer.mk

@@ -99,7 +99,7 @@ $(1)_ABSTRACT_SOURCE ?= final
 
 $(BUILD)/$(1)/abstract/model.sdc: $$($(1)_SDC)
 	@mkdir -p $$(dir $$@)
-	grep -v '^set_driving_cell' $$< > $$@
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
 $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$$($(1)_ABSTRACT_SOURCE).odb $(BUILD)/$(1)/abstract/model.sdc \
   $$(if $$(filter final,$$($(1)_ABSTRACT_SOURCE)),$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/final_$(corner).spef)) FORCE

@@ -120,7 +120,8 @@ flat_env = DESIGN=channelizer PARTITION=canceller PARTITION_CLOCK_PIN=core_clk \
   TOP_SPEF=$(call flat_top_spef,$(2)) PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/final_$(2).spef \
   TOP_TREE=$(if $(flat_routed),1,0) SDC=constraints/channelizer_$(1).sdc MODE=$(1) CORNER=$(2) REPORTS=$(FLAT_DIR) \
   CLOCK_FIGURES=$(if $(filter func-slow,$(1)-$(2)),1,0) CLOCK=core_clk SCAN_DATA_PIN=SCD \
-  INSERTION_LIMIT=5.1 PARTITION_INSERTION_LIMIT=2.7 SKEW_LIMIT=0.7
+  INSERTION_LIMIT=5.1 PARTITION_INSERTION_LIMIT=2.7 SKEW_LIMIT=0.7 \
+  PORT_GROUPS='bins {bin_*} channels {ch_*} registers {cr_*}'
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
@@ -145,21 +146,184 @@ $(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def checks/pin_order.tcl
 	@env DEF=$< OUT=$@ LEFS='$(call PLAN_LEFS,$*)' $(RUN_CHECK) checks/pin_order.tcl > $(BUILD)/$*/reports/pin_order.log 2>&1 \
 	  || { tail -5 $(BUILD)/$*/reports/pin_order.log; exit 1; }
 
-# Views of both levels for the chip team
+# Hand-off views of both levels for the chip team, from the signed-off layouts as they stand in the
+# build. The build's files are read, never made from here: their rules would rebuild a level whose
+# flow has changed since. A level's views are written again when a hash of those files changes.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := canceller channelizer
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+RUN_HANDOFF = $(RUN_CHECK) -threads $(THREADS)
+
+# Levels whose LEF and Liberty views the flow writes for the level above; the others get theirs here
+HANDOFF_FLOW_VIEWS := canceller
+flow_views = $(addprefix $(BUILD)/$(1)/abstract/,$(1).lef model.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(corner).log))
+
+handoff_sources = $(addprefix $(BUILD)/$(1)/,final.def final.odb final.gds final.v final.spef) \
+  $(wildcard $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final_$(corner).spef)) \
+  $(if $(filter $(1),$(HANDOFF_FLOW_VIEWS)),$(call flow_views,$(1))) \
+  $($(1)_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(call block_lib_corner,$($(1)_BLOCK_LIBS),$(corner))) $($(1)_BLOCK_GDS)
+
+# A level's final layout in OpenROAD at one corner, with the hand-off's parasitics
+handoff_load = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(call sram_lef,$($(1)_MACROS)) $($(1)_BLOCK_LEFS)' \
+  CELL_LIB=$(call corner_cell_lib,$(2)) MACRO_LIBS='$(call corner_sram_libs,$($(1)_MACROS),$(2)) $(call block_lib_corner,$($(1)_BLOCK_LIBS),$(2))' \
+  IN=$(BUILD)/$(1)/final.def SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef
+
+# Layers that the supply pins lie on, and those that the density fill covers (datatype 22)
+supply_pin_layer = $(patsubst PDN_PIN_LAYERS=%,%,$(filter PDN_PIN_LAYERS=%,$($(1)_pdn)))
+fill_layers = 1,8,10,30,50,67,126$(if $(findstring top_metal2=1,$($(1)_metal_fill)),$(comma)134)
+gds_block = $(notdir $(patsubst %/final.gds,%,$(1)))
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_supply.v $(1)_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)))
+handoff_checks = $(addprefix $(HANDOFF_WORK)/$(1)/,lef.checked lib.checked pins.checked \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc_$(mode)_$(corner).checked)))
+# The commit that wrote each view, kept beside it; and the build that a view comes from, the flow's
+# views by their own stage and all else by the final one
+record_commit = mkdir -p $(HANDOFF_WORK)/commit && for view in $(1); do git describe --always --dirty > $(HANDOFF_WORK)/commit/$$(basename $$view); done
+view_stamp = $(if $(and $(filter $(2),$(HANDOFF_FLOW_VIEWS)),$(filter %.lef %.lib,$(1))),$(BUILD)/$(2)/abstract.stamp,$(BUILD)/$(2)/final.stamp)
+
+define handoff_rules
+$(HANDOFF_WORK)/$(1)/sources.sha256: FORCE
+	@mkdir -p $$(dir $$@) $(HANDOFF)/$(1)
+	@for file in $$(call handoff_sources,$(1)); do test -s $$$$file || { echo "FAIL: $$$$file is missing"; exit 1; }; done
+	@sha256sum $$(call handoff_sources,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) hand-off: build files read afresh"; fi
+
+# GDS: one top cell, filled, with each partition placed as often as the DEF has it
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/sources.sha256 checks/handoff_gds.py
+	@echo "$(1) GDS, log in $(HANDOFF_WORK)/$(1)/gds.log"
+	@$$(RUN_GDS) checks/handoff_gds.py $(BUILD)/$(1)/final.gds --top $(1) --fill-layers $$(call fill_layers,$(1)) \
+	  $$(foreach gds,$$($(1)_BLOCK_GDS),--block $$(call gds_block,$$(gds)):$$$$(grep -cE '^ +- [^ ]+ $$(call gds_block,$$(gds)) ' $(BUILD)/$(1)/final.def):$$(gds):$$(call fill_layers,$$(call gds_block,$$(gds)))) \
+	  > $(HANDOFF_WORK)/$(1)/gds.log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/$(1)/gds.log; \
+	  test $$$$status -eq 0 && cp $(BUILD)/$(1)/final.gds $$@
+	@$$(call record_commit,$$@)
+
+# Parasitics of each corner, scaled from the extraction as the flow does; where the flow has
+# written a corner's file, this must equal it
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1)/sources.sha256
+	@grep -q '^\*C_UNIT 1 PF' $(BUILD)/$(1)/final.spef || { echo "FAIL: $(BUILD)/$(1)/final.spef has no capacitance unit of 1 PF to scale"; exit 1; }
+	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(RC_SCALE_$$*) PF/' $(BUILD)/$(1)/final.spef > $$@
+	@if test -f $(BUILD)/$(1)/final_$$*.spef; then cmp -s $(BUILD)/$(1)/final_$$*.spef $$@ \
+	  || { echo "FAIL: $(BUILD)/$(1)/final_$$*.spef differs from $(BUILD)/$(1)/final.spef scaled by $$(RC_SCALE_$$*)"; rm $$@; exit 1; }; \
+	  else echo "$(1) $$* parasitics: $(BUILD)/$(1)/final.spef scaled by $$(RC_SCALE_$$*), the flow wrote none"; fi
+	@$$(call record_commit,$$@)
+
+# Netlists written from the final DEF, without and with supply ports, fill cells left out; the one
+# without supplies must connect every instance as the flow's own netlist does
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v &: $(HANDOFF_WORK)/$(1)/sources.sha256 checks/handoff_netlist.tcl checks/load_final.tcl checks/handoff_views.py
+	@echo "$(1) netlists: openroad, log in $(HANDOFF_WORK)/$(1)/netlist.log"
+	@env $$(call handoff_load,$(1),slow) $$($(1)_final) OUT=$(HANDOFF)/$(1)/$(1).v OUT_SUPPLY=$(HANDOFF)/$(1)/$(1)_supply.v \
+	  $$(RUN_HANDOFF) checks/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
+	@python3 checks/handoff_views.py netlist --level $(1) --netlist $(HANDOFF)/$(1)/$(1).v --reference $(BUILD)/$(1)/final.v \
+	  || { rm -f $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v; exit 1; }
+	@$$(call record_commit,$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v)
+
+$(HANDOFF_WORK)/$(1)/lef.checked: $(HANDOFF)/$(1)/$(1).lef checks/handoff_views.py
+	@python3 checks/handoff_views.py lef --level $(1) --def $(BUILD)/$(1)/final.def --lef $$< --supply-layer $$(call supply_pin_layer,$(1))
+	@touch $$@
+
+# Pin order from the final DEF, which doc/pins must hold, and every port on its planned edge
+$(HANDOFF)/$(1)/$(1)_pins.csv: $(HANDOFF_WORK)/$(1)/sources.sha256 checks/pin_order.tcl
+	@env DEF=$(BUILD)/$(1)/final.def OUT=$$@ LEFS='$$(call PLAN_LEFS,$(1))' $$(RUN_HANDOFF) checks/pin_order.tcl > $(HANDOFF_WORK)/$(1)/pin_order.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/$(1)/pin_order.log; exit 1; }
+	@$$(call record_commit,$$@)
+
+$(HANDOFF_WORK)/$(1)/pins.checked: $(HANDOFF)/$(1)/$(1)_pins.csv doc/pins/$(1)_pins.csv checks/pin_edges.py flow/$(1)_plan.tcl
+	@grep -v '^#' doc/pins/$(1)_pins.csv | cmp -s - $$< || { echo "FAIL: doc/pins/$(1)_pins.csv is not the pin order of $(BUILD)/$(1)/final.def"; exit 1; }
+	@python3 checks/pin_edges.py --def $(BUILD)/$(1)/final.def --plan flow/$(1)_plan.tcl
+	@touch $$@
+endef
+
+# LEF and Liberty of a level whose flow writes them: its own views, from constraints without a
+# driving cell, each corner in a session of its own
+define handoff_flow_views
+$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(HANDOFF_WORK)/$(1)/sources.sha256
+	@cp $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	@$$(call record_commit,$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib))
+
+$(HANDOFF_WORK)/$(1)/lib.checked: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) checks/handoff_views.py
+	@! grep -n set_driving_cell $(BUILD)/$(1)/abstract/model.sdc || { echo "FAIL: the views of $(1) were written with a driving cell"; exit 1; }
+	@grep -v '^[[:space:]]*set_driving_cell' $$($(1)_SDC) | cmp -s - $(BUILD)/$(1)/abstract/model.sdc \
+	  || echo "NOTE: $(1)'s views were written from constraints other than $$($(1)_SDC) as it stands"
+	@python3 checks/handoff_views.py lib --level $(1) --def $(BUILD)/$(1)/final.def \
+	  $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib --log $(corner)=$(BUILD)/$(1)/abstract/$(corner).log)
+	@touch $$@
+endef
+
+# LEF and Liberty of a level whose flow writes none, by the flow's abstract step: the LEF with the
+# slow view, each corner in a session of its own, from the main mode without its driving cells
+define handoff_made_views
+$(HANDOFF_WORK)/$(1)/model.sdc: $$($(1)_SDC) $(HANDOFF_WORK)/$(1)/sources.sha256
+	@grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	@! grep -n set_driving_cell $$@ || { echo "FAIL: $$@ still sets a driving cell"; rm $$@; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)/$(1)_$(corner).lib $(if $(filter slow,$(corner)),$(HANDOFF)/$(1)/$(1).lef) &: $(HANDOFF_WORK)/$(1)/model.sdc $(HANDOFF)/$(1)/$(1)_$(corner).spef flow/abstract.tcl flow/load.tcl
+	@echo "$(1) $(corner) view, log in $(HANDOFF_WORK)/$(1)/abstract_$(corner).log"
+	@env $$(call level_env,$(1)) REPORTS=$(HANDOFF_WORK)/$(1) SDC=$(HANDOFF_WORK)/$(1)/model.sdc IN=$(BUILD)/$(1)/final.odb CORNER=$(corner) \
+	  CELL_LIB=$$(call corner_cell_lib,$(corner)) MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$(corner)) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),$(corner))' \
+	  SPEF=$(HANDOFF)/$(1)/$(1)_$(corner).spef ABSTRACT_LEF=$(if $(filter slow,$(corner)),$(HANDOFF)/$(1)/$(1).lef) ABSTRACT_LIB=$(HANDOFF)/$(1)/$(1)_$(corner).lib \
+	  $$(RUN_PNR) -log $(HANDOFF_WORK)/$(1)/abstract_$(corner).log flow/abstract.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)/abstract_$(corner).log; exit 1; }
+	@$$(call record_commit,$(HANDOFF)/$(1)/$(1)_$(corner).lib $(if $(filter slow,$(corner)),$(HANDOFF)/$(1)/$(1).lef))
+)
+
+$(HANDOFF_WORK)/$(1)/lib.checked: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) checks/handoff_views.py
+	@python3 checks/handoff_views.py lib --level $(1) --def $(BUILD)/$(1)/final.def \
+	  $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib --log $(corner)=$(HANDOFF_WORK)/$(1)/abstract_$(corner).log)
+	@touch $$@
+endef
+
+# SDC of one mode at one corner with the port budgets as numbers, and the check that reads it alone
+# and holds its timing to the original's. $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef checks/handoff_sdc.tcl checks/port_timing.tcl checks/load_final.tcl
+	@echo "$(1) $(2) SDC at $(3): openroad, log in $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log"
+	@env $$(call handoff_load,$(1),$(3)) SDC=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  OUT=$$@ REFERENCE=$(HANDOFF_WORK)/$(1)/$(2)_$(3).original \
+	  $$(RUN_HANDOFF) checks/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log; rm -f $$@; exit 1; }
+	@$$(call record_commit,$$@)
+
+$(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).checked: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc checks/handoff_sdc_check.tcl
+	@env $$(call handoff_load,$(1),$(3)) SDC=$$< REFERENCE=$(HANDOFF_WORK)/$(1)/$(2)_$(3).original OUT=$(HANDOFF_WORK)/$(1)/$(2)_$(3).handoff \
+	  $$(RUN_HANDOFF) checks/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).check.log 2>&1; \
+	  status=$$$$?; grep -E '^ |^(PASS|FAIL)' $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).check.log; test $$$$status -eq 0
+	@touch $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))) \
+  $(eval $(call $(if $(filter $(level),$(HANDOFF_FLOW_VIEWS)),handoff_flow_views,handoff_made_views),$(level))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+# Each check seen to fail on a bad input: the partition's functional SDC with one output delay 10 ps
+# off, and its DEF with one port moved to the opposite edge
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+$(HANDOFF_SELFTEST)/sdc.checked: $(HANDOFF)/canceller/canceller_func_slow.sdc checks/handoff_sdc_check.tcl checks/port_timing.tcl
+	@mkdir -p $(dir $@)
+	@awk '!done && /^set_output_delay .* -max /{ $$5 = sprintf("%.3f", $$5 + 0.010); done = 1 } 1' $< > $(HANDOFF_SELFTEST)/canceller_func_slow.sdc
+	@! cmp -s $< $(HANDOFF_SELFTEST)/canceller_func_slow.sdc || { echo "FAIL: SDC self-test: no output delay to change in $<"; exit 1; }
+	@echo "SDC self-test: $(HANDOFF_SELFTEST)/canceller_func_slow.sdc has its first -max output delay 10 ps later, and must fail"
+	@env $(call handoff_load,canceller,slow) SDC=$(HANDOFF_SELFTEST)/canceller_func_slow.sdc REFERENCE=$(HANDOFF_WORK)/canceller/func_slow.original \
+	  OUT=$(HANDOFF_SELFTEST)/func_slow $(RUN_HANDOFF) checks/handoff_sdc_check.tcl > $(HANDOFF_SELFTEST)/sdc.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_SELFTEST)/sdc.log; \
+	  if test $$status -eq 1 && grep -q 'differences from the original' $(HANDOFF_SELFTEST)/sdc.log; then echo "PASS SDC self-test: the check fails"; \
+	  else echo "FAIL SDC self-test: the check did not fail on the changed delay"; exit 1; fi
+	@touch $@
+
+$(HANDOFF_SELFTEST)/pin_edges.checked: $(HANDOFF_WORK)/canceller/sources.sha256 checks/pin_edges.py flow/canceller_plan.tcl
+	@mkdir -p $(dir $@)
+	@python3 checks/pin_edges.py --def $(BUILD)/canceller/final.def --plan flow/canceller_plan.tcl --self-test 'scan_out[3]' --work $(HANDOFF_SELFTEST)
+	@rm -f $(HANDOFF_SELFTEST)/moved_pin.def
+	@touch $@
+
 .PHONY: handoff
-handoff: $(foreach level,canceller channelizer,$(BUILD)/$(level)/pin_order.csv)
-	@for level in canceller channelizer; do \
-	  dir=$(HANDOFF)/$$level; mkdir -p $$dir; \
-	  cp $(BUILD)/$$level/final.gds $$dir/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $$dir/$$level.v; \
-	  for corner in slow typ fast; do cp $(BUILD)/$$level/final_$$corner.spef $$dir/$${level}_$$corner.spef; done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$dir/; \
-	  cp $(BUILD)/$$level/pin_order.csv $$dir/$${level}_pins.csv; \
-	done
-	@cp $(BUILD)/canceller/abstract/canceller.lef $(BUILD)/canceller/abstract/canceller_*.lib $(HANDOFF)/canceller/
-	@test ! -d $(BUILD)/channelizer/abstract || cp $(BUILD)/channelizer/abstract/channelizer.lef $(BUILD)/channelizer/abstract/channelizer_*.lib $(HANDOFF)/channelizer/
-	@echo "views of both levels in $(HANDOFF)"
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)) $(call handoff_checks,$(level))) \
+  $(HANDOFF_SELFTEST)/sdc.checked $(HANDOFF_SELFTEST)/pin_edges.checked
+	@python3 checks/handoff_manifest.py --out $(HANDOFF)/manifest.txt --commits $(HANDOFF_WORK)/commit --root $(HANDOFF) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)),$(view)=$(call view_stamp,$(view),$(level))))
+	@echo "views of both levels in $(HANDOFF), manifest in $(HANDOFF)/manifest.txt"
 
 # Both levels rebuilt and signed off, with the project's own checks
 .PHONY: signoff

@@ -66,6 +66,25 @@ foreach pin [get_pins -hierarchical */$::env(SCAN_DATA_PIN)] {
 if {$scan_hold eq ""} { fail "no scan data pin $::env(SCAN_DATA_PIN) has a hold slack" }
 puts [format "FIGURE flat_%s_scan_data_hold_wns_ns %.3f at %s" $label $scan_hold $scan_pin]
 
+# Paths across each group of partition ports, for the budget split between a partition and
+# the top's route
+if {[info exists ::env(PORT_GROUPS)]} {
+    foreach {group patterns} $::env(PORT_GROUPS) {
+        set pins {}
+        foreach partition $partitions {
+            foreach pattern $patterns { lappend pins {*}[get_pins -quiet [get_full_name $partition]/$pattern] }
+        }
+        if {![llength $pins]} { fail "no partition pin matches the port group $group ($patterns)" }
+        foreach {check side} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+            if {![llength $paths]} { fail "no $check path runs through the port group $group" }
+            set path [lindex $paths 0]
+            puts [format "FIGURE flat_%s_port_%s_%s_ns %.3f from %s to %s" $label $group $check [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
 # Clock insertion from the core clock port to every flop and SRAM clock pin, and its skew
 if {$::env(CLOCK_FIGURES) && !$::env(TOP_TREE)} {
     puts "clock insertion and skew are not measured: the top has no clock tree"

@@ -228,7 +228,7 @@ $(1)-check-scan: $(BUILD)/$(1)/final.odb
 
 $(1)-checks: $$(addprefix $(1)-check-,$$(or $$($(1)_CHECKS),$(FINAL_CHECKS)))
 
-$(1)-final: $(1)-gds $(1)-timing $(1)-checks
+$(1)-final: $(1)-gds $(1)-timing $(1)-checks $(BUILD)/$(1)/pin_order.csv
 endef
 
 space := $(subst ,, )

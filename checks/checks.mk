@@ -232,7 +232,7 @@ $(HANDOFF)/$(1)/$(1)_pins.csv: $(HANDOFF_WORK)/$(1)/sources.sha256 checks/pin_or
 	@$$(call record_commit,$$@)
 
 $(HANDOFF_WORK)/$(1)/pins.checked: $(HANDOFF)/$(1)/$(1)_pins.csv doc/pins/$(1)_pins.csv checks/pin_edges.py flow/$(1)_plan.tcl
-	@grep -v '^#' doc/pins/$(1)_pins.csv | cmp -s - $$< || { echo "FAIL: doc/pins/$(1)_pins.csv is not the pin order of $(BUILD)/$(1)/final.def"; exit 1; }
+	@cmp -s doc/pins/$(1)_pins.csv $$< || { echo "FAIL: doc/pins/$(1)_pins.csv is not the pin order of $(BUILD)/$(1)/final.def"; exit 1; }
 	@python3 checks/pin_edges.py --def $(BUILD)/$(1)/final.def --plan flow/$(1)_plan.tcl
 	@touch $$@
 endef

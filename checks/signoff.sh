@@ -31,9 +31,11 @@ step channelizer-layout make channelizer-final
 
 # The sign-off command, one whole run at a time. It exits 0 on OPEN and PARTIAL too, so a level
 # counts as passed only when its last line is the verdict SIGNOFF PASS.
+# SIGNOFF_FLAGS passes more options to each run, such as --release or --record.
 signed_off() {
     local level=$1
-    signoff run signoff/$level.toml --out build/signoff/$level | tee "$out/$level.verdict"
+    # shellcheck disable=SC2086
+    signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_FLAGS:-} | tee "$out/$level.verdict"
     local status=${PIPESTATUS[0]}
     ((status == 0)) && [[ $(tail -1 "$out/$level.verdict") == "SIGNOFF PASS" ]]
 }

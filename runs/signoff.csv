@@ -1,14 +1,28 @@
 name,figure,value
 canceller,bench_channel_interval_cycles,51
-canceller,cell_area_um2,258410
-canceller,core_area_um2,1.07182e+06
-canceller,die_area_um2,1.1011e+06
+canceller,cell_area_um2,257022
+canceller,core_area_um2,1.06843e+06
+canceller,die_area_um2,1.09781e+06
 canceller,excepted_endpoints,0
 canceller,exceptions,5
-canceller,hold_slack_ns,0.031384
+canceller,hold_slack_ns,0.099001
 canceller,period_ns,8.695
-canceller,power_mw,8.29794
-canceller,setup_slack_ns,0.792472
+canceller,power_mw,8.11786
+canceller,setup_slack_ns,1.07217
 canceller,synth_cells,14652
 canceller,timed_endpoints,7139
-canceller,wire_length_um,870817
+canceller,wire_length_um,884053
+channelizer,bench_channel_interval_cycles,51
+channelizer,cell_area_um2,470035
+channelizer,core_area_um2,7.00607e+06
+channelizer,die_area_um2,7.10997e+06
+channelizer,excepted_endpoints,275
+channelizer,exceptions,14
+channelizer,hold_slack_ns,0.11219
+channelizer,max_delays_ns,8.695
+channelizer,period_ns,8.695
+channelizer,power_mw,25.0614
+channelizer,setup_slack_ns,0.68895
+channelizer,synth_cells,20457
+channelizer,timed_endpoints,16584
+channelizer,wire_length_um,2.54602e+06

@@ -67,3 +67,8 @@ reason = "test_mode bypasses the synchronizer only for scan shift, exercised by 
 module = "core_reset_sync"
 text = ["test_mode ? 1'b0 : quiet_q", "test_mode ? rst_n_in : held_n"]
 reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"
+
+# The pin order in doc/pins is written from the final DEF, and must be the rebuilt one
+[[rebuilt]]
+committed = "doc/pins/canceller_pins.csv"
+built = "$build/canceller/pin_order.csv"

@@ -113,3 +113,8 @@ reason = "in function a scan output carries the last flop of its chain, which no
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock domains on the scan chains, open while the launching clock is low"
+
+# The pin order in doc/pins is written from the final DEF, and must be the rebuilt one
+[[rebuilt]]
+committed = "doc/pins/channelizer_pins.csv"
+built = "$build/channelizer/pin_order.csv"

@@ -21,7 +21,7 @@ channelizer,exceptions,14
 channelizer,hold_slack_ns,0.11219
 channelizer,max_delays_ns,8.695
 channelizer,period_ns,8.695
-channelizer,power_mw,25.0614
+channelizer,power_mw,57.5328
 channelizer,setup_slack_ns,0.68895
 channelizer,synth_cells,20457
 channelizer,timed_endpoints,16584

@@ -68,7 +68,8 @@
    "+test=tones +verilator+rand+reset+2",
    "+test=skip_one +verilator+rand+reset+2",
    "+test=overflow +verilator+rand+reset+2",
-   "+test=saturation +verilator+rand+reset+2"
+   "+test=saturation +verilator+rand+reset+2",
+   "+test=notch_shift +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/specification.rst",

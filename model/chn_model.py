@@ -329,12 +329,17 @@ class Channelizer:
             record.update(branch=(u_re, u_im), fft=(x_re, x_im), bins=(bins_re, bins_im))
         return bins_re, bins_im
 
-    def run(self, samples, skipped=(), trace=False):
-        """Process taken samples (list of (I, Q)); returns one record per written frame."""
+    def run(self, samples, skipped=(), trace=False, writes=None):
+        """Process taken samples (list of (I, Q)); returns one record per written frame.
+
+        writes maps a frame m to the register writes made before its bins reach the partitions.
+        """
         samples_re = np.array([s[0] for s in samples], dtype=np.int64)
         samples_im = np.array([s[1] for s in samples], dtype=np.int64)
         records = []
         for frame in range(len(samples) // HOP):
+            for address, data in (writes or {}).get(frame, ()):
+                self.write_register(address, data)
             if frame in skipped:
                 continue
             record = dict(frame=frame)

@@ -254,6 +254,46 @@ def saturation_case():
                 coef=[SATURATION_COEFFICIENT] * cm.STORED_TAPS)
 
 
+# notch_shift: one tone at the centre of bin 21, a channel of partition 0 whose notch words are read
+# back at the end. Setup bypasses the notch of every other channel of partition 0, so that their notch
+# coefficient never adapts, and the host lowers partition 0's notch_shift from 16 to 8 in traffic. The
+# change then shows in bin 21 alone, from the first frame whose channel 21 starts after the write.
+PCTRL_CHANGE_BIN = 21
+PCTRL_CHANGE_FRAME = 7
+PCTRL_CHANGE_VALUE = (8 << 8) | (cm.PCTRL_RESET & 0x1F)
+# The bench writes the new PCTRL a fixed number of core cycles after the output of bin 20 in frame 6.
+# In simulation the write then reached partition 0 9 cycles after channel 21 of frame 6 took its bin
+# and 13 cycles before the channel's notch step, so frame 7 is the first to use the new notch_shift.
+PCTRL_TRIGGER_CYCLES = 20
+
+
+def notch_shift_case():
+    frames = 10
+    samples = quantize(tone(frames * cm.HOP, PCTRL_CHANGE_BIN, 8192.0, 0.7))
+    setup = []
+    for channel in range(cm.CHANNELS):
+        if channel != PCTRL_CHANGE_BIN:
+            setup += notch_writes(channel, 0, cm.NOTCH_BYPASS, halves=(1,))
+    return dict(name="notch_shift", samples=samples, frames=frames, setup=setup,
+                writes={PCTRL_CHANGE_FRAME: [(partition_address(0, 0x000), PCTRL_CHANGE_VALUE)]},
+                pctrl=(PCTRL_CHANGE_VALUE, PCTRL_CHANGE_FRAME - 1, PCTRL_CHANGE_BIN - 1, PCTRL_TRIGGER_CYCLES))
+
+
+def check_pctrl_change(coef, case):
+    """A PCTRL write one frame earlier or later must change bin 21's outputs and nothing else."""
+    (frame, write), = case["writes"].items()
+    outputs = {}
+    for moved in (frame - 1, frame, frame + 1):
+        channelizer = cm.Channelizer(coef)
+        for address, data in case["setup"]:
+            channelizer.write_register(address, data)
+        records = channelizer.run(case["samples"], writes={moved: write})
+        outputs[moved] = np.array([record["outputs"] for record in records])
+    for moved in (frame - 1, frame + 1):
+        changed = np.nonzero((outputs[moved] != outputs[frame]).any(axis=0))[0]
+        assert list(changed) == [PCTRL_CHANGE_BIN], f"a PCTRL write before frame {moved} changes bins {changed}"
+
+
 def build_cases():
     workload = workload_stimulus(10 * cm.HOP, seed=1001)
     reset_dc_samples = workload_stimulus(8 * cm.HOP + 2, seed=1003)
@@ -278,6 +318,7 @@ def build_cases():
         dict(name="overflow", samples=overflow_a + overflow_b, frames=8, core_split=len(overflow_a),
              burst=cm.FIFO_WORDS + OVERFLOW_DROPPED),
         saturation_case(),
+        notch_shift_case(),
     ]
 
 
@@ -308,7 +349,7 @@ def run_case(coef, case):
         channelizer = cm.Channelizer(coef)
         for address, data in setup:
             channelizer.write_register(address, data)
-        result = channelizer.run(segment, case.get("skipped", set()), trace=True)
+        result = channelizer.run(segment, case.get("skipped", set()), trace=True, writes=case.get("writes"))
         for record in result:
             record["segment"] = len(segment_frames)
         segment_frames.append(len(result))
@@ -356,6 +397,11 @@ def meta_words(case, records, segment_frames):
     meta[10] = case.get("burst", 0)
     meta[11] = max(case.get("burst", 0) - cm.FIFO_WORDS, 0)
     meta[12] = len(case["readback"])
+    if "pctrl" in case:
+        value, trigger_frame, trigger_bin, cycles = case["pctrl"]
+        meta[13] = value
+        meta[14] = (trigger_frame << 16) | trigger_bin
+        meta[15] = cycles
     return meta
 
 
@@ -477,6 +523,8 @@ def main():
 
     coef = design_prototype()
     for case in build_cases():
+        if "writes" in case:
+            check_pctrl_change(coef, case)
         records, segment_frames = run_case(coef, case)
         write_case(os.path.join(args.cases, case["name"]), coef, case, records, segment_frames)
         write_dumps(os.path.join(args.dumps, case["name"]), records)

@@ -149,6 +149,10 @@ def test_saturation_case(coef):
     assert (32767, 32767) in estimates and (-32768, -32768) in estimates
 
 
+def test_pctrl_change_confined(coef):
+    gc.check_pctrl_change(coef, gc.notch_shift_case())
+
+
 def test_partition_registers():
     partition = cm.Partition(0)
     partition.write_register(0x400 + 2 * 8 + 1, 0x0060)
@@ -184,7 +188,7 @@ def read_hex(path):
 def test_case_meta():
     total = 0
     for case in ("workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones", "skip_one",
-                 "overflow", "saturation"):
+                 "overflow", "saturation", "notch_shift"):
         directory = os.path.join(gc.ROOT, "tests", "cases", case)
         meta = read_hex(os.path.join(directory, "meta.hex"))
         assert len(meta) == 16
@@ -193,7 +197,10 @@ def test_case_meta():
         assert len(read_hex(os.path.join(directory, "setup.hex"))) == meta[2]
         assert len(read_hex(os.path.join(directory, "coef.hex"))) == 768
         assert len(read_hex(os.path.join(directory, "readback.hex"))) == meta[12]
-        assert meta[13:] == [0, 0, 0]
+        if case == "notch_shift":
+            assert meta[13] != 0 and (meta[14] >> 16) + 1 < meta[1]
+        else:
+            assert meta[13:] == [0, 0, 0]
         assert meta[1] + meta[5] == meta[9]
         total += sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))
     assert total < 2_000_000

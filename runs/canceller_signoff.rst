@@ -85,4 +85,6 @@ The second run's figures are in runs/signoff.csv. Its power is higher because th
 bench's workload changed between the runs (more frames and louder cases), not the
 layout. The rtl check rests 139 of 5,396 compare points, all in the MAC lanes' split
 multipliers, on 20,000 random cycles rather than a proof. The mutant draw leaves four
-survivors, each without an effect at the pins (tb/README.rst gives the reasons).
+survivors. Three of them change no output and are proved so, and one (111) lets a PCTRL
+write act in the middle of a channel and is now caught by a new run. The record
+"Surviving mutants" and the Mutants section of "Channelizer testbench" give each one.

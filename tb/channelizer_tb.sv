@@ -15,7 +15,7 @@ module channelizer_tb;
     localparam int MAX_SETUP = 4096;
     localparam int MAX_READBACK = 1024;
     localparam int META_WORDS = 16;
-    localparam int META_USED = 13;
+    localparam int META_USED = 16;
     localparam int FIFO_WORDS = 16;
     localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
@@ -165,6 +165,10 @@ module channelizer_tb;
     int unsigned burst_samples = 0;
     int unsigned expected_drops = 0;
     int unsigned readback_count = 0;
+    logic [31:0] pctrl_change = '0;
+    int unsigned pctrl_trigger_frame = 0;
+    int unsigned pctrl_trigger_bin = 0;
+    int unsigned pctrl_trigger_cycles = 0;
     bit core_reset_case = 1'b0;
     bit held_ready_case = 1'b0;
 
@@ -189,7 +193,7 @@ module channelizer_tb;
         void'($value$plusargs("cases=%s", case_root));
         if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
         if (!(test_name inside {"workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones",
-                                "skip_one", "overflow", "saturation"}))
+                                "skip_one", "overflow", "saturation", "notch_shift"}))
             fail($sformatf("unknown test %s", test_name));
         case_dir = {case_root, "/", test_name};
         require_file("meta.hex");
@@ -231,6 +235,10 @@ module channelizer_tb;
         burst_samples = meta_mem[10][31:0];
         expected_drops = meta_mem[11][31:0];
         readback_count = meta_mem[12][31:0];
+        pctrl_change = meta_mem[13][31:0];
+        pctrl_trigger_frame = 32'(meta_mem[14][31:16]);
+        pctrl_trigger_bin = 32'(meta_mem[14][15:0]);
+        pctrl_trigger_cycles = meta_mem[15][31:0];
         core_reset_case = test_name inside {"reset_core", "overflow"};
         held_ready_case = test_name inside {"backpressure", "skip_one"};
 
@@ -261,6 +269,9 @@ module channelizer_tb;
         if (core_reset_case != (segment_a_samples != NONE)) fail("core reset in the case does not match the test");
         if (held_ready_case != (ready_hold_until != NONE)) fail("backpressure in the case does not match the test");
         if ((test_name == "overflow") != (burst_samples != 0)) fail("sample burst in the case does not match the test");
+        if ((test_name == "notch_shift") != (pctrl_change != 0)) fail("PCTRL write in the case does not match the test");
+        if (pctrl_change != 0 && (pctrl_trigger_frame + 1 >= frame_count || pctrl_trigger_bin + 1 >= 64))
+            fail("the PCTRL write's trigger does not fit the case");
         if (burst_samples != 0 && (burst_samples <= FIFO_WORDS || expected_drops != burst_samples - FIFO_WORDS
                                    || segment_a_samples + burst_samples >= sample_count))
             fail($sformatf("a burst of %0d samples dropping %0d does not fit the case", burst_samples, expected_drops));
@@ -388,6 +399,8 @@ module channelizer_tb;
     int unsigned last_p0_cycle = 0;
     int unsigned last_p0_frame = 0;
     bit last_p0_seen = 1'b0;
+    bit pctrl_trigger_seen = 1'b0;
+    int unsigned pctrl_channel_cycle = 0;
 
     task automatic start_segment(input int unsigned first_frame, input int unsigned frames);
         for (int b = 0; b < BINS; b++) received[b] = 0;
@@ -416,6 +429,10 @@ module channelizer_tb;
                     $display("%t mismatch bin %0d frame %0d: got %h expected %h", $realtime, bin,
                              segment_first_frame + frame, dm_data, expected);
             end
+            if (pctrl_change != 0 && frame == pctrl_trigger_frame) begin
+                if (bin == pctrl_trigger_bin) pctrl_trigger_seen = 1'b1;
+                if (bin == pctrl_trigger_bin + 1) pctrl_channel_cycle = core_cycle;
+            end
             received[bin]++;
             segment_received++;
             total_received++;
@@ -435,6 +452,7 @@ module channelizer_tb;
 
     bit rg_linger = 1'b0;
     int unsigned rg_accesses = 0;
+    int unsigned rg_ack_cycle = 0;
     bit partition_wait_bounded = 1'b0;
 
     // Register port host. It samples and drives on the falling edge of rg_clk, half a cycle away from the port's
@@ -456,6 +474,7 @@ module channelizer_tb;
                 fail($sformatf("%s of register %h not acknowledged in %0d rg_clk cycles", write ? "write" : "read",
                                address, RG_TIMEOUT_CYCLES));
         end while (rg_ack !== 1'b1);
+        rg_ack_cycle = core_cycle;
         rdata = rg_rdata;
         if (partition_wait_bounded && address[15] && address[11:9] != 3'b000 && waited > PARTITION_ACK_CYCLES)
             fail($sformatf("%s of partition register %h acknowledged after %0d rg_clk cycles, more than %0d",
@@ -770,6 +789,29 @@ module channelizer_tb;
         reg_expect(REG_DROPS, 32'h0, "DROPS");
     endtask
 
+    // A write of partition 0's PCTRL that reaches the partition in the middle of a channel, timed from
+    // the output of the channel before it. The channel must finish with the notch_shift it started
+    // with, which the model's outputs and the read-back of its notch words show. A write that landed
+    // before the channel started would fail the comparison with the model. One that landed after the
+    // channel's notch adapted would pass unnoticed, so the acknowledge may come at most PCTRL_ACK_LEAD
+    // cycles after that channel's output; in simulation it came 3 cycles before it.
+    localparam int PCTRL_ACK_LEAD = 3;
+
+    task automatic pctrl_in_traffic();
+        wait (pctrl_trigger_seen);
+        repeat (pctrl_trigger_cycles) @(posedge core_clk);
+        $display("%t PCTRL write %h raised, %0d cycles after the output of bin %0d in frame %0d", $realtime,
+                 pctrl_change, pctrl_trigger_cycles, pctrl_trigger_bin, pctrl_trigger_frame);
+        reg_write(partition_address(0, PART_PCTRL), pctrl_change);
+        wait (pctrl_channel_cycle != 0);
+        $display("PCTRL write acknowledged at cycle %0d, bin %0d of frame %0d out at cycle %0d", rg_ack_cycle,
+                 pctrl_trigger_bin + 1, pctrl_trigger_frame, pctrl_channel_cycle);
+        if (rg_ack_cycle > pctrl_channel_cycle + PCTRL_ACK_LEAD)
+            fail($sformatf("PCTRL write acknowledged %0d cycles after the output of bin %0d, so it reached the partition too late",
+                           rg_ack_cycle - pctrl_channel_cycle, pctrl_trigger_bin + 1));
+        reg_expect(partition_address(0, PART_PCTRL), pctrl_change, "PCTRL of partition 0 after its write in traffic");
+    endtask
+
     // dc reset: the register access goes out at once after the release
     task automatic dc_reset_in_traffic();
         wait (dc_released);
@@ -1014,7 +1056,7 @@ module channelizer_tb;
         end
         load_case();
         if (held_ready_case) ready_mode = READY_HELD;
-        else if (test_name != "workload") ready_mode = READY_STALLS;
+        else if (!(test_name inside {"workload", "notch_shift"})) ready_mode = READY_STALLS;
         dm_ready = ready_mode != READY_HELD;
         start_segment(0, segment_a_samples != NONE ? segment_a_frames : frame_count);
 
@@ -1032,6 +1074,7 @@ module channelizer_tb;
             "reset_rg":   rg_reset_in_traffic();
             "reset_core": core_reset_in_traffic();
             "overflow":   overflow_in_traffic();
+            "notch_shift": pctrl_in_traffic();
             default: ;
         endcase
 

@@ -1,0 +1,128 @@
+Surviving mutants
+=================
+
+The mutant check of the last whole sign-off of each level, on the build of commit 69a032e,
+passed its bars but left survivors: partition mutants 5, 104, 105 and 111, drawn in
+``dut.u_canceller_0``, and top mutants 1, 6, 21, 23, 101 and 107. The rows the check
+itself marked equivalent need nothing. Each survivor was rebuilt with the bench from a
+scratch copy of the RTL holding its change, and every one passed all ten runs, top 101
+once the frame buffer's own assertion was left out as the check leaves it out.
+
+Three survivors change behaviour that no run looked at. Partition 111 lets a PCTRL write
+take effect in the middle of a channel, and no run wrote partition 0's PCTRL in traffic.
+Top 101 makes port B of the frame buffer read in every idle cycle, where it meets the
+dealer's reads on one word; only the frame buffer's assertion sees that, and the check
+reads the RTL without assertions. Top 107 lets partition 2 work one cycle after
+core_rst_n falls, which leaves no trace at the chip's pins unless a register access to
+the partition ends in that cycle. The other seven change no output, but the check's own
+proof could not show it, because it leaves the SRAM macros and the partition around a
+block out of the comparison, or did not finish on the whole top.
+
+The new run ``+test=notch_shift`` writes partition 0's PCTRL while channel 21 runs and
+compares bin 21 and its notch words with the model, which applies the change from the
+next frame; the sign-off's test list has it as its eleventh entry. ``checks/mutants``
+holds the proofs of the other seven, each with a control that must fail. Checks at the
+pins of the kit's SRAM models, bound into the models from the bench, caught 101 in all
+eleven runs and 107 in reset_core and overflow, but the sign-off's design check refused
+them (``fail bench/inside: 3 places where the bench reaches inside the design``), so they
+were taken out again and 101 and 107 stay open. The testbench notes, section Mutants,
+describe each survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - action
+     - after
+   * - partition 5
+     - survived
+     - proof sram_read_done p5_zero, p5_any (control p5_control)
+     - proved: PASS, PASS (control FAIL)
+   * - partition 104
+     - survived
+     - proof mac_lanes p104 (controls p104_every_cycle, p104_control)
+     - proved: PASS (controls FAIL)
+   * - partition 105
+     - survived
+     - proof sram_read_done p105_zero, p105_any (control p105_control)
+     - proved: PASS, PASS (control FAIL)
+   * - partition 111
+     - survived
+     - run notch_shift
+     - caught by test=notch_shift in the sign-off's check
+   * - top 1
+     - survived
+     - proof lms_saturation t1 (control t1_control)
+     - proved: PASS (control FAIL)
+   * - top 6
+     - survived
+     - proof register_slice t6 (controls t6_pulse, t6_control)
+     - proved: PASS (controls FAIL)
+   * - top 21
+     - survived
+     - proof sram_read_done t21_zero, t21_any (control t21_control)
+     - proved: PASS, PASS (control FAIL)
+   * - top 23
+     - survived
+     - proof mac_lanes t23 (control t23_control)
+     - proved: PASS (control FAIL)
+   * - top 101
+     - survived
+     - bound collision check (refused); proof frame_buffer t101
+     - open: proof undecided at 600 s (control t101_control FAIL)
+   * - top 107
+     - survived
+     - bound partition clear check (refused)
+     - open
+
+The scratch copy of partition 111 on the new run, and lines of the proofs
+(``checks/mutants/run.sh``, 25 minutes, exit 1 because of t101):
+
+.. code-block:: text
+
+   notch_shift: BENCH FAIL partition 0 word at offset 4a8 at the end (register 84a8)
+                read eaf3fff2, expected c6bbfffb
+                mismatch bin 21 frame 7: got ef8bfca0 expected ef83fc9f
+
+   sram_read_done p5_zero: PASS, as it must be (1 s)
+   sram_read_done p5_control: FAIL, as it must be (1 s)
+   lms_saturation t1: PASS, as it must be (1 s)
+   register_slice t6: PASS, as it must be (49 s)
+   register_slice t6_pulse: FAIL, as it must be (3 s)
+   mac_lanes p104: PASS, as it must be (6 s)
+   mac_lanes p104_every_cycle: FAIL, as it must be (6 s)
+   mac_lanes t23: PASS, as it must be (38 s)
+   mac_lanes p104_control: FAIL, as it must be (709 s)
+   frame_buffer t101_control: FAIL, as it must be (10 s)
+   frame_buffer t101: TIMEOUT, expected PASS (600 s)
+
+The sign-off's mutant check was run again on the final bench at each level (``--only
+mutants``, out folders ``build/signoff/canceller-mutants-check`` and
+``build/signoff/channelizer-mutants-check``). The draw came back the same, and only 111
+changed its verdict; the check does not know the proofs, so the proved mutants still
+read survived there.
+
+.. code-block:: text
+
+   canceller:   PASS  mutants  2 of 2 items passed; 47 caught, 5 equivalent, 3 survived (5, 104, 105)
+   channelizer: PASS  mutants  2 of 2 items passed; 44 caught, 3 equivalent, 6 survived (1, 6, 21, 23, 101, 107)
+
+Not closed or not checked:
+
+* Top 101 and 107 are open, as above. 107 could be caught at the pins only by a
+  register read of partition 2 timed to the cycle against the reset, which no run
+  does.
+* The notch_shift run catches 111 only while the write lands in the first 22 cycles
+  of channel 21. A write that lands before the channel fails the run through the model;
+  one that lands late fails the acknowledge bound, which was seen to fail with the
+  write delayed by 40 cycles instead of 20 (``PCTRL write acknowledged 15 cycles after
+  the output of bin 21``).
+* The proofs of 5, 105 and 21 hold from any start once the SRAM has been read; before
+  that the mutant's output register may hold another stale word. Every reader in the
+  design reads it only after its own read.
+* The proof of top 6 builds partition 3's register path by hand after
+  ``channelizer.sv`` and models the rest of the partition and the register bridge by
+  their side of the protocol.
+* The gate-level simulations and the rest of the sign-off were not run again; the new
+  run adds 1.4 s to the bench's 15.4 s.

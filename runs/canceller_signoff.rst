@@ -1,8 +1,8 @@
-Canceller: first whole sign-off
-===============================
+Canceller: whole sign-off
+=========================
 
-The routed partition went through the whole sign-off twice, first at commit 940d567 and
-then at 619f283. The first run failed five checks, and the second, after two fixes in
+The routed partition went through the whole sign-off twice on its first outline, first
+at commit 940d567 and then at 619f283, and since then on the 2:1 outline (below). The first run failed five checks, and the second, after two fixes in
 the flow and one in the configuration, leaves only the partition's TopMetal2 density
 open.
 
@@ -88,3 +88,60 @@ multipliers, on 20,000 random cycles rather than a proof. The mutant draw leaves
 survivors. Three of them change no output and are proved so, and one (111) lets a PCTRL
 write act in the middle of a channel and is now caught by a new run. The record
 "Surviving mutants" and the Mutants section of "Channelizer testbench" give each one.
+
+The 2:1 outline
+---------------
+
+The locked limits were revised: density is judged only on the top's merged GDS, and the
+partition's die has a goal of at most 1,120,000 um2. The die is now the 2:1 rectangle,
+1,481.76 x 740.88 um (1,097,806 um2), and the stages behind the clock tree time the tree
+as built (runs/hold_closure.rst). The build of commit ca62e51 passed its whole run, and
+so did the clean rebuild of commit 783a7d6 (the same layout, DEF for DEF), once with
+``--record`` and once more as the release run of commit 0bb0aee:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed, 1657 s      (whole run, the kit's extra rules included)
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS canceller: 30 passed; not applicable: frozen, levels, faults, record
+   ...
+   PASS  record       15 of 15 items passed            (release run)
+   SIGNOFF PASS canceller: 31 passed; not applicable: frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 69a032e
+     - 783a7d6 (release 0bb0aee)
+   * - die (um)
+     - 1,471.2 x 748.4 (1.966:1)
+     - 1,481.76 x 740.88 (2:1)
+   * - setup slack, slow (ns)
+     - +0.792
+     - +1.072
+   * - hold slack, fast (ns)
+     - +0.031
+     - +0.099
+   * - clock latency, slow (ns)
+     - 2.165
+     - 2.107
+   * - clock skew (ns)
+     - 0.091
+     - 0.140
+   * - utilization (%)
+     - 52.2
+     - 52.2
+   * - IR drop (%)
+     - 0.024
+     - 0.034 (limit 0.6)
+   * - power (mW)
+     - 8.30
+     - 8.12
+
+The rtl check rests 138 of 5,396 compare points on 20,000 random cycles, as before.

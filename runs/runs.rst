@@ -109,6 +109,61 @@ did not produce that figure.
      - 0
      - 29,183
      - 478,976
+   * - 2:1 die, tree-aware repair, whole sign-off
+     - canceller
+     - ca62e51
+     - sign-off PASS (runs/canceller_signoff.rst)
+     - +1.072
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 17,769
+     - 257,022
+   * - spread placement, density 0.42 (not kept)
+     - canceller
+     - ca62e51
+     - global route (runs/partition_spread.rst)
+     - +1.088
+     - 0
+     - +0.103
+     - 0
+     - -
+     - 17,769
+     - 256,095
+   * - new outline, whole sign-off
+     - channelizer
+     - ca62e51
+     - sign-off FAIL: drc out of memory, lvs and levels on changed partition inputs
+     - +0.689
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 28,660
+     - 470,035
+   * - release 1.0, clean rebuild
+     - canceller
+     - 0bb0aee
+     - sign-off PASS, release (runs/release_1.0.rst)
+     - +1.072
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 17,769
+     - 257,022
+   * - release 1.0, clean rebuild
+     - channelizer
+     - 0bb0aee
+     - sign-off PASS, release (runs/release_1.0.rst)
+     - +0.689
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 28,660
+     - 470,035
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's
@@ -119,7 +174,15 @@ Records
 
 * `MAC lanes <mac_lanes.rst>`_: the sizing parameter set from the first synthesis.
 * `Scan chains <scan_chains.rst>`_: chain counts that balance the top's ports.
-* `Canceller sign-off <canceller_signoff.rst>`_: the partition's two whole runs.
+* `Canceller sign-off <canceller_signoff.rst>`_: the partition's whole runs.
 * `Top back end <top_backend.rst>`_: supply bridges, trees balanced to the partitions,
   scan ports against other domains.
-* `Channelizer sign-off <channelizer_signoff.rst>`_: the top's whole run.
+* `Channelizer sign-off <channelizer_signoff.rst>`_: the top's whole runs.
+* `Hold margin and late insertions <hold_closure.rst>`_: why flat hold rested on 6 ps, the
+  estimate against the extraction, and slack before and after spares, decap and the
+  routed repair.
+* `Partition cell spread <partition_spread.rst>`_: the dense placement against a spread one.
+* `Top-level cells by unit <top_cells.rst>`_: where the top's cells lie against the estimate.
+* `Surviving mutants <mutants.rst>`_: each survivor of both levels, killed by a run or proved.
+* `Release 1.0 <release_1.0.rst>`_: the clean rebuild, both levels' release runs and the
+  project's own checks.

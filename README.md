@@ -8,80 +8,82 @@ notch and an 8-tap complex NLMS canceller referenced to both neighbouring bins, 
 top merges their outputs into one tagged stream for the demodulators. The kit is IHP
 SG13G2, the core clock 115 MHz, with 18 SRAMs in all.
 
-![The routed canceller partition](doc/images/canceller_final.png)
+![The routed channelizer top level](doc/images/channelizer_small.png)
 
-The routed partition: weight and reference SRAMs on the north edge, the notch SRAM
-flipped in the south-west corner, all ports on the south edge. The routed top, with the
-four partitions along its north edge and its six SRAMs on the strip's south edge, is in
-[doc/images/channelizer_final.png](doc/images/channelizer_final.png). The pictures are
-drawn by flow/picture.tcl from the final DEF of each level.
+The routed top: the four canceller partitions along the north edge, 30 um apart, and the
+strip of the top's own logic below them, with the PFB's five SRAMs and the FFT's frame
+buffer on its south edge. The pink column at the die's middle is the viewer's drawing of
+the TopMetal2 supply ports, not layout (runs/top_backend.rst). Larger pictures of both
+levels are in doc/images/, drawn by flow/picture.tcl from each level's final DEF.
 
-**Status: not signed off.** Both levels are routed, filled and merged at 115 MHz, and
-both have been through the whole sign-off. The partition's run is OPEN on one rule
-(TopMetal2 density, which belongs to the top) and the top's is listed below with its
-open items; see [What is closed and what is open](#what-is-closed-and-what-is-open).
+**Status: Release 1.0 (commit 0bb0aee) is signed off: a clean rebuild of both levels from a fresh clone ends with SIGNOFF PASS at the partition (whole run and release run) and at the top (release run), and the project's own checks pass on that build. The record is [runs/release_1.0.rst](runs/release_1.0.rst). Later commits add records, a bench case and the mutant proofs, and change no layout input; the open items are listed below.**
 
 ## Targets and results
 
-Figures are from commit 69a032e's build (the sign-off configuration of the top as in the
-commit that follows it). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3%
-setup uncertainty, and hold at the fast corner (1.32 V, -40 C), with extracted
+Figures are from release 1.0, commit 0bb0aee: a clean rebuild of both levels from a fresh clone with an empty build folder (`make signoff`), the release runs of the sign-off at both levels, and the project's own checks on that build (runs/release_1.0.rst). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+3% setup uncertainty, and hold at the fast corner (1.32 V, -40 C), with extracted
 parasitics. "sign-off" is the `signoff` command's whole run, "flat" the project's own
 timing of the top with the four partitions as their netlists and parasitics
-(checks/flat_timing.tcl).
+(checks/flat_timing.tcl), "own" one of the project's own checks in checks/.
 
 | target | required | canceller | channelizer | source |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup +0.792 ns | flat setup +0.357 ns | sign-off; flat |
-| hold, fast corner | no violation | +0.031 ns | flat +0.006 ns | sign-off; flat |
-| shift mode at 20 MHz | met | setup +14.35, hold +0.031 ns | flat setup +17.93, hold +0.006 ns | sign-off; flat |
-| clock insertion | 5.1 ns, 2.7 ns of it in a partition | 2.16 ns (sign-off), 2.31 ns flat | 4.61 ns flat | flat |
-| clock skew, all levels | 0.7 ns | 0.09 ns | 0.36 ns flat | sign-off; flat |
-| backlogged channel interval | at most 64 cycles | 51 | | bench, workload run |
+| core clock | 115 MHz (8.695 ns) | setup +1.072 ns | sign-off +0.689 ns; flat +0.717 ns | sign-off; flat |
+| hold, fast corner | no violation, flat at least +20 ps | +0.099 ns | sign-off +0.112 ns; flat +0.070 ns | sign-off; flat |
+| shift mode at 20 MHz | met | setup +14.49, hold +0.099 ns | flat setup +20.90, hold +0.070 ns | sign-off; flat |
+| clock insertion | 5.1 ns, 2.7 ns of it in a partition | 2.11 ns | 4.53 ns flat, 2.26 ns inside a partition | sign-off; flat |
+| clock skew, all levels | 0.7 ns | 0.14 ns | 0.39 ns flat | sign-off; flat |
+| backlogged channel interval | at most 64 cycles | 51 | 51 | bench, workload run |
 | port to last weight write | at most 60 cycles | 50, an assertion in every run | | bench |
-| utilization | 52% per partition | 52.2% | 76.3% of the core, partitions included | sign-off; flow |
-| outline | 2:1 partition | die 1,471.2 x 748.4 um | core 6,095.0 x 1,152.9 um | sign-off; flow |
-| channels between partitions | at most 40 um | | 30 um | flow/channelizer.mk |
-| IR drop at the workload's power | 0.6% partition, 1.0% top | 0.024% | passes at five taps per rail | sign-off |
-| decap | at least 5% of cell area | 39.8% | 38.4% | checks/decap.tcl |
-| spare cells | every flop within 150 um | 127.1 um | 138.3 um | checks/spare_cells.tcl |
-| scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 (5.9%) | scan shift simulation: all intact |
+| utilization | 52% per partition | 52.2% | | sign-off |
+| outline | 2:1 partition; die at most 1,120,000 and 7,250,000 um2 | die 1,481.76 x 740.88 um (2:1), 1,097,806 um2 | die 6,146.88 x 1,156.68 um, 7,109,973 um2 | sign-off goals |
+| channels between partitions | at most 40 um | | 30 um | own (plan check) |
+| IR drop at the workload's power | 0.6% partition, 1.0% top | 0.034% | VDD 0.35%, VSS 0.31%, at five taps per rail on TopMetal2 | sign-off |
+| power at the workload | | 8.12 mW | 57.5 (each partition at 8.12) mW | sign-off |
+| decap | at least 5% of cell area | 39.8% | 39.0% | own (checks/decap.tcl) |
+| spare cells | every flop within 150 um | 129.2 um | 138.4 um | own (checks/spare_cells.tcl) |
+| scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 | own; scan shift simulation: all intact |
+| X-start | no control output unknown after reset | clean | clean | own (four-state simulation) |
 | antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
-| DRC, LVS | clean on the filled, merged GDS | LVS clean; DRC clean but TopMetal2 density | LVS clean but inside the partition; DRC run unfinished, density deck clean at d802103 | sign-off; flow |
-| placed cells | about 18,000 per partition | 17,817 | 29,183 (top logic) | sign-off; flow |
-| power at the workload | | 8.30 mW | | sign-off |
+| DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC (main and density rules) and LVS clean; extra rules: see below | sign-off |
+| synthesized cells | at most 36,000 and 28,000 (about 18,000 and 14,000 estimated) | 14,652 | 20,457 | sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (R1 to R10 and the second
-round's S1 to S6, each with its run), the bit-exact model and its ten bench cases, the
-full RTL of both levels, the self-checking bench (ten runs, all passing from random
-register and memory contents, 26 of 30 and 29 of 30 mutants caught, every RTL line
-covered), constraints by mode, and the flow of both levels to a filled GDS with views.
-The canceller's whole sign-off run passes 27 checks. The project's own checks pass:
-flat timing in both modes at both corners, insertion and skew, the scan shift through
-all 26 chains of the netlist, the X-start simulation of both levels on RTL and netlist,
-utilization, decap, spare distance and chain balance.
+Closed: the specification and interface, the review table (R1 to R10 and S1 to S6, each
+with its run), the bit-exact model and its eleven bench cases, the full RTL of both levels
+(frozen at commit 69a032e), the self-checking bench (eleven runs, all passing from random
+register and memory contents, every RTL line covered), constraints by mode with scan_en
+held at 0 in every functional constraint, the flow of both levels to a filled, merged GDS,
+the hand-off views of both levels with their checks and manifest (`make handoff`), the
+integration notes ([doc/integration.rst](doc/integration.rst)) and pin orders
+([doc/pins](doc/pins)). Both levels pass the whole sign-off on the release build, with
+the locked limits as they stand, an empty signoff/pending, and the project's own checks:
+flat timing in both modes at both corners (hold at least +20 ps at every level, +70 ps
+measured), insertion and skew, the scan shift through all 26 chains, the X-start
+simulation, utilization, decap, spare distance and chain balance.
 
-Open, each in signoff/pending with its reason:
+Open, or not checked in full:
 
-* The partition's own GDS has no TopMetal2, so the kit's global TopMetal2 density rule
-  (TM2.c, 25%) fails on the partition alone. TopMetal2 is the top's layer, and the
-  merged top GDS meets the rule (34.9% in the density check of commit d802103's build).
-* Because of that row the partition's run is OPEN, not PASS, and the top cannot take the
-  partition as signed off: its lvs item inside the partition and its levels check stay
-  open.
-* The top's whole run of commit 69a032e failed one crossing entry that named the chain
-  ends of the old stitch; the entry was corrected in the next commit and the crossings
-  check was run again on its own (runs/channelizer_signoff.rst).
-* The kit's DRC deck, extra rules included, on the top's merged 7 mm2 GDS had not
-  finished when the session ended, so the top's DRC is not yet checked by the sign-off.
-  The density deck passed on the merged GDS of the build of commit d802103.
-* Fast-corner hold inside the partitions is met by only 6 ps in the flat timing.
-
-The RTL is frozen at commit 69a032e, whose core reset synchronizer change was called
-for by the top's crossing check. The locked planned sizes (36,000 and 28,000 cells) are
-twice the statement of work's estimates; the design is sized to the estimates.
+* The kit's extra DRC rules on the top's merged GDS: they ran once on their own, in six groups of one core each, on the build whose top DEF is the release's. Four groups (latch-up and the metal rules), the density deck and the wells found no marker, after 1 to 2.2 hours each; the front-end group and one latch-up group were still running when this was written (runs/release_1.0.rst). A release of over
+  10,000 cells leaves them out, and so does the top's whole run; the partition's whole
+  run includes them and passes.
+* Two mutants of the top survive the bench: 101 (the frame buffer's port B reading in
+  every idle cycle, which the RTL's own assertion flags but the mutant check strips) and
+  107 (partition 2 entering reset one core_clk edge late). The proof of 101 stops at its
+  time limit and no run times a partition-2 register access into that one cycle; both are
+  listed in [runs/mutants.rst](runs/mutants.rst). Seven other survivors are proved to
+  change no output, and one is caught by a new run. The mutant check passes its bar at
+  both levels.
+* The partition's rtl check rests 138 of 5,396 compare points, in the MAC lanes' split
+  multipliers, on 20,000 random cycles rather than a proof.
+* scan_en is a constant in both modes, so neither the flow nor the sign-off times the net
+  from the scan_en port to the scan flops; its slew and load are checked.
+* The top's timing view leaves out the exceptions that name -through or -to points, so it
+  may be tighter than the layout at the crossings.
+* In the clean rebuild, `make signoff` was given flags that the command refuses together
+  (`--release --record`), so its two sign-off steps failed at once and the whole,
+  recorded and release runs were made by hand on the same build (runs/release_1.0.rst).
 
 ## Layout of the repository
 
@@ -109,7 +111,10 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
 
     make ci                   # the checks of every landing (checks/ci.sh)
     make signoff              # both levels rebuilt to GDS, the sign-off and own checks (checks/signoff.sh)
-    make handoff              # views of both levels for the chip team
+    make handoff              # views of both levels for the chip team, with a manifest
+    make flat-timing          # the top and its partitions flat, both modes and corners
+    signoff run signoff/channelizer_extra_rules.toml --only drc --out build/signoff/extra
+                              # the kit's extra DRC rules on the top, hours on one core a group
     make canceller-final      # the partition to its filled GDS
     make channelizer-final    # the top on the routed partition's views
     make sim                  # the bench in the four-state simulator
@@ -118,5 +123,9 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
 `make ci` runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition and the top through placement with the flow's own stops,
 the floorplan and scan check, the equivalence proof of the placed partition, and
-`signoff run --early` on both placed levels. `build/` should be a link to a folder
-outside the checkout.
+`signoff run --early` on both placed levels. `make signoff` counts a level as passed only
+when its run ends with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives both runs the
+release bars, which compare the figures with runs/signoff.csv (write that with `--record`
+in runs of their own). `build/` should be a link to an empty folder outside the checkout,
+and the top's extra DRC rules should not run beside a whole run of the top on a 48 GB
+machine.

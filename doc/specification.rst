@@ -398,11 +398,13 @@ Floorplan and clocking
 ----------------------
 
 The partition is a 2:1 rectangle at 52% utilization with all ports on its south edge.
-Its SRAMs cover 300,315 um2 (784 x 191 + 417 x 191 + 596 x 119). With a cell area A
-after placement, the core area is (300,315 + A) / 0.52 and the height is the square
-root of half of that. The weight and reference SRAMs sit on the north edge with their
-pins facing south, the notch SRAM in a south corner flipped with its pins facing north,
-and the MAC lanes under the weight SRAM's pins.
+The rectangle is the die, which is the outline the top sees. Its SRAMs cover 300,315 um2
+(784 x 191 + 417 x 191 + 596 x 119). With a cell area A after placement, the core area
+is (300,315 + A) / 0.52, and with core margins of 4.8 um at the sides and 7.56 um at top
+and bottom the die height h solves (2h - 9.6)(h - 15.12) = core area. The weight and
+reference SRAMs sit on the north edge with their pins facing south, the notch SRAM in a
+south corner flipped with its pins facing north, and the MAC lanes under the weight
+SRAM's pins.
 
 The top places the four partitions along its north edge in one orientation, with
 channels of at most 40 um, over a strip about 400 um high whose south edge holds the
@@ -411,12 +413,14 @@ centre, the frame buffer east of centre. core_clk and core_rst_n enter on a free
 of the south edge near the centre. The down-converter ports are on the west edge, the
 demodulator ports on the east edge, and the register and test ports on the south edge.
 
-The outlines follow from the frozen RTL. The routed partition has 258,410 um2 of
-placed cells besides fill and decap, so its core is (300,315 + 258,410) / 0.52 =
-1,074,470 um2, which as a 2:1 rectangle is 1,466 x 733 um; the flow's rows and sites give
-a core of 1,461.6 x 733.3 um (52.2%) and a die of 1,471.2 x 748.4 um. The top is then
-four partitions, three channels of 30 um and 60 um at each end, 6,095 um wide, and a
-partition plus the 400 um strip, 1,153 um high in the core.
+The outlines follow from the frozen RTL. The routed partition has 257,022 um2 of placed
+cells besides fill and decap, so its core is (300,315 + 257,022) / 0.52 = 1,071,802 um2
+and h is 742 um. The flow's rows and sites give a die of 1,481.76 x 740.88 um, 2:1 to
+within a site and 1,097,806 um2 against the goal of 1,120,000, around a core of
+1,472.16 x 725.76 um (52.2%). The top is then four partitions, three channels of 30 um
+and 60 um at each end, 6,137 um wide in the core, and a partition plus the 400 um strip,
+1,142 um high; its die is 6,146.88 x 1,156.68 um, 7,109,973 um2 against the goal of
+7,250,000.
 
 Core clock insertion is at most 5.1 ns from core_clk to any flop or SRAM, of which at
 most 2.7 ns inside a partition, and skew at most 0.7 ns over all levels. Every sink is

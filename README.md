@@ -57,7 +57,8 @@ register and memory contents, every RTL line covered), constraints by mode with 
 held at 0 in every functional constraint, the flow of both levels to a filled, merged GDS,
 the hand-off views of both levels with their checks and manifest (`make handoff`), the
 integration notes ([doc/integration.rst](doc/integration.rst)) and pin orders
-([doc/pins](doc/pins)). Both levels pass the whole sign-off on the release build, with
+([doc/pins](doc/pins)). Both levels pass the sign-off on the release build (the partition
+in a whole run and a release run, the top in its release run), with
 the locked limits as they stand, an empty signoff/pending, and the project's own checks:
 flat timing in both modes at both corners (hold at least +20 ps at every level, +70 ps
 measured), insertion and skew, the scan shift through all 26 chains, the X-start
@@ -65,7 +66,7 @@ simulation, utilization, decap, spare distance and chain balance.
 
 Open, or not checked in full:
 
-* The kit's extra DRC rules on the top's merged GDS: they ran once on their own, in six groups of one core each, on the build whose top DEF is the release's. Four groups (latch-up and the metal rules), the density deck and the wells found no marker, after 1 to 2.2 hours each; the front-end group and one latch-up group were still running when this was written (runs/release_1.0.rst). A release of over
+* The kit's extra DRC rules on the top's merged GDS: they ran once on their own, in six groups of one core each, on the build whose top DEF is the release's. Four groups (three of latch-up rules and the metal rules), the density deck and the wells found no marker, after 1 to 2.2 hours each; the front-end group and one latch-up group were still running when this was written (runs/release_1.0.rst). A release of over
   10,000 cells leaves them out, and so does the top's whole run; the partition's whole
   run includes them and passes.
 * Two mutants of the top survive the bench: 101 (the frame buffer's port B reading in

@@ -154,13 +154,39 @@ whose top DEF is the release's, in six groups of one core each beside the main d
      - 0
    * - extra 3
      - latch-up (LU)
-     - running at 21:41, 115 minutes in
-     - not finished
+     - 8,143 s
+     - 0
    * - extra 0
      - front-end and device rules (Activ, GatPoly, contacts, wells, resistors,
        bipolars, pads, seal ring and their fill)
-     - running at 21:41, 200 minutes in
-     - not finished
+     - 13,632 s
+     - 0
+   * - main deck, front end
+     - as in the whole run
+     - 3,252 s
+     - 0
+   * - main deck, back end
+     - as in the whole run
+     - 3,199 s
+     - 9,216 (metal1_pin_Offgrid)
+
+Every extra group passed. The run as a whole failed, on the main deck's back end:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 14613 s
+           fail rule/metal1_pin_Offgrid: 9216 of '3.1 metal1_pin_Offgrid: metal1_pin layer
+                is Offgrid (All features are on a drawing grid of 5 nm)' at (5786.16, 983.82)
+                in channelizer, ...
+
+This run started while the partition's own run was being repeated, so it did not take
+the partitions as signed-off blocks and checked inside them. The markers lie inside the
+four partitions, 2,304 in each, at the same places in every copy (the first at
+x = 5786.159 um, off the 5 nm grid). The partition's own whole run, with the same deck
+on its own GDS, and the top's release run, with the partitions as signed-off blocks,
+found none. The cause is not yet found: the same shapes are either off the grid in the
+partition's GDS and missed by its own run, or moved off it by the top's GDS merge. It is
+open, and is the first thing to settle after this release.
 
 The run started at 18:15 and shared the machine with the release runs, whose DRC it was
 kept from crowding out: the kernel was told to stop its processes first if memory ran
@@ -170,8 +196,9 @@ killer while both ran).
 What is not closed
 ------------------
 
-* The kit's extra DRC rules on the top: the groups that had not finished when this record
-  was written are marked so in the table above.
+* The kit's extra DRC rules on the top passed in every group, but the same run, checking
+  inside the partitions, found 9,216 metal1_pin_Offgrid markers (2,304 in each partition)
+  that neither the partition's own run nor the top's release run reports. Cause open.
 * Top mutants 101 and 107 survive the bench (runs/mutants.rst); the mutant check passes
   its bar at both levels.
 * The partition's rtl check rests 138 of 5,396 compare points on 20,000 random cycles.

@@ -182,11 +182,17 @@ Every extra group passed. The run as a whole failed, on the main deck's back end
 This run started while the partition's own run was being repeated, so it did not take
 the partitions as signed-off blocks and checked inside them. The markers lie inside the
 four partitions, 2,304 in each, at the same places in every copy (the first at
-x = 5786.159 um, off the 5 nm grid). The partition's own whole run, with the same deck
-on its own GDS, and the top's release run, with the partitions as signed-off blocks,
-found none. The cause is not yet found: the same shapes are either off the grid in the
-partition's GDS and missed by its own run, or moved off it by the top's GDS merge. It is
-open, and is the first thing to settle after this release.
+x = 5786.159 um, off the 5 nm grid). They are the kit's own SRAM layouts: the partition's
+GDS holds 576 Metal1 pin shapes off the 5 nm grid, all in the bit-line driver cells
+(RM_IHPSG13_1P_BLDRV) of its three SRAMs, four edges each, and none elsewhere. The
+sign-off takes the kit's SRAMs as black boxes, so the partition's own run does not look
+inside them; in this run the top's configuration names only its own three SRAM types, so
+the partition's 512x64 and 256x48 SRAMs were checked inside. The count is exactly four
+markers for each of those shapes in each of the four partitions, and the markers lie in
+the SRAMs' rows of the partition (92 to 126 um and 542 to 576 um up from its origin).
+Naming the partition's SRAMs as [[macro]] entries of the top too
+would make such a run treat them as the partition's run does; that is not yet done, and
+the run was not repeated.
 
 The run started at 18:15 and shared the machine with the release runs, whose DRC it was
 kept from crowding out: the kernel was told to stop its processes first if memory ran
@@ -197,8 +203,9 @@ What is not closed
 ------------------
 
 * The kit's extra DRC rules on the top passed in every group, but the same run, checking
-  inside the partitions, found 9,216 metal1_pin_Offgrid markers (2,304 in each partition)
-  that neither the partition's own run nor the top's release run reports. Cause open.
+  inside the partitions, found 9,216 metal1_pin_Offgrid markers, all in the bit-line
+  driver cells of the kit's SRAMs inside the partitions, which the sign-off otherwise
+  takes as black boxes. The run was not repeated with those SRAMs named at the top.
 * Top mutants 101 and 107 survive the bench (runs/mutants.rst); the mutant check passes
   its bar at both levels.
 * The partition's rtl check rests 138 of 5,396 compare points on 20,000 random cycles.

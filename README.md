@@ -16,7 +16,7 @@ buffer on its south edge. The pink column at the die's middle is the viewer's dr
 the TopMetal2 supply ports, not layout (runs/top_backend.rst). Larger pictures of both
 levels are in doc/images/, drawn by flow/picture.tcl from each level's final DEF.
 
-**Status: Release 1.0 (commit 0bb0aee) is signed off by the `signoff` command: a clean rebuild of both levels from a fresh clone ends with SIGNOFF PASS at the partition (whole run and release run) and at the top (release run), and the project's own checks pass on that build. One DRC question stays open (off-grid Metal1 pin markers inside the partitions, seen only in a run of the kit's extra rules that checked inside them). The record is [runs/release_1.0.rst](runs/release_1.0.rst). Later commits add records, a bench case and the mutant proofs, and change no layout input; the open items are listed below.**
+**Status: Release 1.0 (commit 0bb0aee) is signed off by the `signoff` command: a clean rebuild of both levels from a fresh clone ends with SIGNOFF PASS at the partition (whole run and release run) and at the top (release run), and the project's own checks pass on that build. One DRC run stays failed: the run of the kit's extra rules, which looked inside the kit's SRAMs in the partitions and found their off-grid Metal1 pins. The record is [runs/release_1.0.rst](runs/release_1.0.rst). Later commits add records, a bench case and the mutant proofs, and change no layout input; the open items are listed below.**
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ timing of the top with the four partitions as their netlists and parasitics
 | scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 | own; scan shift simulation: all intact |
 | X-start | no control output unknown after reset | clean | clean | own (four-state simulation) |
 | antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
-| DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC (main and density rules, partitions as signed-off blocks) and LVS clean; a run checking inside the partitions: 9,216 off-grid Metal1 pin markers, open (below) | sign-off |
+| DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC (main and density rules, partitions as signed-off blocks) and LVS clean; a run checking inside the partitions: 9,216 off-grid Metal1 pins of the kit's SRAMs (below) | sign-off |
 | synthesized cells | at most 36,000 and 28,000 (about 18,000 and 14,000 estimated) | 14,652 | 20,457 | sign-off |
 
 ## What is closed and what is open
@@ -68,13 +68,14 @@ Open, or not checked in full:
 
 * The kit's extra DRC rules on the top's merged GDS ran once on their own, on the build
   whose top DEF is the release's, in six groups of one core each (1.1 to 3.8 hours a
-  group): every group found no marker. That run, however, did not take the partitions as
-  signed-off blocks, and its main back-end deck found 9,216 metal1_pin_Offgrid markers
-  inside them (2,304 in each, at the same places), which neither the partition's own whole
-  run nor the top's release run reports. Whether the shapes are off the 5 nm grid in the
-  partition's GDS or are moved off it by the top's GDS merge is not yet known, so the
-  merged GDS is not DRC clean by that run (runs/release_1.0.rst). A release of over
-  10,000 cells leaves the extra rules out, and so does the top's whole run.
+  group): every group found no marker. That run did not take the partitions as signed-off
+  blocks, and its main back-end deck found 9,216 metal1_pin_Offgrid markers inside them.
+  Their count and places match the 576 off-grid Metal1 pin shapes of the kit's own SRAM
+  layouts in each partition (the bit-line driver cells), which the sign-off takes as
+  black boxes in every other run; the top's configuration names only its own SRAM types. The run was not repeated
+  with the partition's SRAMs named at the top, so it stands failed (runs/release_1.0.rst).
+  A release of over 10,000 cells leaves the extra rules out, and so does the top's whole
+  run.
 * Two mutants of the top survive the bench: 101 (the frame buffer's port B reading in
   every idle cycle, which the RTL's own assertion flags but the mutant check strips) and
   107 (partition 2 entering reset one core_clk edge late). The proof of 101 stops at its

@@ -80,7 +80,12 @@ def main():
             sys.exit(f"{environment['FILL']} has no cell {top.name}")
         top.copy_tree(fill_top)
 
-    design.write(environment["OUT"])
+    # No build time in the library and cell headers: every date field is written as zero, so one
+    # commit rebuilt gives the same bytes (the hand-off copy takes the commit's date instead)
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(environment["OUT"])
+    save.gds2_write_timestamps = False
+    design.write(environment["OUT"], save)
     print(f"{environment['OUT']}: {len(used)} cells, {top.child_instances()} instances in {top.name}")
 
 

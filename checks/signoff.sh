@@ -4,6 +4,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# A level passes on a verdict line that opens with SIGNOFF PASS; --verdict LINE tests one line
+verdict_passed() {
+    [[ $1 =~ ^SIGNOFF\ PASS([[:space:]]|$) ]]
+}
+if [[ ${1:-} == --verdict ]]; then
+    verdict_passed "$2"
+    exit
+fi
+
 out=build/signoff-run
 mkdir -p "$out"
 passed=0
@@ -30,15 +39,18 @@ step canceller-layout make canceller-final canceller-abstract
 step channelizer-layout make channelizer-final
 
 # The sign-off command, one whole run at a time. It exits 0 on OPEN and PARTIAL too, so a level
-# counts as passed only when its last line is the verdict SIGNOFF PASS.
+# counts as passed only when its last line opens with the words SIGNOFF PASS; the counts and the
+# checks that do not apply follow them on the same line.
 # SIGNOFF_FLAGS passes more options to each run, such as --release or --record.
+
 signed_off() {
     local level=$1
     # shellcheck disable=SC2086
     signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_FLAGS:-} | tee "$out/$level.verdict"
     local status=${PIPESTATUS[0]}
-    ((status == 0)) && [[ $(tail -1 "$out/$level.verdict") == "SIGNOFF PASS" ]]
+    ((status == 0)) && verdict_passed "$(tail -1 "$out/$level.verdict")"
 }
+
 step canceller-signoff signed_off canceller
 step channelizer-signoff signed_off channelizer
 

@@ -197,8 +197,8 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/sources.sha256 checks/handoff_gds
 	@echo "$(1) GDS, log in $(HANDOFF_WORK)/$(1)/gds.log"
 	@$$(RUN_GDS) checks/handoff_gds.py $(BUILD)/$(1)/final.gds --top $(1) --fill-layers $$(call fill_layers,$(1)) \
 	  $$(foreach gds,$$($(1)_BLOCK_GDS),--block $$(call gds_block,$$(gds)):$$$$(grep -cE '^ +- [^ ]+ $$(call gds_block,$$(gds)) ' $(BUILD)/$(1)/final.def):$$(gds):$$(call fill_layers,$$(call gds_block,$$(gds)))) \
-	  > $(HANDOFF_WORK)/$(1)/gds.log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/$(1)/gds.log; \
-	  test $$$$status -eq 0 && cp $(BUILD)/$(1)/final.gds $$@
+	  --copy $$@ --date $$$$(git log -1 --format=%ct) > $(HANDOFF_WORK)/$(1)/gds.log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/$(1)/gds.log; \
+	  test $$$$status -eq 0
 	@$$(call record_commit,$$@)
 
 # Parasitics of each corner, scaled from the extraction as the flow does; where the flow has

@@ -2,7 +2,9 @@
 each hardened block placed as often as the level has it, with the block's own layout and fill."""
 
 import argparse
+import struct
 import sys
+import time
 
 import klayout.db as db
 
@@ -20,6 +22,39 @@ def fill_faults(layout, cell, layers):
     return faults
 
 
+def stamp_dates(source, target, epoch):
+    """Copies a GDS with every library and cell date set to one time, so that the copy of one
+    commit is the same file however often it is built. Returns the count of headers set."""
+    data = bytearray(open(source, "rb").read())
+    moment = time.gmtime(epoch)
+    fields = [moment.tm_year, moment.tm_mon, moment.tm_mday, moment.tm_hour, moment.tm_min, moment.tm_sec] * 2
+    libraries = 0
+    cells = 0
+    ended = False
+    offset = 0
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, offset)
+        if length < 4:
+            sys.exit(f"FAIL {source}: record of {length} bytes at offset {offset}")
+        # BGNLIB and BGNSTR hold the modification and access times as twelve 2-byte integers
+        if kind in (0x0102, 0x0502):
+            if length != 28:
+                sys.exit(f"FAIL {source}: date record of {length} bytes at offset {offset}")
+            struct.pack_into(">12h", data, offset + 4, *fields)
+            libraries += kind == 0x0102
+            cells += kind == 0x0502
+        offset += length
+        if kind == 0x0400:
+            ended = True
+            break
+    if not ended or offset > len(data):
+        sys.exit(f"FAIL {source}: no end of library within its {len(data)} bytes")
+    if libraries != 1 or cells == 0:
+        sys.exit(f"FAIL {source}: {libraries} library headers and {cells} cell headers")
+    open(target, "wb").write(data)
+    return libraries + cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
@@ -27,6 +62,8 @@ def main():
     parser.add_argument("--fill-layers", required=True, help="GDS layer numbers that the level fills")
     parser.add_argument("--block", action="append", default=[], metavar="NAME:COUNT:GDS:LAYERS",
                         help="a hardened block, its instance count, its own GDS and the layers it fills")
+    parser.add_argument("--copy", metavar="GDS", help="once every check passes, write the hand-off copy here")
+    parser.add_argument("--date", type=int, help="the copy's library and cell dates, in seconds since 1970")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -62,6 +99,11 @@ def main():
         return 1
     blocks = ", ".join(entry.split(":")[0] + " x" + entry.split(":")[1] for entry in arguments.block)
     print(f"PASS {arguments.gds}: top cell {arguments.top}, fill on {arguments.fill_layers}{', ' + blocks if blocks else ''}")
+    if arguments.copy:
+        if arguments.date is None:
+            sys.exit("FAIL --copy needs --date")
+        headers = stamp_dates(arguments.gds, arguments.copy, arguments.date)
+        print(f"{arguments.copy}: {headers} library and cell headers dated {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime(arguments.date))} UTC")
     return 0
 
 

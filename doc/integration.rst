@@ -43,7 +43,10 @@ Views
 
 ``make handoff`` writes every view of each level under ``build/handoff/LEVEL/`` from the
 signed-off layouts, checks each one and prints a manifest (name, size, SHA-256, commit
-and build) to ``build/handoff/manifest.txt``.
+and build) to ``build/handoff/manifest.txt``. A rebuild of one commit gives the same
+checksums. The flow writes its GDS with every library and cell date at zero, and the
+hand-off copy carries the commit's date (its committer time, UTC) in those headers, so no
+view holds the time of the build.
 
 .. list-table::
    :header-rows: 1

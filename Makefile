@@ -9,6 +9,7 @@
 #   make channelizer-place    the top on placed copies of the partition
 #   make channelizer-final    the top through routing to its filled GDS, merged with the partitions
 #   make LEVEL-pictures       layout pictures of the floorplan, grid and placement
+#   make doc-pictures         the floorplan pictures in doc/images, from both levels' layouts
 #   make LEVEL-equiv          proof that the placed netlist equals the RTL
 #   make clean
 
@@ -253,6 +254,28 @@ channelizer-check-ir: $(BUILD)/channelizer/reports/power_taps.toml flow/ir_drop.
 	  $(RUN_PNR) -log $(BUILD)/channelizer/reports/ir_drop.log flow/ir_drop.tcl > /dev/null; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(BUILD)/channelizer/reports/ir_drop.log; exit $$status
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# Floorplan pictures in doc/images, drawn from an existing layout. $(1) level, $(2) picture,
+# $(3) stage whose DEF is drawn, $(4) size and area
+define doc_picture
+doc/images/$(1)_$(2).png: $(BUILD)/$(1)/$(3).def flow/picture.tcl
+	@mkdir -p $(BUILD)/$(1)/reports
+	@echo "$(1) picture $$@ of $$<, log in $(BUILD)/$(1)/reports/doc_$(2).picture.log"
+	@env $$(call level_env,$(1)) $$(floorplan_picture_settings) $$($(1)_picture_groups) $(4) IN=$$< OUT=$$@ \
+	  $$(RUN_PICTURE) flow/picture.tcl > $(BUILD)/$(1)/reports/doc_$(2).picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/reports/doc_$(2).picture.log; exit 1; }
+
+DOC_PICTURES += doc/images/$(1)_$(2).png
+endef
+
+$(eval $(call doc_picture,canceller,final,final,PICTURE_WIDTH=2000))
+$(eval $(call doc_picture,canceller,placed,7_detail_place,PICTURE_WIDTH=2000))
+$(eval $(call doc_picture,channelizer,final,final,PICTURE_WIDTH=2000))
+$(eval $(call doc_picture,channelizer,placed,7_detail_place,PICTURE_WIDTH=2000))
+$(eval $(call doc_picture,channelizer,small,final,PICTURE_WIDTH=1000))
+$(eval $(call doc_picture,channelizer,strip,final,PICTURE_NETS='Power Ground' PICTURE_BELOW=canceller PICTURE_RESOLUTION=1 PICTURE_LABEL_SIZE=16))
+
+.PHONY: doc-pictures
+doc-pictures: $(DOC_PICTURES)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

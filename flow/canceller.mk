@@ -144,3 +144,8 @@ canceller_checks = \
   CHAIN_OUTPUT_PINS='Q X Y' \
   CHAIN_THROUGH='sg13g2_buf_*:A sg13g2_dlygate*:A sg13g2_inv_*:A sg13g2_dllrq_*:D' \
   CHAIN_SPREAD=10
+
+# Floorplan pictures: the partition's flops coloured by module
+canceller_picture_groups = \
+  PICTURE_GROUPS='mac ^u_mac\. lms ^u_lms\. notch ^u_notch\. sequencer ^u_sequencer\. {bin input} ^u_bin_in\. \
+    {register slave} ^u_cr_slave\. {channel output} ^u_ch_out\.'

@@ -182,3 +182,9 @@ channelizer_checks = \
   INSERTION_LIMIT=5.1 \
   SKEW_LIMIT=0.7 \
   SPARE_DISTANCE=150
+
+# Floorplan pictures: the top's flops coloured by module, with the register slices at the
+# partitions' ports as one group
+channelizer_picture_groups = \
+  PICTURE_GROUPS='{register slices} ^g_partition.*\.g_(lane|channel|register) pfb ^u_pfb\. fft ^u_fft\. {dc fifo} ^u_dc_fifo\. \
+    dealer ^u_bin_dealer\. merger ^u_merger\. {rg bridge, file} ^u_reg_(bridge|file)\.'

@@ -73,3 +73,12 @@ picture_settings = \
   PICTURE_LAYERS='Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2' \
   PICTURE_NETS='Signal Clock Power Ground' \
   PICTURE_WIDTH=2000
+
+# Floorplan pictures for the documents: blocks as named outlines, the rows as faint Metal1 rails, the
+# ports without the routing, and no TopMetal grid
+floorplan_picture_settings = \
+  PICTURE_LAYERS='Metal1 Metal3 Metal4' \
+  PICTURE_NETS='Signal Clock Power Ground' \
+  PICTURE_FAINT='Metal1 \#3050a060' \
+  PICTURE_ROUTING=0 \
+  PICTURE_BLOCK_SHAPES=0

@@ -83,3 +83,7 @@ the 30 um channel between u_canceller_1 and u_canceller_2, with no strap in it o
 build (on the 69a032e build one TopMetal1 VDD strap of the strip's grid ran up it), and
 below it the 120 um clock stretch between the coefficient SRAMs and the frame buffer,
 where the root delay cells and the first clock buffers stand.
+
+The floorplan pictures in doc/images have since been drawn without the TopMetal layers
+and no longer show the band. The stage pictures (``make channelizer-pictures``) draw every
+layer and still do.

@@ -8,13 +8,14 @@ notch and an 8-tap complex NLMS canceller referenced to both neighbouring bins, 
 top merges their outputs into one tagged stream for the demodulators. The kit is IHP
 SG13G2, the core clock 115 MHz, with 18 SRAMs in all.
 
-![The routed channelizer top level](doc/images/channelizer_small.png)
+![The channelizer top level](doc/images/channelizer_small.png)
 
-The routed top: the four canceller partitions along the north edge, 30 um apart, and the
-strip of the top's own logic below them, with the PFB's five SRAMs and the FFT's frame
-buffer on its south edge. The pink column at the die's middle is the viewer's drawing of
-the TopMetal2 supply ports, not layout (runs/top_backend.rst). Larger pictures of both
-levels are in doc/images/, drawn by flow/picture.tcl from each level's final DEF.
+The routed top, without its wires and TopMetal grid: the four canceller partitions along
+the north edge, 30 um apart, and below them the strip of the top's own logic on its cell
+rows (blue), with the PFB's five SRAMs and the FFT's frame buffer on its south edge. Flops
+are coloured by module, and the triangles are the ports. The picture and the larger ones
+of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
+release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
 **Status: Release 1.0 (commit 0bb0aee) is signed off by the `signoff` command: a clean rebuild of both levels from a fresh clone ends with SIGNOFF PASS at the partition (whole run and release run) and at the top (release run), and the project's own checks pass on that build. One DRC run stays failed: the run of the kit's extra rules, which looked inside the kit's SRAMs in the partitions and found their off-grid Metal1 pins. The record is [runs/release_1.0.rst](runs/release_1.0.rst). Later commits add records, a bench case and the mutant proofs, and change no layout input; the open items are listed below.**
 

@@ -193,7 +193,7 @@ module channelizer_tb;
         void'($value$plusargs("cases=%s", case_root));
         if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
         if (!(test_name inside {"workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones",
-                                "skip_one", "overflow", "saturation", "notch_shift"}))
+                                "skip_one", "overflow", "saturation", "notch_shift", "reset_access"}))
             fail($sformatf("unknown test %s", test_name));
         case_dir = {case_root, "/", test_name};
         require_file("meta.hex");
@@ -1040,6 +1040,154 @@ module channelizer_tb;
         reg_expect(REG_DROPS, 32'h0, "DROPS after samples with the enable cleared");
     endtask
 
+    // Core resets cut into single partition accesses
+
+    // The reset is held long enough that an acknowledge already on its way out of the core reaches
+    // the port while core_rst_n is still low, so each acknowledge comes before, during or after it.
+    localparam int CUT_HOLD_CYCLES = 24;
+    localparam logic [31:0] CUT_PCTRL = 32'h0001_0C07;
+    localparam logic [31:0] CUT_PCTRL_BEFORE = 32'h0000_0A03;
+    localparam logic [11:0] CUT_WORD = PART_WEIGHT + 12'h002;
+    localparam logic [31:0] CUT_WORD_VALUE = 32'hC3A5_5A0C;
+
+    typedef enum int {CUT_PCTRL_WRITE, CUT_PCTRL_READ, CUT_WORD_WRITE} cut_kind_t;
+
+    realtime cut_core_edge = 0.0;
+    realtime cut_ack_rise = 0.0;
+    int unsigned cut_counts [3];
+
+    always @(posedge core_clk) cut_core_edge = $realtime;
+    always @(posedge rg_ack) cut_ack_rise = $realtime;
+
+    function automatic string cut_name(input cut_kind_t kind);
+        case (kind)
+            CUT_PCTRL_WRITE: return "PCTRL write";
+            CUT_PCTRL_READ:  return "PCTRL read";
+            default:         return "SRAM word write";
+        endcase
+    endfunction
+
+    // The request is taken at an rg_clk edge in the last fifth of a core_clk cycle, which one of every
+    // five rg_clk edges is, so that an offset names the same core_clk edge of the access in every sweep.
+    task automatic cut_request(input logic [15:0] address, input bit write, input logic [31:0] wdata);
+        real phase;
+        do begin
+            @(negedge rg_clk);
+            phase = $realtime + rg_period_ns / 2.0 - cut_core_edge;
+            while (phase >= core_period_ns) phase -= core_period_ns;
+        end while (phase < 0.8 * core_period_ns);
+        rg_write = write;
+        rg_addr = address;
+        rg_wdata = wdata;
+        rg_req = 1'b1;
+        @(posedge rg_clk);
+    endtask
+
+    // One access with core_rst_n falling `offset` core_clk edges after the request is taken, or none for
+    // a negative offset. Outcome: B answered before the reset, R answered while it is low, A carried out
+    // again after it. Returns the core_clk edges up to the acknowledge.
+    task automatic cut_access(input int unsigned partition, input cut_kind_t kind, input int offset,
+                              output int unsigned ack_edges, output byte outcome);
+        logic [15:0] address;
+        logic [31:0] written;
+        logic [31:0] rdata;
+        logic [31:0] expected;
+        realtime start;
+        realtime fall;
+        realtime rise;
+        int unsigned waited;
+        string where;
+
+        address = partition_address(partition, kind == CUT_WORD_WRITE ? CUT_WORD : PART_PCTRL);
+        written = kind == CUT_WORD_WRITE ? CUT_WORD_VALUE ^ 32'(partition) : CUT_PCTRL;
+        if (kind == CUT_PCTRL_READ) reg_write(address, CUT_PCTRL_BEFORE);
+        if (kind == CUT_WORD_WRITE) begin
+            waited = 0;
+            do begin
+                reg_read(partition_address(partition, PART_PSTATUS), rdata);
+                waited++;
+                if (waited > 100) fail($sformatf("partition %0d never showed its SRAMs cleared", partition));
+            end while (rdata[0] !== 1'b1);
+        end
+
+        cut_request(address, kind != CUT_PCTRL_READ, kind == CUT_PCTRL_READ ? 32'h0 : written);
+        @(posedge core_clk);
+        start = $realtime;
+        fall = 0.0;
+        rise = 0.0;
+        fork
+            if (offset >= 0) begin
+                repeat (offset) @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b0;
+                fall = $realtime;
+                repeat (CUT_HOLD_CYCLES) @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b1;
+                rise = $realtime;
+            end
+            begin
+                waited = 0;
+                do begin
+                    @(negedge rg_clk);
+                    waited++;
+                    if (waited > RG_TIMEOUT_CYCLES)
+                        fail($sformatf("%s of register %h cut by a core reset not acknowledged in %0d rg_clk cycles",
+                                       cut_name(kind), address, RG_TIMEOUT_CYCLES));
+                end while (rg_ack !== 1'b1);
+                rdata = rg_rdata;
+                rg_req = 1'b0;
+                do @(negedge rg_clk); while (rg_ack !== 1'b0);
+            end
+        join
+        ack_edges = $rtoi((cut_ack_rise - start) / core_period_ns) + 1;
+        if (offset < 0 || cut_ack_rise < fall) outcome = "B";
+        else if (cut_ack_rise < rise) outcome = "R";
+        else outcome = "A";
+
+        // Answered before the reset or during it, the access was made before the partition reset, which undoes a
+        // write. Cut by the reset, it is made once after the release.
+        if (offset < 0) where = $sformatf("partition %0d %s without a reset", partition, cut_name(kind));
+        else where = $sformatf("partition %0d %s with core_rst_n falling at offset %0d (%s)", partition, cut_name(kind),
+                               offset, string'(outcome));
+        if (kind == CUT_PCTRL_READ) begin
+            expected = outcome == "A" ? PCTRL_RESET : CUT_PCTRL_BEFORE;
+            if (rdata !== expected) fail($sformatf("%s returned %h, expected %h", where, rdata, expected));
+        end else begin
+            if (offset < 0 || outcome == "A") expected = written;
+            else expected = kind == CUT_WORD_WRITE ? 32'h0 : PCTRL_RESET;
+            reg_expect(address, expected, where);
+        end
+        if (kind == CUT_WORD_WRITE && offset >= 0)
+            reg_expect(partition_address(partition, PART_PSTATUS), 32'h0000_0001, {where, ", PSTATUS after the clear"});
+    endtask
+
+    task automatic reset_access_sweep();
+        int unsigned span;
+        int unsigned edges;
+        byte outcome;
+        string line;
+
+        partition_wait_bounded = 1'b0;
+        cut_counts = '{0, 0, 0};
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < 3; k++) begin
+                cut_access(p, cut_kind_t'(k), -1, span, outcome);
+                line = "";
+                for (int offset = 0; offset <= int'(span); offset++) begin
+                    cut_access(p, cut_kind_t'(k), offset, edges, outcome);
+                    line = {line, string'(outcome)};
+                    cut_counts[outcome == "B" ? 0 : outcome == "R" ? 1 : 2]++;
+                end
+                $display("%t partition %0d %s, acknowledged at edge %0d uncut, offsets 0 to %0d: %s", $realtime, p,
+                         cut_name(cut_kind_t'(k)), span, span, line);
+            end
+        end
+        $display("%0d cut accesses: %0d answered before the reset, %0d during it, %0d carried out again after it",
+                 cut_counts[0] + cut_counts[1] + cut_counts[2], cut_counts[0], cut_counts[1], cut_counts[2]);
+        if (cut_counts[0] == 0 || cut_counts[1] == 0 || cut_counts[2] == 0) fail("a reset sweep outcome never occurred");
+    endtask
+
     // Watchdog for the whole run: coefficients, samples at the line rate and the last frames' readout
     initial begin : watchdog
         wait (sample_count != 0);
@@ -1082,6 +1230,7 @@ module channelizer_tb;
         final_checks();
 
         if (test_name == "tones") disabled_tail();
+        if (test_name == "reset_access") reset_access_sweep();
 
         if (test_name == "workload") begin
             if (interval_count == 0) fail("no partition 0 output spacing measured");

@@ -73,8 +73,9 @@ describe each survivor.
      - open: proof undecided at 600 s (control t101_control FAIL)
    * - top 107
      - survived
-     - bound partition clear check (refused)
-     - open
+     - bound partition clear check (refused); run reset_access
+     - open: survives reset_access, which shows the change at the pins as an outcome
+       the interface specification allows (below)
 
 The scratch copy of partition 111 on the new run, and lines of the proofs
 (``checks/mutants/run.sh``, 25 minutes, exit 1 because of t101):
@@ -110,9 +111,7 @@ read survived there.
 
 Not closed or not checked:
 
-* Top 101 and 107 are open, as above. 107 could be caught at the pins only by a
-  register read of partition 2 timed to the cycle against the reset, which no run
-  does.
+* Top 101 and 107 are open, as above. For 107 see the next section.
 * The notch_shift run catches 111 only while the write lands in the first 22 cycles
   of channel 21. A write that lands before the channel fails the run through the model;
   one that lands late fails the acknowledge bound, which was seen to fail with the
@@ -126,3 +125,93 @@ Not closed or not checked:
   their side of the protocol.
 * The gate-level simulations and the rest of the sign-off were not run again; the new
   run adds 1.4 s to the bench's 15.4 s.
+
+Top 107 against core resets cut into accesses
+---------------------------------------------
+
+Mutant 107 removes the asynchronous reset of the second flop of partition 2's reset
+synchronizer in the top, so the partition enters reset at the first core_clk edge after
+core_rst_n falls instead of at once. The top's own logic resets at the fourth edge in
+both, so with the mutant partition 2 has one edge less between its last action and the
+reset of the register path behind it.
+
+The run ``+test=reset_access`` (testbench notes, section Core resets across an access)
+was written to time partition accesses against the reset at every core_clk edge. It
+drops core_rst_n after each edge of a PCTRL write, a PCTRL read and an SRAM word write in
+every partition, 272 cut accesses in all, and checks the outcome that the interface
+specification gives for each. The RTL and the scratch copy holding the mutant (partition
+2's synchronizer built from a copy of ``reset_sync`` whose second flop has no reset)
+differ in exactly two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - RTL
+     - mutant 107
+   * - partition 2, PCTRL write, offsets 0 to 19
+     - AAAAAAARRRRRRRRRRRBB
+     - AAAAAARRRRRRRRRRRRRB
+   * - partition 2, PCTRL read, offsets 0 to 19
+     - AAAAAAARRRRRRRRRRRRB
+     - AAAAAARRRRRRRRRRRRRB
+   * - all cuts (B, R, A)
+     - 13, 151, 108
+     - 12, 154, 106
+   * - verdict
+     - BENCH PASS
+     - BENCH PASS
+
+At offset 6 the mutant's partition 2 answers the access at the edge after core_rst_n
+fell. Its acknowledge then reaches the register port while the reset is low, so the
+write is undone by the reset (PCTRL reads 0x00001005) and the read returns the value
+from before it. The RTL loses that acknowledge in the partition's reset and carries the
+access out again after the release. Both outcomes match the reset rows of the interface
+specification, which do not say how many core_clk edges an access takes to reach a
+partition, so the bench cannot decide which of the two offset 6 must give. The bench
+therefore passes on the mutant, and the sign-off's check counts 107 a survivor again.
+The run does show that the mutant changes the pins, so no proof that it changes nothing
+can hold, and none was attempted. Mutant 107 stays open. It would be caught by a stated
+bound on the latency from rg_req to a partition, or by a rule that partitions with the
+same register path answer a cut access alike, since partition 1, whose register slices
+are those of partition 2, gives A at offset 6 in both sweeps. The specification has
+neither, so the bench checks neither.
+
+The run is seen to fail on bad inputs. With the bench reading every acknowledge during
+the reset as an access to be carried out again, the RTL fails at the first R. With the
+expected values of the write sweeps swapped, it fails at offset 0. A scratch copy in
+which the register bridge's core_done has no reset fails the run, and passes
+reset_core, overflow, reset_rg and registers:
+
+.. code-block:: text
+
+   strict reading:  BENCH FAIL partition 0 PCTRL write with core_rst_n falling at offset 10 (R)
+                    (register 8000) read 00001005, expected 00010c07
+   swapped values:  BENCH FAIL partition 0 PCTRL write with core_rst_n falling at offset 0 (A)
+                    (register 8000) read 00010c07, expected 00001005
+   core_done reset: BENCH FAIL  read of register 8000 not acknowledged in 1000 rg_clk cycles
+
+The bench's runs and the sign-off's check were run with::
+
+   signoff run signoff/channelizer.toml --only bench --out build/so_bench
+   signoff run signoff/canceller.toml --only bench --out build/so_bench_canceller
+   signoff run signoff/channelizer.toml --only mutants --out build/so_mutants
+   make sim-reset_access
+
+.. code-block:: text
+
+   channelizer: PASS  bench    17 of 17 items passed, 36 s; rtl_simulation_s=17.427
+                pass run/test=reset_access,verilator+rand+reset+2: BENCH PASS (1.67 s of Verilator)
+   canceller:   PASS  bench    15 of 15 items passed, 36 s; rtl_simulation_s=16.348
+                pass run/test=reset_access,verilator+rand+reset+2: BENCH PASS (1.72 s of Verilator)
+   channelizer: PASS  mutants  2 of 2 items passed, 632 s; 44 caught, 3 equivalent,
+                6 survived (1, 6, 21, 23, 101, 107); mutants_percent=86.667 control_mutants_percent=90
+                note: survivor 107 (control): rtl/common/reset_sync.sv:12:
+                g_partition_reset[2].u_reset_sync.synced is never reset
+   four-state simulator: reset_access: BENCH PASS (exit 0), the same lines as in Verilator
+
+The sign-off's own run of mutant 107 printed the same two partition 2 lines as the
+scratch copy. Not checked: the run's other four phases of rg_clk against core_clk, a
+reset held for only the specified 5 cycles, partitions with traffic, and the gate-level
+simulations.
+

@@ -51,8 +51,8 @@ timing of the top with the four partitions as their netlists and parasitics
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table (R1 to R10 and S1 to S6, each
-with its run), the bit-exact model and its eleven bench cases, the full RTL of both levels
-(frozen at commit 69a032e), the self-checking bench (eleven runs, all passing from random
+with its run), the bit-exact model and its twelve bench cases, the full RTL of both levels
+(frozen at commit 69a032e), the self-checking bench (twelve runs, all passing from random
 register and memory contents, every RTL line covered), constraints by mode with scan_en
 held at 0 in every functional constraint, the flow of both levels to a filled, merged GDS,
 the hand-off views of both levels with their checks and manifest (`make handoff`), the
@@ -79,8 +79,10 @@ Open, or not checked in full:
 * Two mutants of the top survive the bench: 101 (the frame buffer's port B reading in
   every idle cycle, which the RTL's own assertion flags but the mutant check strips) and
   107 (partition 2 entering reset one core_clk edge late). The proof of 101 stops at its
-  time limit and no run times a partition-2 register access into that one cycle; both are
-  listed in [runs/mutants.rst](runs/mutants.rst). Seven other survivors are proved to
+  time limit. The run reset_access cuts partition-2 register accesses with core resets at
+  every edge and shows 107 at the pins, but as an outcome that the interface specification
+  also allows, so the run passes on it; both are listed in
+  [runs/mutants.rst](runs/mutants.rst). Seven other survivors are proved to
   change no output, and one is caught by a new run. The mutant check passes its bar at
   both levels.
 * The partition's rtl check rests 138 of 5,396 compare points, in the MAC lanes' split

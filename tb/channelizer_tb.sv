@@ -1094,7 +1094,7 @@ module channelizer_tb;
         logic [31:0] expected;
         realtime start;
         realtime fall;
-        realtime rise;
+        realtime released;
         int unsigned waited;
         string where;
 
@@ -1114,7 +1114,7 @@ module channelizer_tb;
         @(posedge core_clk);
         start = $realtime;
         fall = 0.0;
-        rise = 0.0;
+        released = 0.0;
         fork
             if (offset >= 0) begin
                 repeat (offset) @(posedge core_clk);
@@ -1124,7 +1124,7 @@ module channelizer_tb;
                 repeat (CUT_HOLD_CYCLES) @(posedge core_clk);
                 #(core_period_ns / 3.0);
                 core_rst_n = 1'b1;
-                rise = $realtime;
+                released = $realtime;
             end
             begin
                 waited = 0;
@@ -1142,7 +1142,7 @@ module channelizer_tb;
         join
         ack_edges = $rtoi((cut_ack_rise - start) / core_period_ns) + 1;
         if (offset < 0 || cut_ack_rise < fall) outcome = "B";
-        else if (cut_ack_rise < rise) outcome = "R";
+        else if (cut_ack_rise < released) outcome = "R";
         else outcome = "A";
 
         // Answered before the reset or during it, the access was made before the partition reset, which undoes a

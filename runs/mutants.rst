@@ -191,7 +191,9 @@ reset_core, overflow, reset_rg and registers:
                     (register 8000) read 00010c07, expected 00001005
    core_done reset: BENCH FAIL  read of register 8000 not acknowledged in 1000 rg_clk cycles
 
-The bench's runs and the sign-off's check were run with::
+The bench's runs and the sign-off's check were run with the commands below, the
+channelizer's bench on commit 46a7674 and the rest on f39ef9b, whose bench differs from it
+only in a variable's name::
 
    signoff run signoff/channelizer.toml --only bench --out build/so_bench
    signoff run signoff/canceller.toml --only bench --out build/so_bench_canceller
@@ -200,8 +202,8 @@ The bench's runs and the sign-off's check were run with::
 
 .. code-block:: text
 
-   channelizer: PASS  bench    17 of 17 items passed, 36 s; rtl_simulation_s=17.427
-                pass run/test=reset_access,verilator+rand+reset+2: BENCH PASS (1.67 s of Verilator)
+   channelizer: PASS  bench    17 of 17 items passed, 33 s; rtl_simulation_s=15.149
+                pass run/test=reset_access,verilator+rand+reset+2: BENCH PASS (1.76 s of Verilator)
    canceller:   PASS  bench    15 of 15 items passed, 36 s; rtl_simulation_s=16.348
                 pass run/test=reset_access,verilator+rand+reset+2: BENCH PASS (1.72 s of Verilator)
    channelizer: PASS  mutants  2 of 2 items passed, 632 s; 44 caught, 3 equivalent,

@@ -1042,40 +1042,163 @@ module channelizer_tb;
 
     // Core resets cut into single partition accesses
 
-    // The reset is held long enough that an acknowledge already on its way out of the core reaches
-    // the port while core_rst_n is still low, so each acknowledge comes before, during or after it.
+    // Register path against a core reset, from the interface specification (Register port, Core reset against an
+    // access). Edges count from edge 0, the first core_clk edge after the rg_clk edge that takes the request.
+    localparam int CUT_ACK_EDGE [4] = '{7, 6, 6, 7};
+    localparam int CUT_DONE_EDGE [4] = '{11, 9, 9, 11};
+    localparam int CUT_WORD_WRITE_EDGES [2] = '{1, 2};
+    localparam int CUT_WORD_READ_EDGES [2] = '{3, 4};
+    localparam int CUT_TOP_RESET_EDGE = 4;
+    localparam int CUT_RETAKE_EDGE = 4;
+    localparam int CUT_PORT_EDGES = 2;
+
+    // The long hold lets every delivered acknowledge arrive while core_rst_n is still low. The short one is the
+    // specified minimum, after which the bridge can take a delivered request a second time.
     localparam int CUT_HOLD_CYCLES = 24;
+    localparam int CUT_SHORT_HOLD_CYCLES = 5;
     localparam logic [31:0] CUT_PCTRL = 32'h0001_0C07;
     localparam logic [31:0] CUT_PCTRL_BEFORE = 32'h0000_0A03;
     localparam logic [11:0] CUT_WORD = PART_WEIGHT + 12'h002;
     localparam logic [31:0] CUT_WORD_VALUE = 32'hC3A5_5A0C;
 
-    typedef enum int {CUT_PCTRL_WRITE, CUT_PCTRL_READ, CUT_WORD_WRITE} cut_kind_t;
+    // Two instants that the rule compares must lie further apart than this, or the run cannot tell their order
+    localparam real CUT_MIN_GAP_NS = 0.02;
+
+    typedef enum int {CUT_PCTRL_WRITE, CUT_PCTRL_READ, CUT_WORD_WRITE, CUT_WORD_READ} cut_kind_t;
 
     realtime cut_core_edge = 0.0;
     realtime cut_ack_rise = 0.0;
-    int unsigned cut_counts [3];
+    realtime cut_closest = 0.0;
+    int unsigned cut_counts [4];
+    int unsigned cut_taken_twice = 0;
 
     always @(posedge core_clk) cut_core_edge = $realtime;
     always @(posedge rg_ack) cut_ack_rise = $realtime;
+
+    // core_rst_n changes this long after a core_clk edge, whole picoseconds so that the rule can place it exactly
+    function automatic realtime cut_reset_delay();
+        return real'($rtoi(core_period_ns / 3.0 * 1000.0)) / 1000.0;
+    endfunction
 
     function automatic string cut_name(input cut_kind_t kind);
         case (kind)
             CUT_PCTRL_WRITE: return "PCTRL write";
             CUT_PCTRL_READ:  return "PCTRL read";
-            default:         return "SRAM word write";
+            CUT_WORD_WRITE:  return "SRAM word write";
+            default:         return "SRAM word read";
         endcase
     endfunction
 
-    // The request is taken at an rg_clk edge in the last fifth of a core_clk cycle, which one of every
-    // five rg_clk edges is, so that an offset names the same core_clk edge of the access in every sweep.
-    task automatic cut_request(input logic [15:0] address, input bit write, input logic [31:0] wdata);
-        real phase;
+    function automatic string cut_meaning(input byte outcome);
+        case (outcome)
+            "B":     return "an acknowledge delivered before the reset";
+            "R":     return "an acknowledge delivered while the reset is low";
+            "L":     return "an acknowledge delivered after the release";
+            default: return "an access carried out again after the release";
+        endcase
+    endfunction
+
+    function automatic realtime cut_gap(input realtime first, input realtime second);
+        return first > second ? first - second : second - first;
+    endfunction
+
+    function automatic void cut_compare(input realtime first, input realtime second);
+        if (cut_gap(first, second) < cut_closest) cut_closest = cut_gap(first, second);
+    endfunction
+
+    // The port sees the done flag at the first rg_clk edge after core_clk edge `done` and raises rg_ack
+    // CUT_PORT_EDGES rg_clk edges later. Returns that rise, and the edge that saw the flag in `seen`.
+    function automatic realtime cut_port_ack(input realtime launch, input realtime edge_0, input int done,
+                                             output realtime seen);
+        realtime flag;
+        flag = edge_0 + done * core_period_ns;
+        seen = launch + ($floor((flag - launch) / rg_period_ns) + 1) * rg_period_ns;
+        cut_compare(seen, flag);
+        return seen + CUT_PORT_EDGES * rg_period_ns;
+    endfunction
+
+    // The rule for one access. A partition works through the edge before core_rst_n falls, the top's logic
+    // until its reset at edge offset + CUT_TOP_RESET_EDGE. The acknowledge is delivered when it has left the
+    // partition and the port has seen the done flag by then; otherwise the bridge takes the held request again
+    // at the CUT_RETAKE_EDGE-th edge after core_rst_n rises, as a new access. So does it with a delivered one whose
+    // rg_ack comes after that edge. `extra` is the SRAM word's edges beyond a PCTRL access, and a negative offset is
+    // an access without a reset.
+    task automatic cut_plan(input int unsigned partition, input bit word, input int extra, input int offset,
+                            input int hold, input realtime launch, input realtime edge_0, output bit delivered,
+                            output bit again, output realtime ack, output byte outcome);
+        realtime seen;
+        realtime fall;
+        realtime released;
+        realtime top_reset;
+        realtime retake;
+
+        ack = cut_port_ack(launch, edge_0, CUT_DONE_EDGE[partition] + extra, seen);
+        delivered = 1'b1;
+        again = 1'b0;
+        outcome = "B";
+        if (offset < 0) return;
+
+        fall = edge_0 + offset * core_period_ns + cut_reset_delay();
+        released = fall + hold * core_period_ns;
+        top_reset = edge_0 + (offset + CUT_TOP_RESET_EDGE) * core_period_ns;
+        retake = edge_0 + (offset + hold + CUT_RETAKE_EDGE) * core_period_ns;
+        cut_compare(seen, top_reset);
+        delivered = offset >= CUT_ACK_EDGE[partition] + extra + 1 && seen < top_reset;
+        if (delivered) begin
+            cut_compare(ack, retake);
+            again = ack > retake;
+        end else if (word) begin
+            // Carried out again, an SRAM word waits for the clear, so its acknowledge is only known to follow the release
+            ack = released;
+            outcome = "A";
+            return;
+        end else begin
+            ack = cut_port_ack(launch, retake, CUT_DONE_EDGE[partition] + extra, seen);
+        end
+        cut_compare(ack, fall);
+        cut_compare(ack, released);
+        if (!delivered) outcome = "A";
+        else if (ack < fall) outcome = "B";
+        else if (ack < released) outcome = "R";
+        else outcome = "L";
+    endtask
+
+    // An idle partition grants an SRAM word one or two edges after its request, which the port cannot see, so
+    // there are two plans for a word and one for PCTRL
+    function automatic int cut_extra(input cut_kind_t kind, input int plan);
+        case (kind)
+            CUT_WORD_WRITE: return CUT_WORD_WRITE_EDGES[plan];
+            CUT_WORD_READ:  return CUT_WORD_READ_EDGES[plan];
+            default:        return 0;
+        endcase
+    endfunction
+
+    // The request is taken at the first rg_clk edge that leads the next core_clk edge by 0.2 band to 0.2 band + 0.2
+    // of a cycle, and with which no two instants that the rule compares come closer than CUT_MIN_GAP_NS. The five
+    // bands are the five phases of rg_clk against core_clk.
+    task automatic cut_request(input int unsigned partition, input cut_kind_t kind, input int offset, input int hold,
+                               input int band, input logic [15:0] address, input bit write, input logic [31:0] wdata,
+                               output realtime launch, output realtime edge_0);
+        bit delivered;
+        bit again;
+        realtime ack;
+        byte outcome;
+        bit usable;
+
         do begin
             @(negedge rg_clk);
-            phase = $realtime + rg_period_ns / 2.0 - cut_core_edge;
-            while (phase >= core_period_ns) phase -= core_period_ns;
-        end while (phase < 0.8 * core_period_ns);
+            launch = $realtime + rg_period_ns / 2.0;
+            edge_0 = cut_core_edge;
+            while (edge_0 <= launch) edge_0 += core_period_ns;
+            cut_closest = core_period_ns;
+            cut_compare(launch, edge_0);
+            cut_compare(launch, edge_0 - core_period_ns);
+            for (int plan = 0; plan < 2; plan++)
+                cut_plan(partition, kind inside {CUT_WORD_WRITE, CUT_WORD_READ}, cut_extra(kind, plan), offset, hold,
+                         launch, edge_0, delivered, again, ack, outcome);
+            usable = edge_0 - launch >= 0.2 * band * core_period_ns && edge_0 - launch < 0.2 * (band + 1) * core_period_ns
+                     && cut_closest >= CUT_MIN_GAP_NS;
+        end while (!usable);
         rg_write = write;
         rg_addr = address;
         rg_wdata = wdata;
@@ -1083,25 +1206,34 @@ module channelizer_tb;
         @(posedge rg_clk);
     endtask
 
-    // One access with core_rst_n falling `offset` core_clk edges after the request is taken, or none for
-    // a negative offset. Outcome: B answered before the reset, R answered while it is low, A carried out
-    // again after it. Returns the core_clk edges up to the acknowledge.
-    task automatic cut_access(input int unsigned partition, input cut_kind_t kind, input int offset,
-                              output int unsigned ack_edges, output byte outcome);
+    // One access with core_rst_n falling `offset` core_clk edges after edge 0 and held `hold` cycles, or none for a
+    // negative offset. The outcome is B, R or L for an acknowledge delivered before, during or after the reset, and A
+    // for one carried out again after it.
+    task automatic cut_access(input int unsigned partition, input cut_kind_t kind, input int offset, input int hold,
+                              input int band, output int unsigned ack_edges, output byte outcome);
         logic [15:0] address;
         logic [31:0] written;
         logic [31:0] rdata;
         logic [31:0] expected;
-        realtime start;
+        realtime launch;
+        realtime edge_0;
         realtime fall;
         realtime released;
+        realtime ack;
+        bit word;
+        bit read;
+        bit delivered;
+        bit again;
+        bit matched;
         int unsigned waited;
         string where;
+        string seen;
 
-        address = partition_address(partition, kind == CUT_WORD_WRITE ? CUT_WORD : PART_PCTRL);
-        written = kind == CUT_WORD_WRITE ? CUT_WORD_VALUE ^ 32'(partition) : CUT_PCTRL;
-        if (kind == CUT_PCTRL_READ) reg_write(address, CUT_PCTRL_BEFORE);
-        if (kind == CUT_WORD_WRITE) begin
+        word = kind inside {CUT_WORD_WRITE, CUT_WORD_READ};
+        read = kind inside {CUT_PCTRL_READ, CUT_WORD_READ};
+        address = partition_address(partition, word ? CUT_WORD : PART_PCTRL);
+        written = word ? CUT_WORD_VALUE ^ 32'(partition) : read ? CUT_PCTRL_BEFORE : CUT_PCTRL;
+        if (word) begin
             waited = 0;
             do begin
                 reg_read(partition_address(partition, PART_PSTATUS), rdata);
@@ -1109,20 +1241,22 @@ module channelizer_tb;
                 if (waited > 100) fail($sformatf("partition %0d never showed its SRAMs cleared", partition));
             end while (rdata[0] !== 1'b1);
         end
+        if (read) reg_write(address, written);
 
-        cut_request(address, kind != CUT_PCTRL_READ, kind == CUT_PCTRL_READ ? 32'h0 : written);
+        cut_request(partition, kind, offset, hold, band, address, !read, read ? 32'h0 : written, launch, edge_0);
         @(posedge core_clk);
-        start = $realtime;
+        if (cut_gap($realtime, edge_0) > 0.001) fail($sformatf("core_clk edge 0 came at %0.3f ns, not at %0.3f ns",
+                                                                $realtime, edge_0));
         fall = 0.0;
         released = 0.0;
         fork
             if (offset >= 0) begin
                 repeat (offset) @(posedge core_clk);
-                #(core_period_ns / 3.0);
+                #(cut_reset_delay());
                 core_rst_n = 1'b0;
                 fall = $realtime;
-                repeat (CUT_HOLD_CYCLES) @(posedge core_clk);
-                #(core_period_ns / 3.0);
+                repeat (hold) @(posedge core_clk);
+                #(cut_reset_delay());
                 core_rst_n = 1'b1;
                 released = $realtime;
             end
@@ -1140,58 +1274,88 @@ module channelizer_tb;
                 do @(negedge rg_clk); while (rg_ack !== 1'b0);
             end
         join
-        ack_edges = $rtoi((cut_ack_rise - start) / core_period_ns) + 1;
-        if (offset < 0 || cut_ack_rise < fall) outcome = "B";
-        else if (cut_ack_rise < released) outcome = "R";
-        else outcome = "A";
+        ack_edges = $rtoi((cut_ack_rise - edge_0) / core_period_ns) + 1;
 
-        // Answered before the reset or during it, the access was made before the partition reset, which undoes a
-        // write. Cut by the reset, it is made once after the release.
         if (offset < 0) where = $sformatf("partition %0d %s without a reset", partition, cut_name(kind));
-        else where = $sformatf("partition %0d %s with core_rst_n falling at offset %0d (%s)", partition, cut_name(kind),
-                               offset, string'(outcome));
-        if (kind == CUT_PCTRL_READ) begin
-            expected = outcome == "A" ? PCTRL_RESET : CUT_PCTRL_BEFORE;
-            if (rdata !== expected) fail($sformatf("%s returned %h, expected %h", where, rdata, expected));
-        end else begin
-            if (offset < 0 || outcome == "A") expected = written;
-            else expected = kind == CUT_WORD_WRITE ? 32'h0 : PCTRL_RESET;
-            reg_expect(address, expected, where);
+        else where = $sformatf("partition %0d %s with core_rst_n falling at offset %0d, held %0d cycles", partition,
+                               cut_name(kind), offset, hold);
+        if (offset < 0 || cut_ack_rise < fall) seen = "before the reset";
+        else if (cut_ack_rise < released) seen = "while the reset was low";
+        else seen = "after the release";
+
+        matched = 1'b0;
+        for (int plan = 0; plan < 2 && !matched; plan++) begin
+            cut_plan(partition, word, cut_extra(kind, plan), offset, hold, launch, edge_0, delivered, again, ack,
+                     outcome);
+            if (word && !delivered) matched = cut_ack_rise > released;
+            else matched = cut_gap(cut_ack_rise, ack) < 0.001;
         end
-        if (kind == CUT_WORD_WRITE && offset >= 0)
+        if (!matched) fail($sformatf("%s: rg_ack rose at %0.3f ns, %s, where the rule gives %s (%s) with rg_ack %s %0.3f ns",
+                                     where, cut_ack_rise, seen, cut_meaning(outcome), string'(outcome),
+                                     word && !delivered ? string'("after") : string'("at"), ack));
+
+        // A delivered access was made before the partition reset, which undoes a write unless the bridge takes the
+        // request again. An abandoned one is made once after the release, after the clear for an SRAM word.
+        // The bridge shows such a second run to the port only two rg_clk edges after it starts, and a request
+        // launched before that is answered by it, so the read-back waits two cycles.
+        repeat (2) @(negedge rg_clk);
+        if (offset >= 0 && delivered && again) cut_taken_twice++;
+        if (read) begin
+            expected = delivered ? written : word ? 32'h0 : PCTRL_RESET;
+            if (rdata !== expected) fail($sformatf("%s (%s) returned %h, expected %h", where, string'(outcome), rdata,
+                                                   expected));
+            if (offset >= 0)
+                reg_expect(address, word ? 32'h0 : PCTRL_RESET, {where, " (", string'(outcome), "), after the reset"});
+        end else begin
+            if (!delivered || again || offset < 0) expected = written;
+            else expected = word ? 32'h0 : PCTRL_RESET;
+            reg_expect(address, expected, {where, " (", string'(outcome), ")"});
+        end
+        if (word && offset >= 0)
             reg_expect(partition_address(partition, PART_PSTATUS), 32'h0000_0001, {where, ", PSTATUS after the clear"});
     endtask
 
-    task automatic reset_access_sweep();
+    task automatic cut_sweep(input int unsigned partition, input cut_kind_t kind, input int hold, input int band);
         int unsigned span;
         int unsigned edges;
         byte outcome;
         string line;
 
-        partition_wait_bounded = 1'b0;
-        cut_counts = '{0, 0, 0};
-        for (int p = 0; p < 4; p++) begin
-            for (int k = 0; k < 3; k++) begin
-                cut_access(p, cut_kind_t'(k), -1, span, outcome);
-                line = "";
-                for (int offset = 0; offset <= int'(span); offset++) begin
-                    cut_access(p, cut_kind_t'(k), offset, edges, outcome);
-                    line = {line, string'(outcome)};
-                    cut_counts[outcome == "B" ? 0 : outcome == "R" ? 1 : 2]++;
-                end
-                $display("%t partition %0d %s, acknowledged at edge %0d uncut, offsets 0 to %0d: %s", $realtime, p,
-                         cut_name(cut_kind_t'(k)), span, span, line);
-            end
+        cut_access(partition, kind, -1, hold, band, span, outcome);
+        line = "";
+        for (int offset = 0; offset <= int'(span); offset++) begin
+            cut_access(partition, kind, offset, hold, band, edges, outcome);
+            line = {line, string'(outcome)};
+            cut_counts[outcome == "B" ? 0 : outcome == "R" ? 1 : outcome == "L" ? 2 : 3]++;
         end
-        $display("%0d cut accesses: %0d answered before the reset, %0d during it, %0d carried out again after it",
-                 cut_counts[0] + cut_counts[1] + cut_counts[2], cut_counts[0], cut_counts[1], cut_counts[2]);
-        if (cut_counts[0] == 0 || cut_counts[1] == 0 || cut_counts[2] == 0) fail("a reset sweep outcome never occurred");
+        $display("%t partition %0d %s, band %0d, held %0d, acknowledged at edge %0d uncut, offsets 0 to %0d: %s",
+                 $realtime, partition, cut_name(kind), band, hold, span, span, line);
     endtask
 
-    // Watchdog for the whole run: coefficients, samples at the line rate and the last frames' readout
+    task automatic reset_access_sweep();
+        partition_wait_bounded = 1'b0;
+        cut_counts = '{0, 0, 0, 0};
+        for (int p = 0; p < 4; p++)
+            for (int k = 0; k < 4; k++) cut_sweep(p, cut_kind_t'(k), CUT_HOLD_CYCLES, 0);
+        for (int p = 0; p < 4; p++) begin
+            cut_sweep(p, CUT_PCTRL_WRITE, CUT_SHORT_HOLD_CYCLES, 0);
+            cut_sweep(p, CUT_PCTRL_READ, CUT_SHORT_HOLD_CYCLES, 0);
+        end
+        for (int band = 1; band < 5; band++)
+            for (int p = 0; p < 4; p++) cut_sweep(p, CUT_PCTRL_WRITE, CUT_HOLD_CYCLES, band);
+        $display("%0d cut accesses: %0d delivered before the reset, %0d during it, %0d after it, %0d carried out again",
+                 cut_counts[0] + cut_counts[1] + cut_counts[2] + cut_counts[3], cut_counts[0], cut_counts[1],
+                 cut_counts[2], cut_counts[3]);
+        $display("%0d delivered accesses taken a second time by the bridge after a short reset", cut_taken_twice);
+        for (int i = 0; i < 4; i++)
+            if (cut_counts[i] == 0) fail("a reset sweep outcome never occurred");
+        if (cut_taken_twice == 0) fail("no delivered access was taken twice after a short reset");
+    endtask
+
+    // Watchdog for the whole run: coefficients, samples at the line rate, the last frames' readout and the reset sweeps
     initial begin : watchdog
         wait (sample_count != 0);
-        #(2.0e6 + real'(sample_count) * 16.0 * dc_period_ns * 1.2);
+        #(2.0e6 + real'(sample_count) * 16.0 * dc_period_ns * 1.2 + (test_name == "reset_access" ? 3.0e6 : 0.0));
         fail($sformatf("watchdog: %0d of %0d samples in and %0d outputs out when time ran out", sample_next, sample_count,
                        total_received));
     end

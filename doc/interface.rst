@@ -239,10 +239,11 @@ For example, at the nominal clock periods the rg_clk edges come 4.6 core_clk cyc
 apart. Take a PCTRL write to partition 2 taken by an rg_clk edge 0.1 cycle before edge 0.
 The next rg_clk edges come at 4.5, 9.1, 13.7 and 18.3 cycles. The done flag rises at
 edge 9 and is seen at 9.1, so rg_ack rises at 18.3. The write is delivered when k is 7 or
-more, and rg_ack comes before core_rst_n falls when k is 18 or more. When k is 6 or less,
-the partition resets before its cr_ack leaves it, and the write is carried out again after
-the reset. For partition 3 the done flag rises at edge 11 and is seen at 13.7, so the same
-write is delivered only when k is 10 or more, and rg_ack rises at 22.9.
+more. With core_rst_n falling a third of a cycle after edge k, rg_ack comes before it
+falls when k is 18 or more. When k is 6 or less, the partition resets before its cr_ack
+leaves it, and the write is carried out again after the reset. For partition 3 the done
+flag rises at edge 11 and is seen at 13.7, so the same write is delivered only when k is
+10 or more, and rg_ack rises at 22.9.
 
 A delivered access whose rg_ack rises after edge r + 4 is still held by the port side
 when the top's logic leaves reset. The bridge then takes it a second time and carries it

@@ -25,8 +25,9 @@ holds the proofs of the other seven, each with a control that must fail. Checks 
 pins of the kit's SRAM models, bound into the models from the bench, caught 101 in all
 eleven runs and 107 in reset_core and overflow, but the sign-off's design check refused
 them (``fail bench/inside: 3 places where the bench reaches inside the design``), so they
-were taken out again and 101 and 107 stay open. The testbench notes, section Mutants,
-describe each survivor.
+were taken out again. 101 stays open, and 107 is caught by ``reset_access`` since that
+run expects the outcome of the interface's edges (last section). The testbench notes,
+section Mutants, describe each survivor.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +74,9 @@ describe each survivor.
      - open: proof undecided at 600 s (control t101_control FAIL)
    * - top 107
      - survived
-     - bound partition clear check (refused); run reset_access
-     - open: survives reset_access, which shows the change at the pins as an outcome
-       the interface specification allows (below)
+     - bound partition clear check (refused); run reset_access, then the interface's
+       edges of a cut access and reset_access held to them
+     - caught by test=reset_access in the sign-off's check (below)
 
 The scratch copy of partition 111 on the new run, and lines of the proofs
 (``checks/mutants/run.sh``, 25 minutes, exit 1 because of t101):
@@ -111,7 +112,8 @@ read survived there.
 
 Not closed or not checked:
 
-* Top 101 and 107 are open, as above. For 107 see the next section.
+* Top 101 is open, as above. Top 107 was open until reset_access expected the outcome
+  of the interface's edges (the last two sections).
 * The notch_shift run catches 111 only while the write lands in the first 22 cycles
   of channel 21. A write that lands before the channel fails the run through the model;
   one that lands late fails the acknowledge bound, which was seen to fail with the
@@ -217,3 +219,83 @@ scratch copy. Not checked: the run's other four phases of rg_clk against core_cl
 reset held for only the specified 5 cycles, partitions with traffic, and the gate-level
 simulations.
 
+Top 107 against the interface's edges
+-------------------------------------
+
+The first form of ``reset_access`` let 107 pass because the interface specification gave
+no edges for an access against a core reset. The specification now gives them (Register
+port, Core reset against an access): the cr_ack and done-flag edges of each partition,
+the partition's reset at once, the top's at the fourth core_clk edge, and when the port
+sees the flag. An acknowledge is delivered when it has left the partition and the port
+has seen the done flag before the top's reset, and otherwise the access is carried out
+again after the release. These are read from the 1.0 RTL, which did not change.
+
+``reset_access`` now holds those numbers as parameters and expects, at every offset, the
+outcome and the rg_ack time that they give for the actual clock edges. It also cuts an
+SRAM word read, takes the PCTRL accesses through the specified minimum reset of 5 cycles,
+and sweeps the PCTRL write at the other four phases of rg_clk against core_clk. With the
+mutant, partition 2 still works at edge 6 when core_rst_n falls after it, so its cr_ack
+leaves the partition and the done flag of edge 9 is seen 0.2 cycle later, before the
+top's reset at edge 10. The rule gives an abandoned access there. Partition 1, with the
+same register slices, gives A at offset 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before (commit 6a0b58c)
+     - after (commit 9f388ea)
+   * - expected at an offset
+     - any of B, R and A, with its read-back
+     - the outcome and rg_ack time of the interface's edges, with its read-back
+   * - sweeps, cut accesses
+     - 12 in one phase band, reset held 24 cycles; 272
+     - 40: 16 in band 0, 8 with a 5-cycle reset, 16 in bands 1 to 4; 938
+   * - RTL
+     - BENCH PASS
+     - BENCH PASS
+   * - scratch copy holding 107
+     - BENCH PASS, partition 2 PCTRL write AAAAAARRRRRRRRRRRRRB
+     - BENCH FAIL at partition 2's PCTRL write, offset 6
+   * - reset_access in the sign-off's bench run
+     - 1.69 s of Verilator CPU; all runs 15.149 s
+     - 3.81 s of Verilator CPU; all runs 18.389 s
+   * - top 107 in the sign-off's mutant check
+     - survived
+     - caught by test=reset_access; 45 caught, 3 equivalent, 5 survived (1, 6, 21, 23,
+       101); control bar 19 of 20 (95%)
+
+The scratch copy's failure, and the sign-off's runs on commit 9f388ea::
+
+   signoff run signoff/channelizer.toml --only bench --out build/so_bench2
+   signoff run signoff/channelizer.toml --only mutants --out build/so_mutants2
+   make sim-reset_access
+
+.. code-block:: text
+
+   mutant 107:  BENCH FAIL partition 2 PCTRL write with core_rst_n falling at offset 6, held 24
+                cycles: rg_ack rose at 1265412.900 ns, while the reset was low, where the rule
+                gives an access carried out again after the release (A) with rg_ack at
+                1265732.900 ns
+   channelizer: PASS  bench    17 of 17 items passed, 34 s; rtl_simulation_s=18.389
+                pass run/test=reset_access,verilator+rand+reset+2: BENCH PASS
+   channelizer: PASS  mutants  2 of 2 items passed, 381 s; 45 caught, 3 equivalent,
+                5 survived (1, 6, 21, 23, 101); mutants_percent=86.667 control_mutants_percent=95
+                107,control,caught,"test=reset_access,verilator+rand+reset+2"
+                (its run printed the same BENCH FAIL line as the scratch copy)
+   four-state simulator: reset_access: BENCH PASS (exit 0), the same sweep lines as in Verilator
+
+Writing the rule found a weakness of the register bridge. With core_rst_n low for less
+than two rg_clk cycles, a delivered acknowledge can rise after the bridge has left reset,
+and the bridge then takes the access a second time and carries it out without an
+acknowledge, which leaves a write in place. The short-reset sweeps show this 28 times.
+When the host's next request comes as early as the handshake allows, that request can be
+answered by the second run: with the bench's two-cycle wait after a cut access taken out,
+the read-back of partition 0's PCTRL after a write cut at offset 12 with a 5-cycle reset
+read 00001005 instead of 00010c07. The interface specification now states both, and the
+RTL is unchanged.
+
+Not checked: partitions with traffic during the sweep, SRAM word accesses with the short
+reset or outside band 0, accesses to the top's registers and COEF, resets that fall
+before edge 0, the gate-level simulations and the partition's bench and mutant runs
+(``signoff/canceller.toml``), which hold the same run.

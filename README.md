@@ -76,15 +76,19 @@ Open, or not checked in full:
   with the partition's SRAMs named at the top, so it stands failed (runs/release_1.0.rst).
   A release of over 10,000 cells leaves the extra rules out, and so does the top's whole
   run.
-* Two mutants of the top survive the bench: 101 (the frame buffer's port B reading in
-  every idle cycle, which the RTL's own assertion flags but the mutant check strips) and
-  107 (partition 2 entering reset one core_clk edge late). The proof of 101 stops at its
-  time limit. The run reset_access cuts partition-2 register accesses with core resets at
-  every edge and shows 107 at the pins, but as an outcome that the interface specification
-  also allows, so the run passes on it; both are listed in
-  [runs/mutants.rst](runs/mutants.rst). Seven other survivors are proved to
-  change no output, and one is caught by a new run. The mutant check passes its bar at
-  both levels.
+* One mutant of the top survives the bench: 101 (the frame buffer's port B reading in
+  every idle cycle, which the RTL's own assertion flags but the mutant check strips). Its
+  proof stops at its time limit. Mutant 107 (partition 2 entering reset one core_clk edge
+  late) is caught by the run reset_access, which expects at every edge of a register
+  access cut by a core reset the outcome that the interface specification's edges give
+  ([runs/mutants.rst](runs/mutants.rst)). Seven other survivors are proved to change no
+  output, and one more is caught by a new run. The mutant check passes its bar at both
+  levels.
+* With core_rst_n low for less than two rg_clk cycles, the register bridge can take an
+  access that it has already acknowledged a second time, and a request that the host
+  raises at once after that acknowledge can be answered by the second run (interface
+  specification, Register port, Core reset against an access). The RTL keeps this, and
+  the bench waits two rg_clk cycles after every cut access.
 * The partition's rtl check rests 138 of 5,396 compare points, in the MAC lanes' split
   multipliers, on 20,000 random cycles rather than a proof.
 * scan_en is a constant in both modes, so neither the flow nor the sign-off times the net

@@ -1173,8 +1173,8 @@ module channelizer_tb;
         endcase
     endfunction
 
-    // The request is taken at the first rg_clk edge that leads the next core_clk edge by 0.2 band to 0.2 band + 0.2
-    // of a cycle, and with which no two instants that the rule compares come closer than CUT_MIN_GAP_NS. The five
+    // The request is taken at the first rg_clk edge that comes 0.2 band to 0.2 band + 0.2 of a cycle before the next
+    // core_clk edge, and with which no two instants that the rule compares come closer than CUT_MIN_GAP_NS. The five
     // bands are the five phases of rg_clk against core_clk.
     task automatic cut_request(input int unsigned partition, input cut_kind_t kind, input int offset, input int hold,
                                input int band, input logic [15:0] address, input bit write, input logic [31:0] wdata,

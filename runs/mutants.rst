@@ -297,5 +297,7 @@ RTL is unchanged.
 
 Not checked: partitions with traffic during the sweep, SRAM word accesses with the short
 reset or outside band 0, accesses to the top's registers and COEF, resets that fall
-before edge 0, the gate-level simulations and the partition's bench and mutant runs
-(``signoff/canceller.toml``), which hold the same run.
+before edge 0, the gate-level simulations, and the partition's mutant check, which
+holds the same run. The partition's bench run passes with it (``--only bench`` of
+``signoff/canceller.toml``, out folder ``build/so_bench_canceller2``: 15 of 15 items
+passed, 30 s, rtl_simulation_s=19.481 against 16.348 before).

@@ -22,6 +22,7 @@ include flow/common.mk
 include flow/canceller.mk
 include flow/channelizer.mk
 include checks/checks.mk
+include flow/eco.mk
 
 LEVELS := canceller channelizer
 

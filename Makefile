@@ -22,7 +22,6 @@ include flow/common.mk
 include flow/canceller.mk
 include flow/channelizer.mk
 include checks/checks.mk
-include flow/eco.mk
 
 LEVELS := canceller channelizer
 
@@ -257,3 +256,6 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Release 1.1 on the released layouts
+include flow/eco.mk

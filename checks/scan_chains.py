@@ -68,9 +68,19 @@ def main():
                 fail(f"the chain of {port} breaks at {name}")
         lengths[port] = flops
 
+    # A spare flop is one whose data, scan data and scan enable are all on tie cells; a used spare
+    # is on a chain like any other flop, whatever its name
+    ties = [pattern for pattern in environment["TIE_CELLS"].split()]
+    tied_nets = set()
+    for cell, name, connections in instances(text):
+        if any(fnmatch.fnmatch(cell, pattern) for pattern in ties):
+            tied_nets.update(connections.values())
+    tied_pins = (data_pin, environment["SCAN_ENABLE_PIN"], "D")
     on_chains = sum(lengths.values())
-    every = sum(1 for cell, name, _ in instances(text) if cell in scan_flops and not name.startswith(environment["SPARE_PREFIX"]))
-    print(f"{len(lengths)} chains hold {on_chains} of the {every} scan flops that are not spares")
+    spares = [name for cell, name, connections in instances(text)
+              if cell in scan_flops and all(connections.get(pin) in tied_nets for pin in tied_pins)]
+    every = sum(1 for cell, _, _ in instances(text) if cell in scan_flops) - len(spares)
+    print(f"{len(lengths)} chains hold {on_chains} of the {every} scan flops that are not tied spares ({len(spares)} tied)")
     if on_chains != every:
         fail(f"{every - on_chains} scan flops are on no chain")
     longest, shortest = max(lengths.values()), min(lengths.values())

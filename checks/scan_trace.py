@@ -134,7 +134,8 @@ def main():
     parser.add_argument("--through", required=True, help="CELL:PIN pairs a chain passes through")
     parser.add_argument("--inverters", default="sg13g2_inv_*")
     parser.add_argument("--synchronizers", required=True, help="instance patterns of reset synchronizer flops")
-    parser.add_argument("--spares", default="spare_*", help="instance patterns of spare flops, which are on no chain")
+    parser.add_argument("--tie-cells", default="sg13g2_tie*", help="tie cells; a flop whose data, scan data and scan enable they all drive is a spare on no chain")
+    parser.add_argument("--enable-pin", default="SCE")
     parser.add_argument("--expect", required=True, help="expected length of each chain, alternatives joined by /")
     parser.add_argument("--out", required=True, help="chain table for the simulation")
     parser.add_argument("netlists", nargs="+")
@@ -181,15 +182,20 @@ def main():
             misses.append(f"chain {index} holds {len(flops)} flops, expected {expected[index]}")
         table.append((len(flops), inversions % 2))
 
-    # Every scan flop but the spares on a chain, and the reset synchronizers that the pattern must cross
+    # Every scan flop but the tied spares on a chain, and the reset synchronizers that the pattern
+    # must cross. A used spare is told from a tied one by its connections, not its name.
     every = set()
     scan_flops = set()
     def collect(module, prefix):
-        for cell, name, _ in module.instances:
+        tied = set()
+        for cell, _, pins in module.instances:
+            if any(fnmatch.fnmatch(cell, pattern) for pattern in options.tie_cells.split()):
+                tied.update(net for nets in pins.values() for net in nets)
+        for cell, name, pins in module.instances:
             if cell in modules:
                 collect(modules[cell], prefix + name + "/")
             elif any(fnmatch.fnmatch(cell, pattern) for pattern in rules["flops"]):
-                if not any(fnmatch.fnmatch(name, pattern) for pattern in options.spares.split()):
+                if not all(pins.get(pin, [None])[0] in tied for pin in ("D", options.data_pin, options.enable_pin)):
                     scan_flops.add(prefix + name)
                 if any(fnmatch.fnmatch(name, pattern) for pattern in synchronizers):
                     every.add(prefix + name)

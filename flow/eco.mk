@@ -19,6 +19,15 @@ $(ECO)/%.f: rtl/%.f
 	@mkdir -p $(dir $@)
 	sed 's,^rtl/,$(ECO_SRC)/rtl/,' $< > $@
 
+# Design descriptions of 1.1 for the sign-off, naming the patched copy of each source
+$(ECO)/design.json: design.json
+	@mkdir -p $(dir $@)
+	sed 's,"rtl/,"$(ECO_SRC)/rtl/,' $< > $@
+
+$(ECO)/designs/%.json: designs/%.json
+	@mkdir -p $(dir $@)
+	sed 's,"rtl/,"$(ECO_SRC)/rtl/,' $< > $@
+
 # Views of the changed partition, in place of 1.0's at the top
 eco_block_lefs = $(if $($(1)_BLOCK_LEFS),$(ECO)/canceller/abstract/canceller.lef)
 eco_block_lib = $(if $($(1)_BLOCK_LIBS),$(ECO)/canceller/abstract/canceller_$(2).lib)
@@ -133,7 +142,7 @@ $(ECO)/$(1)/reports/cones.log: $(ECO)/$(1)/final.odb $(ECO)/$(1)/1_synth.v $(cal
 	  --match '$$($(1)_eco_registers)' --prove '$$($(1)_eco_prove)' > $$@.new 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|FAIL|PASS)' $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 
-$(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log
+$(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log $(ECO)/design.json $(ECO)/designs/canceller.json
 endef
 
 canceller_SPARE_PREFIX := spare_
@@ -163,3 +172,45 @@ canceller-1.1: $(ECO)/canceller/abstract/canceller.lef
 
 .PHONY: release-1.1 $(foreach level,$(ECO_LEVELS),$(level)-1.1 $(level)-1.1-timing $(level)-1.1-checks)
 release-1.1: canceller-1.1 channelizer-1.1 canceller-1.1-checks channelizer-1.1-checks
+
+# The project's own checks on the 1.1 layouts, by the rules of 1.0 pointed at the 1.1 build. The
+# changed layouts and views are given as old (-o), so that no 1.0 rule builds them anew.
+ECO_KEEP := $(foreach level,$(ECO_LEVELS),-o $(ECO)/$(level)/final.odb) -o $(ECO)/canceller/abstract.stamp
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO) $(ECO_KEEP)
+
+# Chain lengths of 1.1: both used spares join chain 0 of the partition, which grows from 388 to
+# 390 flops in each of the four partitions; the top's own ten chains are unchanged
+canceller_1.1_CHAIN_LENGTHS := 390 389 389 389
+channelizer_1.1_CHAIN_LENGTHS := $(foreach partition,0 1 2 3,$(canceller_1.1_CHAIN_LENGTHS)) $(foreach chain,$(shell seq 10),366/367)
+
+canceller-1.1-checks: canceller-1.1 $(ECO)/canceller/reports/spare_selftest.log $(ECO)/canceller/reports/scan_selftest.log
+	@$(eco_make) canceller-checks
+	@$(eco_make) canceller-scan-sim canceller_CHAIN_LENGTHS='$(canceller_1.1_CHAIN_LENGTHS)'
+	@$(eco_make) canceller-x-sim-netlist
+
+channelizer-1.1-checks: canceller-1.1 channelizer-1.1
+	@$(eco_make) channelizer-checks
+	@$(eco_make) channelizer-scan-sim channelizer_CHAIN_LENGTHS='$(channelizer_1.1_CHAIN_LENGTHS)'
+	@$(eco_make) channelizer-x-sim-netlist
+	@$(eco_make) flat-timing
+
+# The spare check must fail on a layout where a donor leaves flops uncovered: the 1.1 partition
+# with cluster 3's first flop taken off its tie, as if it held a function
+$(ECO)/canceller/reports/spare_selftest.log: $(ECO)/canceller/final.odb checks/spare_cells.tcl
+	@sed 's/ ( spare_3_flop0 D )//' $(ECO)/canceller/final.def > $(ECO)/canceller/reports/spare_selftest.def
+	@! cmp -s $(ECO)/canceller/final.def $(ECO)/canceller/reports/spare_selftest.def || { echo "FAIL: spare self-test: spare_3_flop0 D is on no tie net"; exit 1; }
+	@echo "spare self-test: spare_3_flop0 taken off its tie, the check must fail"
+	@env $(call level_env,canceller) $(canceller_checks) IN=$(ECO)/canceller/reports/spare_selftest.def \
+	  $(RUN_TIMER) checks/spare_cells.tcl > $@.new 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL|clusters)' $@.new; \
+	  if test $$status -eq 1 && grep -q 'from a whole cluster' $@.new; then mv $@.new $@; echo "PASS spare self-test: the check fails"; \
+	  else echo "FAIL spare self-test: the check did not fail on the uncovered flops"; exit 1; fi
+
+# The scan check must fail on a netlist where a spare flop takes a function but joins no chain
+$(ECO)/canceller/reports/scan_selftest.log: $(ECO)/canceller/final.odb checks/scan_chains.py
+	@sed '/ spare_5_flop0 (/,/;/s/\.D(spare_5_tie_low_net)/.D(_01869_)/' $(ECO)/canceller/final.v > $(ECO)/canceller/reports/scan_selftest.v
+	@! cmp -s $(ECO)/canceller/final.v $(ECO)/canceller/reports/scan_selftest.v || { echo "FAIL: scan self-test: spare_5_flop0 D is not on its tie net"; exit 1; }
+	@echo "scan self-test: spare_5_flop0 given a function but no chain, the check must fail"
+	@env $(call level_env,canceller) $(canceller_checks) NETLIST=$(ECO)/canceller/reports/scan_selftest.v \
+	  $(RUN_GDS) checks/scan_chains.py > $@.new 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $@.new; \
+	  if test $$status -eq 1 && grep -q '1 scan flops are on no chain' $@.new; then mv $@.new $@; echo "PASS scan self-test: the check fails"; \
+	  else echo "FAIL scan self-test: the check did not fail on the spare flop off the chains"; exit 1; fi

@@ -1,0 +1,100 @@
+# Canceller partition, release 1.1: the metal-only change of the released layout
+include = "signoff/canceller.limits.toml"
+design = "$build/release_1.1/designs/canceller.json"
+
+[vars]
+build = "build"
+released = "$build"
+layout = "$build/release_1.1"
+
+[files]
+synth = "$layout/canceller/1_synth.v"
+def = "$layout/canceller/final.def"
+gds = "$layout/canceller/final.gds"
+
+# Only Metal1 to Metal5 and their vias may change. Every cell of 1.0, fill and decap included,
+# keeps its master and its place; ports, pins, outline and the clock tree stay as released.
+[frozen]
+start = "$released/canceller/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 1.1 is a metal-only revision made with the spare cells of release 1.0"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/canceller_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/canceller_shift.sdc"]
+
+# Port budgets of the partition: the top's route takes 65% of the period on either side
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The top's SRAMs, which the bench around the partition instantiates
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# The partition's reset is resynchronized inside; in test mode the synchronizer passes the port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+# The test_mode arms of the reset synchronizers act only in scan shift, which the scan shift
+# simulation of the netlists exercises; no functional run sets test_mode.
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? rst_n_in : synced"]
+reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"
+
+[[coverage.exclude]]
+module = "core_reset_sync"
+text = ["test_mode ? 1'b0 : quiet_q", "test_mode ? rst_n_in : held_n"]
+reason = "test_mode bypasses the synchronizer only for scan shift, exercised by the scan shift simulation of the netlist"
+
+# The pin order in doc/pins is written from the final DEF, and must be the rebuilt one
+[[rebuilt]]
+committed = "doc/pins/canceller_pins.csv"
+built = "$layout/canceller/pin_order.csv"

@@ -203,6 +203,14 @@ Every chain starts in the core_clk domain, and no chain ends on a synchronizer's
 stage. The order of each chain is the one traced by checks/scan_trace.py from the final
 netlist.
 
+Release 1.1 changes the lengths. The partition's 1,555 flops were cut into chains of 388,
+389, 389 and 389, and the two spare flops that now hold notch_hold join chain 0, each at
+the link nearest to it, so a partition's chains hold 390, 389, 389 and 389 flops (1,557
+in all). At the top, chains 0, 4, 8 and 12 therefore hold 390 flops, the other partition
+chains 389, and the top's own chains keep 366 or 367, since the top's change uses no flop.
+The longest and shortest chain differ by 24 flops, 6.2% of the longest, within the 10%
+target.
+
 Spare cells
 -----------
 
@@ -215,6 +223,15 @@ another. Every functional flop lies within 150 um of a cluster
 by cutting the tie connections and wiring the spares' pins on Metal2 to Metal5, with the
 front-end layers unchanged; the partition's spares serve a change inside it, the top's a
 change in the strip.
+
+A spare flop is told from a used one by its connections, not its name: its data, scan
+data and scan enable are all on tie cells. A used spare flop is stitched into the nearest
+chain and takes the synchronized reset, like any other flop. A cluster counts toward the
+150 um only while both its flops are tied, so a change takes its flops from a cluster
+whose loss leaves every flop covered by another. Release 1.1 takes both flops of cluster
+2 in the partition and gates of clusters 3, 4 and 11, which stay whole; the farthest
+partition flop then lies 143.7 um from a whole cluster. At the top it takes the mux2 of
+cluster 21 and that cluster's tie-low, and the coverage stays at 138 um.
 
 Known open items
 ----------------

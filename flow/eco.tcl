@@ -176,6 +176,9 @@ proc stitch {flop_name} {
 # new guides
 global_route -start_incremental
 
+# Every cell keeps its master and its place, which is checked once the routes are done
+set cells_before [lsort [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] }]]
+
 source $::env(ECO_CHANGES)
 foreach {flop reference} $::env(ECO_FLOPS) {
     stitch $flop
@@ -194,10 +197,10 @@ puts "eco: [llength $touched] nets touched: [lmap net $touched { $net getName }]
 
 global_route -end_incremental
 
-# Antenna violations are cured with metal bridges alone, since a metal-only change can add no
-# diode
+# Antennas are cured with jumpers alone, since a metal-only change can add no diode
+repair_antennas -jumper_only
+
 detailed_route \
-    -bridge_antennas \
     -output_drc $::env(REPORTS)/eco_route.drc.rpt \
     -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
@@ -207,6 +210,9 @@ set violations [llength [regexp -all -inline -line {^violation type} [read [set 
 close $channel
 set antennas [check_antennas -report_file $::env(REPORTS)/eco.antenna.rpt]
 puts "router violations: $violations, antenna violations: $antennas"
+
+set cells_after [lsort [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] }]]
+if {$cells_after ne $cells_before} { error "routing added, removed or moved cells: [llength $cells_before] before, [llength $cells_after] after" }
 
 save_stage
 write_verilog -remove_cells [lmap master [get_lib_cells $::env(FILL_CELLS)] { get_name $master }] [file rootname $::env(OUT)].v

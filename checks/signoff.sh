@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Full sign-off: both levels rebuilt to GDS, the sign-off command at each level, and the
-# project's own checks of what the command does not measure. Logs go to build/signoff-run/.
+# project's own checks of what the command does not measure, for release 1.0 and then for
+# release 1.1 on its layouts. Logs go to build/signoff-run/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -60,6 +61,20 @@ step channelizer-checks make channelizer-checks
 step scan-shift make canceller-scan-sim channelizer-scan-sim
 step x-start make canceller-x-sim channelizer-x-sim
 step flat-timing make flat-timing
+
+# Release 1.1: the metal-only change on the layouts just built, the partition first, then its
+# sign-off, the top on the partition's 1.1 views, and the project's own checks of both.
+# RELEASE=1.0 stops at release 1.0.
+if [[ ${RELEASE:-1.1} != 1.0 ]]; then
+    step canceller-1.1-layout make canceller-1.1
+    step canceller-1.1-signoff signed_off canceller_1_1
+    step channelizer-1.1-layout make channelizer-1.1
+    step channelizer-1.1-signoff signed_off channelizer_1_1
+    step canceller-1.1-checks make canceller-1.1-checks
+    step channelizer-1.1-checks make channelizer-1.1-checks
+fi
+
+# Hand-off views of each release built, with their manifest
 step handoff make handoff
 
 if ((failed)); then echo "failed: ${failures[*]}"; fi

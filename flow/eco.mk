@@ -110,6 +110,19 @@ $(ECO)/$(1)/reports/final_$(mode)_$(corner).summary.txt: $(ECO)/$(1)/final_$(cor
 $(1)-1.1-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO)/$(1)/reports/final_$(mode)_$(corner).summary.txt))
 	@cat $$^
 
+# Slack of every path through a pin that the change wired, in each mode at each corner
+$(foreach mode,func shift,$(foreach corner,slow fast,
+$(ECO)/$(1)/reports/new_paths_$(mode)_$(corner).csv: $(ECO)/$(1)/final_$(corner).spef flow/eco_paths.tcl constraints/$(1)_$(mode).sdc
+	@env $$(call eco_env,$(1)) CELL_LIB=$$(call corner_cell_lib,$(corner)) \
+	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$(corner)) $(call eco_block_lib,$(1),$(corner))' \
+	  SDC=constraints/$(1)_$(mode).sdc MODE=$(mode) CORNER=$(corner) IN=$(ECO)/$(1)/final.def SPEF=$$< \
+	  ECO_PATH_PINS='$$($(1)_eco_path_pins)' OUT=$$@ \
+	  $$(RUN_TIMER) -log $(ECO)/$(1)/reports/new_paths_$(mode)_$(corner).log flow/eco_paths.tcl > /dev/null || { tail -20 $(ECO)/$(1)/reports/new_paths_$(mode)_$(corner).log; exit 1; }
+))
+
+$(1)-1.1-paths: $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO)/$(1)/reports/new_paths_$(mode)_$(corner).csv))
+	@cat $$^ | sort -u -r
+
 # GDS merged with the kit's layouts and the 1.1 partition's, and the density fill drawn again,
 # since new wires displace some of it
 $(1)_eco_gds_env = $$($(1)_gds_env) MACRO_LEFS='$$(call sram_lef,$$($(1)_MACROS)) $(call eco_block_lefs,$(1))' \
@@ -142,8 +155,13 @@ $(ECO)/$(1)/reports/cones.log: $(ECO)/$(1)/final.odb $(ECO)/$(1)/1_synth.v $(cal
 	  --match '$$($(1)_eco_registers)' --prove '$$($(1)_eco_prove)' > $$@.new 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|FAIL|PASS)' $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 
-$(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log $(ECO)/design.json $(ECO)/designs/canceller.json
+$(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(1)-1.1-paths $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log $(ECO)/design.json $(ECO)/designs/canceller.json
 endef
+
+# Output pins of the cells that the change wired, whose paths are reported
+canceller_eco_path_pins := spare_2_flop0/Q spare_2_flop1/Q spare_3_nand2_1/Y spare_3_inv_1/Y spare_3_mux2_1/X \
+  spare_2_mux2_1/X spare_4_mux2_1/X spare_11_inv_1/Y spare_11_nor2_1/Y
+channelizer_eco_path_pins := spare_21_mux2_1/X _32845_/Y
 
 canceller_SPARE_PREFIX := spare_
 channelizer_SPARE_PREFIX := spare_
@@ -159,8 +177,12 @@ $(ECO)/canceller/abstract/model.sdc: $(canceller_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
+$(ECO)/canceller/abstract.stamp: $(ECO)/canceller/final.odb $(ECO)/canceller/abstract/model.sdc \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(ECO)/canceller/final_$(corner).spef) FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) flow/abstract.tcl flow/load.tcl tools/tools.mk,$(call eco_env,canceller))
+
 $(ECO)/canceller/abstract/canceller.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ECO)/canceller/abstract/canceller_$(corner).lib) &: \
-  $(ECO)/canceller/final.odb $(ECO)/canceller/abstract/model.sdc $(foreach corner,$(ABSTRACT_CORNERS),$(ECO)/canceller/final_$(corner).spef) flow/abstract.tcl
+  $(ECO)/canceller/abstract.stamp
 	@$(foreach corner,$(ABSTRACT_CORNERS),echo "canceller 1.1 $(corner) view, log in $(ECO)/canceller/abstract/$(corner).log" && \
 	  env $(call eco_env,canceller) SDC=$(ECO)/canceller/abstract/model.sdc IN=$(ECO)/canceller/final.odb CORNER=$(corner) \
 	  CELL_LIB=$(call corner_cell_lib,$(corner)) MACRO_LIBS='$(call corner_sram_libs,$(canceller_MACROS),$(corner))' \
@@ -170,7 +192,17 @@ $(ECO)/canceller/abstract/canceller.lef $(foreach corner,$(ABSTRACT_CORNERS),$(E
 
 canceller-1.1: $(ECO)/canceller/abstract/canceller.lef
 
-.PHONY: release-1.1 $(foreach level,$(ECO_LEVELS),$(level)-1.1 $(level)-1.1-timing $(level)-1.1-checks)
+# Hand-off views of 1.1 with their manifest, by the 1.0 rules on the 1.1 build, written by
+# make handoff too unless RELEASE is 1.0
+RELEASE ?= 1.1
+release-1.1-handoff: canceller-1.1 channelizer-1.1
+	@$(eco_make) handoff RELEASE=1.0
+
+ifneq ($(RELEASE),1.0)
+handoff: release-1.1-handoff
+endif
+
+.PHONY: release-1.1 release-1.1-handoff $(foreach level,$(ECO_LEVELS),$(level)-1.1 $(level)-1.1-timing $(level)-1.1-paths $(level)-1.1-checks)
 release-1.1: canceller-1.1 channelizer-1.1 canceller-1.1-checks channelizer-1.1-checks
 
 # The project's own checks on the 1.1 layouts, by the rules of 1.0 pointed at the 1.1 build. The

@@ -155,8 +155,19 @@ $(ECO)/$(1)/reports/cones.log: $(ECO)/$(1)/final.odb $(ECO)/$(1)/1_synth.v $(cal
 	  --match '$$($(1)_eco_registers)' --prove '$$($(1)_eco_prove)' > $$@.new 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|FAIL|PASS)' $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 
+# Layers of the 1.1 GDS against the released one: only Metal1 to Metal5 and Via1 to Via4, with
+# their fill, may differ
+$(ECO)/$(1)/reports/gds_layers.log: $(ECO)/$(1)/final.gds $(ECO_BASE)/$(1)/final.gds checks/gds_layers.py
+	@echo "$(1) 1.1 GDS layers against 1.0's, log in $$@"
+	@$$(RUN_GDS) checks/gds_layers.py --before $(ECO_BASE)/$(1)/final.gds --after $(ECO)/$(1)/final.gds \
+	  --may-change '$(ECO_METAL_LAYERS)' --threads $(THREADS) > $$@.new 2>&1; \
+	  status=$$$$?; grep -E '^(FIGURE|FAIL|PASS)' $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+
 $(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(1)-1.1-paths $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log $(ECO)/design.json $(ECO)/designs/canceller.json
 endef
+
+# GDS layers of Metal1 to Metal5 and Via1 to Via4
+ECO_METAL_LAYERS := 8 19 10 29 30 49 50 66 67
 
 # Output pins of the cells that the change wired, whose paths are reported
 canceller_eco_path_pins := spare_2_flop0/Q spare_2_flop1/Q spare_3_nand2_1/Y spare_3_inv_1/Y spare_3_mux2_1/X \
@@ -215,12 +226,13 @@ eco_make = $(MAKE) --no-print-directory BUILD=$(ECO) $(ECO_KEEP)
 canceller_1.1_CHAIN_LENGTHS := 390 389 389 389
 channelizer_1.1_CHAIN_LENGTHS := $(foreach partition,0 1 2 3,$(canceller_1.1_CHAIN_LENGTHS)) $(foreach chain,$(shell seq 10),366/367)
 
-canceller-1.1-checks: canceller-1.1 $(ECO)/canceller/reports/spare_selftest.log $(ECO)/canceller/reports/scan_selftest.log
+canceller-1.1-checks: canceller-1.1 $(ECO)/canceller/reports/spare_selftest.log $(ECO)/canceller/reports/scan_selftest.log \
+  $(ECO)/canceller/reports/gds_layers.log $(ECO)/canceller/reports/gds_selftest.log
 	@$(eco_make) canceller-checks
 	@$(eco_make) canceller-scan-sim canceller_CHAIN_LENGTHS='$(canceller_1.1_CHAIN_LENGTHS)'
 	@$(eco_make) canceller-x-sim-netlist
 
-channelizer-1.1-checks: canceller-1.1 channelizer-1.1
+channelizer-1.1-checks: canceller-1.1 channelizer-1.1 $(ECO)/channelizer/reports/gds_layers.log
 	@$(eco_make) channelizer-checks
 	@$(eco_make) channelizer-scan-sim channelizer_CHAIN_LENGTHS='$(channelizer_1.1_CHAIN_LENGTHS)'
 	@$(eco_make) channelizer-x-sim-netlist
@@ -246,3 +258,11 @@ $(ECO)/canceller/reports/scan_selftest.log: $(ECO)/canceller/final.odb checks/sc
 	  $(RUN_GDS) checks/scan_chains.py > $@.new 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $@.new; \
 	  if test $$status -eq 1 && grep -q '1 scan flops are on no chain' $@.new; then mv $@.new $@; echo "PASS scan self-test: the check fails"; \
 	  else echo "FAIL scan self-test: the check did not fail on the spare flop off the chains"; exit 1; fi
+
+# The layer check must fail when Metal2 is held, since the change routes on it
+$(ECO)/canceller/reports/gds_selftest.log: $(ECO)/canceller/final.gds checks/gds_layers.py
+	@echo "GDS layer self-test: Metal2 held, the check must fail"
+	@$(RUN_GDS) checks/gds_layers.py --before $(ECO_BASE)/canceller/final.gds --after $(ECO)/canceller/final.gds \
+	  --may-change '$(filter-out 10,$(ECO_METAL_LAYERS))' --threads $(THREADS) > $@.new 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $@.new; \
+	  if test $$status -eq 1 && grep -q '^FAIL: .* 10/0' $@.new; then mv $@.new $@; echo "PASS GDS layer self-test: the check fails"; \
+	  else echo "FAIL GDS layer self-test: the check did not fail on Metal2"; exit 1; fi

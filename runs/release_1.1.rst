@@ -159,3 +159,280 @@ the a21oi _32845_ (pin B1), and no gate of bit 1. The change needs no flop:
      - about 90
 
 The top's clusters all stay whole, so its spare coverage stays at 1.0's figure.
+
+The change as flow stages
+-------------------------
+
+flow/eco.tcl runs on the released routed database of a level. Inside one incremental session
+of the global router it sources the level's reconnections (flow/eco_canceller.tcl,
+flow/eco_channelizer.tcl), stitches each spare flop that took a function into the chain
+link nearest to it and gives it the synchronized reset of a named 1.0 flop, destroys the
+wires of every touched net and routes them again. Antennas may be cured only with jumpers,
+and the script stops if routing added, removed or moved a cell. flow/eco.mk then writes the
+GDS with the density fill drawn again, the parasitics of each corner, the timing of both
+modes at both corners, the partition's LEF and timing views, and the comparison with the
+patched synthesis. ``make canceller-1.1`` and ``make channelizer-1.1`` build them under
+``build/release_1.1``, the top on the partition's 1.1 views and GDS, and ``make signoff``
+goes on to 1.1 after 1.0 unless ``RELEASE=1.0`` is given.
+
+The run below read the released build of 1.0 in place (``ECO_BASE`` set to it), with the
+patch applied to a copy of the sources in the build folder.
+
+The stitching chose these links, both in chain 0 of the partition:
+
+.. code-block:: text
+
+   eco: spare_2_flop0 stitched between u_notch.a_re\[10\]$_DFFE_PP_ and u_notch.u_state.rdata\[34\]$_DFFE_PP_, 23.0 um more scan wire
+   eco: spare_2_flop0/RESET_B spare_2_tie_high_net -> net1893
+   eco: spare_2_flop1 stitched between u_notch.power_own\[0\]$_DFFE_PP_ and u_notch.power_own\[4\]$_DFFE_PP_, 33.3 um more scan wire
+   eco: spare_2_flop1/RESET_B spare_2_tie_high_net -> net1893
+   router violations: 0, antenna violations: 0
+
+The partition's change touched 26 nets and routed in under 2 s; the top's touched 4. Routed
+lengths of the partition's new and changed nets, from the 1.1 DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - 1.0 (um)
+     - 1.1 (um)
+   * - u_cr_slave.notch_hold (Q of spare_2_flop0)
+     - 
+     - 485.2
+   * - notch_hold_next (bit load to D)
+     - 
+     - 280.7
+   * - u_sequencer.notch_hold (Q of spare_2_flop1)
+     - 
+     - 324.6
+   * - u_cr_slave.wdata_pin[17]
+     - 225.6
+     - 622.8
+   * - net2049 (select of the channel copy)
+     - 42.8
+     - 342.8
+   * - _02186_ (bit 17's read value, now into the mux)
+     - 597.1
+     - 147.6
+   * - cr_rdata_17_value (mux to _15246_)
+     - 
+     - 440.7
+   * - keep_a_n (nor2 to the two nand3)
+     - 
+     - 130.3
+   * - net1893 (reset of both flops)
+     - 467.9
+     - 567.4
+
+Results
+-------
+
+Every figure below comes from the run of ``make canceller-1.1 channelizer-1.1
+canceller-1.1-checks channelizer-1.1-checks`` on the released 1.0 build, and from
+``signoff run`` with ``--only`` and an output folder of its own.
+
+Frozen check of the sign-off (``--only frozen,goals``) against the released DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells added
+     - removed
+     - resized
+     - moved
+     - nets rerouted
+     - ports, placement, base layers, pins, pin order, outline, clock tree, TopMetal1,
+       TopVia1, TopMetal2, TopVia2
+   * - canceller
+     - 0
+     - 0
+     - 0
+     - 0
+     - 28
+     - 0 changes
+   * - channelizer
+     - 0
+     - 0
+     - 0
+     - 0
+     - 10
+     - 0 changes
+
+Worst slack before and after. The flow's figures are flow/timing.tcl on each level's DEF
+and extracted parasitics; the sign-off's come from ``--only slack`` of the 1.0 and 1.1
+configurations on the partition; the flat ones from checks/flat_timing.tcl over both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, source
+     - setup func slow (ns)
+     - hold func fast (ns)
+     - setup shift slow (ns)
+     - hold shift fast (ns)
+   * - canceller, flow
+     - 1.025 / 1.025
+     - 0.070 / 0.072
+     - 14.479 / 14.488
+     - 0.070 / 0.071
+   * - canceller, sign-off
+     - 1.072 / 1.074
+     - 0.099 / 0.100
+     - 14.489 / 14.490
+     - 0.099 / 0.100
+   * - channelizer, flow
+     - 0.607 / 0.607
+     - 0.103 / 0.103
+     - 20.898 / 20.898
+     - 0.103 / 0.103
+   * - channelizer, flat
+     - 0.717 (1.0 record) / 0.717
+     - 0.070 (1.0 record) / 0.072
+     - 20.90 (1.0 record) / 20.898
+     - 0.070 (1.0 record) / 0.071
+
+Slack of every new path, through each output pin that the change wired (flow/eco_paths.tcl,
+``make LEVEL-1.1-paths``). Setup is at the slow corner and hold at the fast one, in function;
+in scan shift the same hold figures hold and setup exceeds 41 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - setup (ns), endpoint
+     - hold (ns), endpoint
+   * - spare_2_flop0/Q (u_cr_slave.notch_hold)
+     - 6.190, cr_rdata[17]
+     - 0.246, u_notch.u_state.rdata[34] SCD
+   * - spare_3_nand2_1/Y, spare_3_inv_1/Y
+     - 3.920, spare_2_flop0 D
+     - 0.544, spare_2_flop0 D
+   * - spare_3_mux2_1/X
+     - 3.920, spare_2_flop0 D
+     - 0.403, spare_2_flop0 D
+   * - spare_2_flop1/Q (u_sequencer.notch_hold)
+     - 3.732, u_notch.a_re[5]
+     - 0.083, u_notch.power_own[4] SCD
+   * - spare_2_mux2_1/X
+     - 6.064, spare_2_flop1 D
+     - 0.318, spare_2_flop1 D
+   * - spare_4_mux2_1/X
+     - 2.112, cr_rdata[17]
+     - 0.433, cr_rdata[17]
+   * - spare_11_inv_1/Y, spare_11_nor2_1/Y
+     - 2.573, u_notch.a_re[5]
+     - 0.611 and 0.462, u_notch.a_re[4]
+   * - top: spare_21_mux2_1/X
+     - 1.440, u_reg_file.rdata[1]
+     - 0.505, u_reg_file.rdata[1]
+   * - top: _32845_/Y
+     - 1.918, u_reg_file.rdata[0]
+     - 0.675, u_reg_file.rdata[0]
+
+The partition's 1.1 configuration passed every group that was run (``signoff run
+signoff/canceller_1_1.toml --only
+frozen,goals,equiv,structure,placement,antenna,parasitics,corners,slack,clocks,electrical
+-D released=<1.0 build> --out build/signoff-only/canceller_1_1``):
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 15 s
+   PASS  placement    3 of 3 items passed, 15 s
+   PASS  equiv        6 of 6 items passed, 32 s
+   PASS  antenna      1 of 1 items passed, 36 s
+   PASS  frozen       11 of 11 items passed, 56 s
+   PASS  parasitics   3 of 3 items passed, 68 s
+   PASS  electrical   19 of 19 items passed, 68 s
+   PASS  slack        36 of 36 items passed, 69 s
+   PASS  corners      12 of 12 items passed, 69 s
+   PASS  clocks       10 of 10 items passed, 105 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PARTIAL canceller_1_1 (not signed off): 11 passed
+
+The comparison with the patched synthesis passed at both levels: no point differs, 131
+points of the partition and 72 of the top proved by the solver.
+
+The project's own checks on the 1.1 layouts all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - canceller
+     - channelizer
+   * - clock insertion and skew, slow corner
+     - 2.34 ns, 0.23 ns
+     - 4.58 ns, 0.39 ns; flat 4.527 ns (2.262 ns inside a partition), 0.394 ns
+   * - utilization
+     - 52.2%
+     - 
+   * - decap
+     - 39.78%
+     - 38.98%
+   * - spare distance to a whole cluster
+     - 143.7 um (cluster 2 used)
+     - 138.4 um
+   * - scan chains, spread
+     - 390, 389, 389, 389; 0.3%
+     - 26 chains of 366 to 390
+   * - scan shift simulation
+     - 4 of 4 chains intact
+     - 26 of 26 chains intact, 0 bit errors
+   * - X-start, netlist
+     - clean
+     - clean
+   * - static drop at the taps
+     - 
+     - VDD 0.810%, VSS 0.722% (1.0: 0.806%, 0.719%)
+   * - GDS layers other than Metal1 to Metal5 and Via1 to Via4
+     - equal to 1.0's
+     - 
+
+In the partition's GDS, Metal1 is equal to 1.0's, and Metal2 to Metal5, Via1 to Via4 and
+their fill differ; TopVia1, TopMetal1 and its fill and every front-end layer are equal.
+
+Checks seen to fail
+-------------------
+
+Each changed check failed once on a bad input, written by a rule of flow/eco.mk from the
+1.1 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input and command
+     - result
+   * - spare cells
+     - the 1.1 DEF with ``( spare_3_flop0 D )`` cut from its tie net, as if cluster 3 had
+       given up a flop (``make build/release_1.1/canceller/reports/spare_selftest.log``)
+     - ``FAIL: 77 flops lie further than 150 um from a whole cluster``, farthest 228.5 um
+   * - scan chains
+     - the 1.1 netlist with spare_5_flop0's D on _01869_ and no chain
+       (``make build/release_1.1/canceller/reports/scan_selftest.log``)
+     - ``FAIL: 1 scan flops are on no chain``
+   * - 1.0 scan check on the 1.1 netlist
+     - the check as it stood in 1.0, which drops flops by their spare names
+     - ``FAIL: -2 scan flops are on no chain``, the finding that the change mends
+
+Open
+----
+
+* The whole sign-off runs of both 1.1 configurations have not been made, so neither level
+  is signed off yet. Of the partition's groups only those above were run; the top's only
+  ``frozen`` (its goals on die area and the bench's channel interval need the whole run).
+  The top's run reads the partition's passed 1.1 run from
+  ``build/signoff/canceller_1_1/report.json``.
+* The 1.1 design descriptions are written into the build from designs/canceller.json and
+  design.json with every ``rtl/`` path turned to the patched copy; the bench files stay
+  those of 1.0 until the bench's patch is applied the same way.
+* spare_2_tie_high_net drives nothing once both of cluster 2's flops took the reset; its
+  tie cell stays in place, and the structure check passed with it.
+* The comparison of the patched synthesis with the changed netlists proves only the points
+  named above; every other point rests on random patterns, and the sign-off's equivalence
+  check is the proof of the whole partition. At the top that check was not run.
+* The top's bit 0 takes its constant from cluster 21's tie-low, which also ties the
+  cluster's unused inputs.

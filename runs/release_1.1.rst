@@ -414,6 +414,10 @@ Each changed check failed once on a bad input, written by a rule of flow/eco.mk 
      - the 1.1 netlist with spare_5_flop0's D on _01869_ and no chain
        (``make build/release_1.1/canceller/reports/scan_selftest.log``)
      - ``FAIL: 1 scan flops are on no chain``
+   * - GDS layers
+     - the partition's 1.1 GDS against 1.0's with Metal2 held
+       (``make build/release_1.1/canceller/reports/gds_selftest.log``)
+     - ``FAIL: layers that may not change differ: 10/0 10/22``
    * - 1.0 scan check on the 1.1 netlist
      - the check as it stood in 1.0, which drops flops by their spare names
      - ``FAIL: -2 scan flops are on no chain``, the finding that the change mends

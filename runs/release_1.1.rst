@@ -389,7 +389,7 @@ The project's own checks on the 1.1 layouts all passed:
      - VDD 0.810%, VSS 0.722% (1.0: 0.806%, 0.719%)
    * - GDS layers other than Metal1 to Metal5 and Via1 to Via4
      - equal to 1.0's
-     - 
+     - equal to 1.0's, TopVia2 and TopMetal2 with its fill included
 
 In the partition's GDS, Metal1 is equal to 1.0's, and Metal2 to Metal5, Via1 to Via4 and
 their fill differ; TopVia1, TopMetal1 and its fill and every front-end layer are equal.

@@ -283,6 +283,11 @@ levels.
      - 0.099 / 0.100
      - 14.489 / 14.490
      - 0.099 / 0.100
+   * - channelizer, sign-off
+     - 0.689 (1.0 record) / 0.689
+     - 0.112 (1.0 record) / 0.112
+     - 
+     - 
    * - channelizer, flow
      - 0.607 / 0.607
      - 0.103 / 0.103
@@ -351,6 +356,10 @@ frozen,goals,equiv,structure,placement,antenna,parasitics,corners,slack,clocks,e
    PASS  clocks       10 of 10 items passed, 105 s
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PARTIAL canceller_1_1 (not signed off): 11 passed
+
+The top's 1.1 configuration passed the groups run on it (``--only
+equiv,structure,slack,electrical``, 146 s): structure 7 of 7, equiv 6 of 6, electrical 19 of
+19 and slack 42 of 42, with the partitions timed by their 1.1 views.
 
 The comparison with the patched synthesis passed at both levels: no point differs, 131
 points of the partition and 72 of the top proved by the solver.
@@ -426,8 +435,8 @@ Open
 ----
 
 * The whole sign-off runs of both 1.1 configurations have not been made, so neither level
-  is signed off yet. Of the partition's groups only those above were run; the top's only
-  ``frozen`` (its goals on die area and the bench's channel interval need the whole run).
+  is signed off yet. Only the groups named above were run at each level; the top's goals on
+  die area and the bench's channel interval need the whole run.
   The top's run reads the partition's passed 1.1 run from
   ``build/signoff/canceller_1_1/report.json``.
 * The 1.1 design descriptions are written into the build from designs/canceller.json and
@@ -437,6 +446,6 @@ Open
   tie cell stays in place, and the structure check passed with it.
 * The comparison of the patched synthesis with the changed netlists proves only the points
   named above; every other point rests on random patterns, and the sign-off's equivalence
-  check is the proof of the whole partition. At the top that check was not run.
+  check, which passed at both levels, is the proof of the whole netlist.
 * The top's bit 0 takes its constant from cluster 21's tie-low, which also ties the
   cluster's unused inputs.

@@ -66,7 +66,7 @@ eco_cone_blocks = $(call sram_lib,$($(1)_MACROS)) $(call eco_block_lib,$(1),slow
 
 define eco_rules
 # Synthesis of the patched sources, which the equivalence of 1.1 reads
-$(ECO)/$(1)/1_synth.stamp: $(ECO)/$(1).f $(call eco_block_lib,$(1),slow) FORCE
+$(ECO)/$(1)/1_synth.stamp: $(ECO)/$(1).f $(addprefix $(ECO_SRC)/,$(call list_files,$($(1)_RTL_LIST))) $(call eco_block_lib,$(1),slow) FORCE
 	$$(call write_stamp,$$@,$(ECO)/$(1).f $$(addprefix $(ECO_SRC)/,$$(call list_files,$$($(1)_RTL_LIST))) $$($(1)_SDC) $(call eco_block_lib,$(1),slow) $(SYNTH_SCRIPT) tools/tools.mk,$$(call eco_env,$(1)) $$($(1)_BLACKBOXES))
 
 $(ECO)/$(1)/1_synth.v: $(ECO)/$(1)/1_synth.stamp

@@ -209,7 +209,8 @@ the link nearest to it, so a partition's chains hold 390, 389, 389 and 389 flops
 in all). At the top, chains 0, 4, 8 and 12 therefore hold 390 flops, the other partition
 chains 389, and the top's own chains keep 366 or 367, since the top's change uses no flop.
 The longest and shortest chain differ by 24 flops, 6.2% of the longest, within the 10%
-target.
+target. These are the lengths that the scan trace of the 1.1 netlists found (Release 1.1
+run record, section Results).
 
 Spare cells
 -----------
@@ -231,7 +232,9 @@ chain and takes the synchronized reset, like any other flop. A cluster counts to
 whose loss leaves every flop covered by another. Release 1.1 takes both flops of cluster
 2 in the partition and gates of clusters 3, 4 and 11, which stay whole; the farthest
 partition flop then lies 143.7 um from a whole cluster. At the top it takes the mux2 of
-cluster 21 and that cluster's tie-low, and the coverage stays at 138 um.
+cluster 21 and that cluster's tie-low, and the coverage stays at 138 um. Both figures are
+from the spare check of the 1.1 build (Release 1.1 run record, sections Spare coverage and
+Results).
 
 Known open items
 ----------------

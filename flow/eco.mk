@@ -227,7 +227,7 @@ canceller_1.1_CHAIN_LENGTHS := 390 389 389 389
 channelizer_1.1_CHAIN_LENGTHS := $(foreach partition,0 1 2 3,$(canceller_1.1_CHAIN_LENGTHS)) $(foreach chain,$(shell seq 10),366/367)
 
 canceller-1.1-checks: canceller-1.1 $(ECO)/canceller/reports/spare_selftest.log $(ECO)/canceller/reports/scan_selftest.log \
-  $(ECO)/canceller/reports/gds_layers.log $(ECO)/canceller/reports/gds_selftest.log
+  $(ECO)/canceller/reports/gds_layers.log $(ECO)/canceller/reports/gds_selftest.log $(ECO)/canceller/reports/cones_selftest.log
 	@$(eco_make) canceller-checks
 	@$(eco_make) canceller-scan-sim canceller_CHAIN_LENGTHS='$(canceller_1.1_CHAIN_LENGTHS)'
 	@$(eco_make) canceller-x-sim-netlist
@@ -266,3 +266,12 @@ $(ECO)/canceller/reports/gds_selftest.log: $(ECO)/canceller/final.gds checks/gds
 	  --may-change '$(filter-out 10,$(ECO_METAL_LAYERS))' --threads $(THREADS) > $@.new 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $@.new; \
 	  if test $$status -eq 1 && grep -q '^FAIL: .* 10/0' $@.new; then mv $@.new $@; echo "PASS GDS layer self-test: the check fails"; \
 	  else echo "FAIL GDS layer self-test: the check did not fail on Metal2"; exit 1; fi
+
+# The comparison must fail on the released netlist, which lacks the change
+$(ECO)/canceller/reports/cones_selftest.log: $(ECO)/canceller/1_synth.v $(ECO_BASE)/canceller/final.v flow/eco_cones.py
+	@echo "comparison self-test: the 1.0 netlist against the patched synthesis, the check must fail"
+	@python3 flow/eco_cones.py --top canceller --liberty $(CELL_LIB) --blocks '$(call eco_cone_blocks,canceller)' \
+	  --reference $(ECO)/canceller/1_synth.v --netlist $(ECO_BASE)/canceller/final.v --unused '$(canceller_SPARE_PREFIX)*' \
+	  --prove '$(canceller_eco_prove)' > $@.new 2>&1; status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $@.new; \
+	  if test $$status -eq 1 && grep -q 'cr_rdata\[17\].* differs' $@.new; then mv $@.new $@; echo "PASS comparison self-test: the check fails"; \
+	  else echo "FAIL comparison self-test: the check did not fail on the 1.0 netlist"; exit 1; fi

@@ -427,6 +427,11 @@ Each changed check failed once on a bad input, written by a rule of flow/eco.mk 
      - the partition's 1.1 GDS against 1.0's with Metal2 held
        (``make build/release_1.1/canceller/reports/gds_selftest.log``)
      - ``FAIL: layers that may not change differ: 10/0 10/22``
+   * - comparison with the patched synthesis
+     - the released 1.0 netlist of the partition
+       (``make build/release_1.1/canceller/reports/cones_selftest.log``)
+     - ``FAIL: 41 points differ or are unmatched``: 37 differ, and the two new registers with
+       their resets have no match
    * - 1.0 scan check on the 1.1 netlist
      - the check as it stood in 1.0, which drops flops by their spare names
      - ``FAIL: -2 scan flops are on no chain``, the finding that the change mends

@@ -279,3 +279,6 @@ doc-pictures: $(DOC_PICTURES)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Release 1.1 on the released layouts
+include flow/eco.mk

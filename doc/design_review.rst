@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work by working concrete cases through it. A
-second round found six more cases (S1 to S6) by reading the plan and the requirements.
+second round found six more cases (S1 to S6) by reading the plan and the requirements,
+and the plan of the release 1.1 metal revision brought three findings of its own (E1 to
+E3).
 Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -127,3 +129,36 @@ test or run that covers it. No requirement was eased.
        progress.
      - registers run, where a weight written during traffic to a frozen partition reads
        back unchanged
+   * - E1
+     - With two spare flops stitched into the scan chains under their spare names, the
+       own scan check drops them as spares and stops on "-2 scan flops are on no chain",
+       and the chain-length check, which expects 388 or 389, reads a chain of 390 as a
+       miss, at the partition and in all four partitions at the top.
+     - medium
+     - The own scan, chain-length and spare checks tell a used spare from a tied one by
+       its connections, not by its name, so no cell is renamed (a rename reads as a
+       removed and an added cell in the frozen check). The chain lengths of 1.1 are
+       derived and stated in the integration notes.
+     - the own scan and chain-length checks (checks/scan_chains.py) on the 1.1 build of
+       both levels; scan shift simulation through all 26 chains, the used spares
+       included
+   * - E2
+     - A cluster that gives up a flop is no longer a two-flop spare cluster. On the
+       partition's grid of 184 x 181 um tiles, a donor in row 0 next to cr_slave leaves
+       a port flop at about (1017, 20) 203 um from the nearest whole cluster, and the
+       spare check, which groups cells by name and ignores their use, still passes.
+     - medium
+     - A cluster counts only while both its flops are tied. Donors are chosen where
+       another whole cluster still covers every flop within 150 um (the clusters on the
+       macros' pin edges lie about 60 um from the next grid row). A flop left farther
+       away is a listed miss with its distance.
+     - the own spare check (checks/spare_cells.tcl) on the 1.1 build of both levels, and
+       its run on a layout whose donor leaves a flop uncovered, which must fail
+   * - E3
+     - cr_slave alone needs two mux2 and its nearest cluster holds one.
+     - low
+     - The mapping of each function to a named cluster and cell, with wire lengths and
+       the coverage left after the donors, is written into the release 1.1 run record
+       before the change script.
+     - release 1.1 run record, section on the mapping; the own spare check on the 1.1
+       build

@@ -182,8 +182,8 @@ Unlisted addresses read as 0 and ignore writes, and are acknowledged.
    * - 0x0000
      - ID
      - R
-     - 0x43484E01
-     - block identity
+     - 0x43484E02
+     - block identity: 0x43484E02 in release 1.1, 0x43484E01 in release 1.0
    * - 0x0001
      - CONTROL
      - RW
@@ -263,7 +263,8 @@ channel takes 14 of them, and the bridge, the register slices and the read the r
      - RW
      - 0x00001005
      - bits 4:0 mu_shift, bits 12:8 notch_shift, bit 16 freeze (a and W are not
-       updated); other bits read 0. Reset: mu_shift 5, notch_shift 16, freeze 0
+       updated), bit 17 notch_hold (a is not updated, W is); other bits read 0.
+       Reset: mu_shift 5, notch_shift 16, freeze 0, notch_hold 0
    * - 0x001
      - PSTATUS
      - R
@@ -297,7 +298,37 @@ neighbour should be excluded when it carries the same 25 kHz carrier as the chan
 because the canceller would otherwise subtract the carrier's shared middle from both
 bins.
 
-PCTRL changes take effect at the next channel that starts.
+PCTRL changes take effect at the next channel that starts. A channel takes a copy of
+every PCTRL field when it starts and keeps it to its end, so a write that arrives while
+a channel runs changes nothing in that channel.
+
+notch_hold holds the notch coefficient a of every channel of the partition, as freeze
+does, while the weights W keep adapting. A host sets it once a notch has settled on a
+steady carrier. In release 1.0 bit 17 reads 0 and ignores writes. The table gives the
+outcome of notch_hold against the other controls and each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - notch_hold set, freeze 0
+     - From the next channel that starts, a is not adapted, and each channel writes back
+       the a it read. y is still s - p with the held a, and the powers, estimate, step
+       and W are computed and written as usual.
+   * - notch_hold and freeze both set
+     - a and W are both held, as with freeze alone.
+   * - notch_hold set on a channel with notch_bypass
+     - notch_bypass wins: y = s, and a is not adapted, as with notch_bypass alone.
+   * - notch_hold cleared
+     - a adapts again from its held value, from the next channel that starts.
+   * - PCTRL written while a channel runs
+     - The channel finishes with the notch_hold it started with.
+   * - core_rst_n
+     - PCTRL returns to 0x00001005, so notch_hold is 0. The partition clears its SRAMs,
+       so a starts again from 0 and adapts.
+   * - dc_rst_n or rg_rst_n
+     - No effect on PCTRL, which is in the core domain.
 
 Partition ports
 ---------------

@@ -255,12 +255,12 @@ Per-channel computation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 With s the own bin, lo and hi this frame's neighbour bins as received (without the
-sign), mu_shift, notch_shift and freeze from PCTRL, each channel computes, in this
-order of dependence:
+sign), mu_shift, notch_shift, freeze and notch_hold from PCTRL, each channel computes, in
+this order of dependence:
 
 1. Notch. d = s_prev - y_prev + (y_prev >>> 4), 18 bits a component, which is
    s_prev - (15/16) y_prev. p = (rnd(re(a * d), 16), rnd(im(a * d), 16)).
-   y = s if notch_bypass, else sat16(s - p). Unless notch_bypass or freeze,
+   y = s if notch_bypass, else sat16(s - p). Unless notch_bypass, freeze or notch_hold,
    a = sat18(a + ((y * conj(d)) >>> notch_shift)). Then s_prev = s, y_prev = y.
    This is the first-order notch (1 - a z^-1) / (1 - (15/16) a z^-1), adapted to
    minimise |y|^2.
@@ -279,6 +279,18 @@ order of dependence:
    real products.
 5. Update. Unless freeze, W[t] = sat32(W[t] + ((e_s * conj(R[t])) >>> 1)) for
    t = 0..7. With eight taps the effective NLMS step is about 2^(2 - mu_shift).
+
+The PCTRL fields are copied when the channel starts, so a host write takes effect at
+the next channel.
+
+notch_hold (PCTRL bit 17, release 1.1) stops the notch from adapting and lets the
+canceller go on. A host sets it once the notch has settled on a steady carrier, so that
+a burst in a neighbouring bin, which leaks into the own bin, cannot pull a away from the
+carrier while the weights keep tracking the neighbours. For example, with a carrier at
+the centre of bin 21 the notch drives a towards 1 over some frames. With notch_hold set
+from then on, a stays where it is, y keeps the carrier removed, and only W moves.
+freeze holds a and W together, and notch_bypass passes s unchanged whatever the other
+two bits say.
 
 Every sum is formed at full width before rounding. Steps 1 to 5 take 80 real products
 (notch 8, powers 6, filter 32, step 2, update 32) on MAC_LANES lanes, each one signed
@@ -453,6 +465,23 @@ two-flop chain ahead of the quiet and reset flops (commit 69a032e, at which the 
 frozen now). A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded in runs/.
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only revision of release 1.0. It adds PCTRL.notch_hold to the
+partition and reads 0x43484E02 from the top's ID. Every cell of 1.0 keeps its master
+and its place, fill and decap included, and the front-end layers, TopMetal1, TopMetal2
+and the supply grid stay as they are, so only Metal1 to Metal5 and their vias change.
+The partition change takes two spare flops (PCTRL.notch_hold and the channel's copy of
+it), three mux2 (the bit's load, the copy's load and the read-back) and a nor2 with an
+inverter for the wider hold of a. The partition is changed once and placed four times,
+with its pins, outline and pin order unchanged.
+
+Release 1.0 differs in two places: PCTRL bit 17 reads 0 and ignores writes, and ID reads
+0x43484E01. The repository keeps the 1.0 RTL, model and bench. The 1.1 changes to them
+are patches in eco/, which make applies to a copy of the sources (eco/patch.mk), and
+the bench cases of that copy are generated there by its patched model.
+
 Verification
 ------------
 
@@ -487,3 +516,8 @@ model, in order within each bin, and starts every run from random memory content
      - a burst during the history clear after a core reset fills the input FIFO; DROPS
    * - saturation
      - full-scale input that saturates branch sums, powers, references and the estimate
+   * - notch_shift
+     - a PCTRL write that reaches a partition in the middle of a channel
+   * - notch_hold
+     - release 1.1: notch_hold set in traffic, a held while W adapts, against freeze and
+       notch_bypass, its read-back and reset value, and a core reset with it set

@@ -14,6 +14,7 @@
 
 BUILD := build
 
+include eco/patch.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk

@@ -2,6 +2,7 @@
 #
 #   make sim-workload     one run
 #   make sim              every run
+#   make eco-sim          every run of the release 1.1 bench on its patched copy
 
 SIM_RUNS := workload registers backpressure reset_dc reset_core reset_rg tones skip_one overflow saturation notch_shift
 SIM_KIT_MODELS = \
@@ -15,12 +16,28 @@ SIM_SEED ?= 1
 .PHONY: sim $(addprefix sim-,$(SIM_RUNS))
 sim: $(addprefix sim-,$(SIM_RUNS))
 
+SIM_BENCH = $(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS) -f rtl/channelizer.f -f tb/channelizer_tb.f \
+  --top channelizer_tb --seed $(SIM_SEED)
+
 $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@mkdir -p $(BUILD)/sim
-	@$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS) -f rtl/channelizer.f -f tb/channelizer_tb.f \
-	  --top channelizer_tb --seed $(SIM_SEED) +test=$* +period_ns=8.695 > $(BUILD)/sim/$*.log 2>&1; \
+	@$(SIM_BENCH) +test=$* +period_ns=8.695 > $(BUILD)/sim/$*.log 2>&1; \
 	  status=$$?; echo "$*: $$(grep -E 'BENCH (PASS|FAIL)' $(BUILD)/sim/$*.log | tail -1) (exit $$status)"; \
 	  grep -q 'BENCH PASS' $(BUILD)/sim/$*.log && test $$status -eq 0
+
+# The same bench on the release 1.1 copy of eco/patch.mk, run inside the copy so that it reads the
+# patched sources and cases
+ECO_SIM_RUNS := $(SIM_RUNS) $(ECO_RUNS)
+ECO_SIM_LOGS := $(abspath $(BUILD))/eco/sim
+
+.PHONY: eco-sim $(addprefix eco-sim-,$(ECO_SIM_RUNS))
+eco-sim: $(addprefix eco-sim-,$(ECO_SIM_RUNS))
+
+$(addprefix eco-sim-,$(ECO_SIM_RUNS)): eco-sim-%: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_SIM_LOGS)
+	@cd $(ECO_SRC) && $(SIM_BENCH) +test=$* +period_ns=8.695 > $(ECO_SIM_LOGS)/$*.log 2>&1; \
+	  status=$$?; echo "1.1 $*: $$(grep -E 'BENCH (PASS|FAIL)' $(ECO_SIM_LOGS)/$*.log | tail -1) (exit $$status)"; \
+	  grep -q 'BENCH PASS' $(ECO_SIM_LOGS)/$*.log && test $$status -eq 0
 
 # Netlists and the RTL of a level in the same simulator, from an unknown start, for the checks
 # of checks/checks.mk. $(1) netlists or sources, $(2) top module, $(3) plusargs

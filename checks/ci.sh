@@ -31,6 +31,10 @@ step model python3 -m pytest -q model/test_model.py
 step canceller-function signoff run signoff/canceller.toml --only lock,design,bench,coverage,mutants --out "$out/canceller-function"
 step channelizer-function signoff run signoff/channelizer.toml --only lock,design,bench,coverage,mutants --out "$out/channelizer-function"
 
+# Release 1.1 on the patched copy of the sources: its model's cases, and the design description
+# and bench of both levels' 1.1 configurations
+step eco-bench make eco-bench
+
 # The partition through placement, with the flow's own stops (unconstrained endpoints, constraints
 # that match nothing, illegal macros, open supplies), its floorplan and scan targets and the proof
 # that the placed netlist equals the RTL

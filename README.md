@@ -126,11 +126,13 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
     make canceller-final      # the partition to its filled GDS
     make channelizer-final    # the top on the routed partition's views
     make sim                  # the bench in the four-state simulator
+    make eco-src              # release 1.1: a copy of the sources with eco/*.patch, cases from its model
+    make eco-function         # the 1.1 function checks of both levels on that copy; eco-sim, eco-bench
     python3 model/gen_cases.py
 
 `make ci` runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the partition and the top through placement with the flow's own stops,
-the floorplan and scan check, the equivalence proof of the placed partition, and
+on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy, the
+partition and the top through placement with the flow's own stops, the floorplan and scan check, the equivalence proof of the placed partition, and
 `signoff run --early` on both placed levels. `make signoff` counts a level as passed only
 when its run ends with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives both runs the
 release bars, which compare the figures with runs/signoff.csv (write that with `--record`

@@ -15,6 +15,7 @@
 
 BUILD := build
 
+include eco/patch.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk

@@ -44,10 +44,14 @@ step channelizer-layout make channelizer-final
 # checks that do not apply follow them on the same line.
 # SIGNOFF_FLAGS passes more options to each run, such as --release or --record.
 
+# Release 1.1's configurations run from the patched copy's root (eco/patch.mk), with the build
 signed_off() {
     local level=$1
+    local root=.
+    [[ $level == *_1_1 ]] && root=build/eco/src
     # shellcheck disable=SC2086
-    signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_FLAGS:-} | tee "$out/$level.verdict"
+    (cd "$root" && signoff run signoff/$level.toml -D build="$OLDPWD/build" --out "$OLDPWD/build/signoff/$level" ${SIGNOFF_FLAGS:-}) \
+      | tee "$out/$level.verdict"
     local status=${PIPESTATUS[0]}
     ((status == 0)) && verdict_passed "$(tail -1 "$out/$level.verdict")"
 }
@@ -66,7 +70,7 @@ step flat-timing make flat-timing
 # sign-off, the top on the partition's 1.1 views, and the project's own checks of both.
 # RELEASE=1.0 stops at release 1.0.
 if [[ ${RELEASE:-1.1} != 1.0 ]]; then
-    step canceller-1.1-layout make canceller-1.1
+    step canceller-1.1-layout make eco-src canceller-1.1
     step canceller-1.1-signoff signed_off canceller_1_1
     step channelizer-1.1-layout make channelizer-1.1
     step channelizer-1.1-signoff signed_off channelizer_1_1

@@ -19,15 +19,6 @@ $(ECO)/%.f: rtl/%.f
 	@mkdir -p $(dir $@)
 	sed 's,^rtl/,$(ECO_SRC)/rtl/,' $< > $@
 
-# Design descriptions of 1.1 for the sign-off, naming the patched copy of each source
-$(ECO)/design.json: design.json
-	@mkdir -p $(dir $@)
-	sed 's,"rtl/,"$(ECO_SRC)/rtl/,' $< > $@
-
-$(ECO)/designs/%.json: designs/%.json
-	@mkdir -p $(dir $@)
-	sed 's,"rtl/,"$(ECO_SRC)/rtl/,' $< > $@
-
 # Views of the changed partition, in place of 1.0's at the top
 eco_block_lefs = $(if $($(1)_BLOCK_LEFS),$(ECO)/canceller/abstract/canceller.lef)
 eco_block_lib = $(if $($(1)_BLOCK_LIBS),$(ECO)/canceller/abstract/canceller_$(2).lib)
@@ -163,7 +154,7 @@ $(ECO)/$(1)/reports/gds_layers.log: $(ECO)/$(1)/final.gds $(ECO_BASE)/$(1)/final
 	  --may-change '$(ECO_METAL_LAYERS)' --threads $(THREADS) > $$@.new 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|FAIL|PASS)' $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 
-$(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(1)-1.1-paths $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log $(ECO)/design.json $(ECO)/designs/canceller.json
+$(1)-1.1: $(ECO)/$(1)/final.gds $(1)-1.1-timing $(1)-1.1-paths $(ECO)/$(1)/pin_order.csv $(ECO)/$(1)/reports/cones.log
 endef
 
 # GDS layers of Metal1 to Metal5 and Via1 to Via4

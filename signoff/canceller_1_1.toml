@@ -1,9 +1,11 @@
 # Canceller partition, release 1.1: the metal-only change of the released layout
 include = "signoff/canceller.limits.toml"
-design = "$build/release_1.1/designs/canceller.json"
+design = "designs/canceller.json"
 
+# Run from the patched copy's root (build/eco/src, see eco/patch.mk), which holds the 1.1
+# sources, bench and cases; the build folder is two levels up, or given with -D build=PATH
 [vars]
-build = "build"
+build = "../.."
 released = "$build"
 layout = "$build/release_1.1"
 

@@ -1,11 +1,13 @@
 # Channelizer top level, release 1.1: the metal-only change of the released layout, on the
 # partition's 1.1 views and its passed 1.1 run
 include = "signoff/channelizer.limits.toml"
-design = "$build/release_1.1/design.json"
+design = "design.json"
 patience = 10
 
+# Run from the patched copy's root (build/eco/src, see eco/patch.mk), which holds the 1.1
+# sources, bench and cases; the build folder is two levels up, or given with -D build=PATH
 [vars]
-build = "build"
+build = "../.."
 released = "$build"
 layout = "$build/release_1.1"
 views = "$layout/canceller/abstract"

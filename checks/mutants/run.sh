@@ -1,7 +1,6 @@
 #!/bin/sh
 # Proofs of the surviving mutants that change no output, with the controls that must fail.
 # Usage: checks/mutants/run.sh [TASK...]   (all tasks by default; logs in build/mutants/proofs)
-# The proof of top mutant 101 is still undecided, so a whole run ends with exit 1.
 set -u
 cd "$(dirname "$0")"
 out=../../build/mutants
@@ -13,7 +12,7 @@ python3 mutate.py --out "$out/mutants" $modules || exit 1
 python3 mutate.py --control --out "$out/controls" $modules || exit 1
 python3 mutate.py --plain --out "$out/plain" rtl/canceller/sequencer.sv rtl/top/fft.sv || exit 1
 
-# file, task, verdict a correct proof gives: PASS for a proof, FAIL for a control
+# file, task, verdict a correct proof gives: PASS for a proof or a cover, FAIL for a control
 TASKS="
 sram_read_done p5_zero PASS
 sram_read_done p5_any PASS
@@ -34,8 +33,10 @@ mac_lanes p104_every_cycle FAIL
 mac_lanes t23 PASS
 mac_lanes t23_control FAIL
 mac_lanes p104_control FAIL
-frame_buffer t101_control FAIL
 frame_buffer t101 PASS
+frame_buffer t101_restart FAIL
+frame_buffer t101_control FAIL
+frame_buffer t101_cover PASS
 "
 
 rm -f "$out/proofs/failed"

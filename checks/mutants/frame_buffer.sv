@@ -150,8 +150,10 @@ module mutant_proof (
         `EQUAL(u_frame_buffer.u_macro.A_REN)
         `EQUAL(u_frame_buffer.u_macro.A_ADDR)
         `EQUAL(u_frame_buffer.u_macro.A_DIN)
+        `EQUAL(u_frame_buffer.u_macro.A_BM)
         `EQUAL(u_frame_buffer.u_macro.B_WEN)
         `EQUAL(u_frame_buffer.u_macro.B_DIN)
+        `EQUAL(u_frame_buffer.u_macro.B_BM)
         if (u_original.u_frame_buffer.u_macro.B_WEN) begin
             `EQUAL(u_frame_buffer.u_macro.B_ADDR)
         end

@@ -25,8 +25,9 @@ holds the proofs of the other seven, each with a control that must fail. Checks 
 pins of the kit's SRAM models, bound into the models from the bench, caught 101 in all
 eleven runs and 107 in reset_core and overflow, but the sign-off's design check refused
 them (``fail bench/inside: 3 places where the bench reaches inside the design``), so they
-were taken out again and 101 and 107 stay open. The testbench notes, section Mutants,
-describe each survivor.
+were taken out again. 101 has since been proved to change no output of the FFT (see Top
+101 below), and 107 stays open. The testbench notes, section Mutants, describe each
+survivor.
 
 .. list-table::
    :header-rows: 1
@@ -69,15 +70,17 @@ describe each survivor.
      - proved: PASS (control FAIL)
    * - top 101
      - survived
-     - bound collision check (refused); proof frame_buffer t101
-     - open: proof undecided at 600 s (control t101_control FAIL)
+     - bound collision check (refused); proof frame_buffer t101 (controls t101_restart,
+       t101_control; cover t101_cover)
+     - proved at the FFT's outputs: PASS (controls FAIL, cover PASS); the collision
+       with the dealer's reads remains
    * - top 107
      - survived
      - bound partition clear check (refused)
      - open
 
-The scratch copy of partition 111 on the new run, and lines of the proofs
-(``checks/mutants/run.sh``, 25 minutes, exit 1 because of t101):
+The scratch copy of partition 111 on the new run, and lines of the first run of the
+proofs (``checks/mutants/run.sh``, 25 minutes, exit 1 because of t101):
 
 .. code-block:: text
 
@@ -108,11 +111,86 @@ read survived there.
    canceller:   PASS  mutants  2 of 2 items passed; 47 caught, 5 equivalent, 3 survived (5, 104, 105)
    channelizer: PASS  mutants  2 of 2 items passed; 44 caught, 3 equivalent, 6 survived (1, 6, 21, 23, 101, 107)
 
+Top 101
+-------
+
+The first proof of 101 ran property-directed reachability on the whole FFT against its
+mutant and stopped at its limit. The engine has to find the FFT's schedule for itself
+there. A butterfly's write lands in a write beat only because write_beat turns over in
+every cycle but the dealer's, and the transform ends with an empty pipe only because
+the pipe holds exactly as many reads as the read counter is ahead of the write counter.
+In a scratch run of the same engine on the original FFT alone, with the FFT's
+write-slot assertion as the only goal, the schedule was still undecided after 600 s.
+
+The proof now writes these invariants down and asserts them on the original, so that
+k-induction closes over four cycles. For every bit k of valid_pipe that is set, the
+FFT is busy, the read came outside the dealer slot, and write_beat equals the parity
+of the cycles since then that were not the dealer's. The pipe is empty while the FFT
+is idle, and the reads issued (128 once reads_done is set, read_count before) equal
+write_count plus the reads in the pipe. The multipliers' products are cut free and
+tied in pairs where their operands match, instead of being left free in each copy, so
+port B's write data and every register of the FFT are compared as well.
+
+The cone is the FFT, which holds the frame buffer and every register that port B's
+read data reaches: the butterfly's input registers and, through them, the
+multipliers, the write data and the frame buffer itself. The rest of the chip meets
+the FFT only at its ports, and these are left free with one exception. start is held
+low while busy is high, because the PFB starts a run only while the FFT's busy is low
+and raises start once, at the end of that run. start_half, the PFB's write port and
+the dealer's read port are free in every cycle, as are the words the macro returns.
+rst_n is low in the first cycle and free afterwards, so a core reset in traffic is
+covered. Free inputs cover every sequence the chip can give, so a match at the FFT's
+outputs holds for every register outside the FFT and at the pins. The macro is
+modelled as in the other SRAM proofs. The kit's model keeps its two ports apart, and a
+read on one port changes neither the array nor the other port's output.
+
+The proofs, with the whole set, ran again on this branch (``checks/mutants/run.sh``,
+exit 0 after 1,144 s, of which p104_control took 936 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - checks
+     - before
+     - after
+   * - t101
+     - outputs, frame buffer writes and registers match
+     - TIMEOUT (600 s)
+     - PASS (4 s)
+   * - t101_restart
+     - a transform started while one runs
+     - not run
+     - FAIL, as it must be (24 s)
+   * - t101_control
+     - port B drops its enable for the butterfly writes
+     - FAIL (10 s)
+     - FAIL, as it must be (21 s)
+   * - t101_cover
+     - the copies' b_rdata differ at a write-back, and port B reads the dealer's word
+     - not run
+     - PASS (9 s)
+
+t101_restart fails at step 11 on port B's read word where a butterfly takes it, so
+the proof does rest on the PFB's rule for start. t101_control fails at step 10 on
+port B's write enable. The covers are reached at steps 10 and 8.
+
 Not closed or not checked:
 
-* Top 101 and 107 are open, as above. 107 could be caught at the pins only by a
-  register read of partition 2 timed to the cycle against the reset, which no run
-  does.
+* Top 101 is proved at the FFT's outputs, not in every register. Port B's read path
+  (the macro's B_DOUT, b_read_done and b_rdata) holds other words between butterflies,
+  and the proof compares it only where a butterfly reads it.
+* The collision of 101 with the dealer's reads remains. The specification forbids it
+  because the macro has no collision handling, the kit's model gives both ports the
+  word, and only the frame buffer's own assertion sees it, which the sign-off's check
+  leaves out. What the macro itself does on two reads of one word was not checked.
+* The proof of 101 covers the func mode. Shift mode was not proved. In shift every flop
+  loads its scan input and port B's write enable is the same function in both copies,
+  so a shift changes nothing. A capture cycle from a shifted-in state with b_read_done
+  set, though, loads b_rdata from a B_DOUT that the mutant may have read in an idle
+  cycle, so a scan pattern could tell the two apart.
+* Top 107 is open. It could be caught at the pins only by a register read of
+  partition 2 timed to the cycle against the reset, which no run does.
 * The notch_shift run catches 111 only while the write lands in the first 22 cycles
   of channel 21. A write that lands before the channel fails the run through the model;
   one that lands late fails the acknowledge bound, which was seen to fail with the

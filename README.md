@@ -78,8 +78,10 @@ Open, or not checked in full:
   run.
 * Two mutants of the top survive the bench: 101 (the frame buffer's port B reading in
   every idle cycle, which the RTL's own assertion flags but the mutant check strips) and
-  107 (partition 2 entering reset one core_clk edge late). The proof of 101 stops at its
-  time limit and no run times a partition-2 register access into that one cycle; both are
+  107 (partition 2 entering reset one core_clk edge late). 101 is proved to change no
+  output of the FFT in func mode, but its port B still meets the dealer's reads on one
+  word, which the specification forbids and only that assertion sees. No run times a
+  partition-2 register access into the one cycle of 107, which stays open. Both are
   listed in [runs/mutants.rst](runs/mutants.rst). Seven other survivors are proved to
   change no output, and one is caught by a new run. The mutant check passes its bar at
   both levels.

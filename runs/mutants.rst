@@ -144,8 +144,9 @@ outputs holds for every register outside the FFT and at the pins. The macro is
 modelled as in the other SRAM proofs. The kit's model keeps its two ports apart, and a
 read on one port changes neither the array nor the other port's output.
 
-The proofs, with the whole set, ran again on this branch (``checks/mutants/run.sh``,
-exit 0 after 1,144 s, of which p104_control took 936 s):
+The whole set of proofs ran again on commit ec0c0da (``checks/mutants/run.sh``, exit 0
+after 1,250 s, of which p104_control took 1,004 s, with every task giving the verdict it
+must):
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +158,19 @@ exit 0 after 1,144 s, of which p104_control took 936 s):
    * - t101
      - outputs, frame buffer writes and registers match
      - TIMEOUT (600 s)
-     - PASS (4 s)
+     - PASS (3 s)
    * - t101_restart
      - a transform started while one runs
      - not run
-     - FAIL, as it must be (24 s)
+     - FAIL, as it must be (26 s)
    * - t101_control
      - port B drops its enable for the butterfly writes
      - FAIL (10 s)
-     - FAIL, as it must be (21 s)
+     - FAIL, as it must be (14 s)
    * - t101_cover
      - the copies' b_rdata differ at a write-back, and port B reads the dealer's word
      - not run
-     - PASS (9 s)
+     - PASS (7 s)
 
 t101_restart fails at step 11 on port B's read word where a butterfly takes it, so
 the proof does rest on the PFB's rule for start. t101_control fails at step 10 on

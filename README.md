@@ -77,11 +77,14 @@ Open, or not checked in full:
   with the partition's SRAMs named at the top, so it stands failed (runs/release_1.0.rst).
   A release of over 10,000 cells leaves the extra rules out, and so does the top's whole
   run.
-* One mutant of the top survives the bench: 101 (the frame buffer's port B reading in
-  every idle cycle, which the RTL's own assertion flags but the mutant check strips). Its
-  proof stops at its time limit. Mutant 107 (partition 2 entering reset one core_clk edge
-  late) is caught by the run reset_access, which expects at every edge of a register
-  access cut by a core reset the outcome that the interface specification's edges give
+* One mutant of the top is not closed: 101 (the frame buffer's port B reading in every
+  idle cycle, which the RTL's own assertion flags but the mutant check strips). It is
+  proved to change no output of the FFT in func mode, but its port B read registers hold
+  other words between butterflies, a scan capture could load one, and its port B still
+  meets the dealer's reads on one word, which the specification forbids and only that
+  assertion sees. Mutant 107 (partition 2 entering reset one core_clk edge late) is
+  caught by the run reset_access, which expects at every edge of a register access cut
+  by a core reset the outcome that the interface specification's edges give
   ([runs/mutants.rst](runs/mutants.rst)). Seven other survivors are proved to change no
   output, and one more is caught by a new run. The mutant check passes its bar at both
   levels.

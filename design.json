@@ -90,8 +90,7 @@
    "+test=skip_one +verilator+rand+reset+2",
    "+test=overflow +verilator+rand+reset+2",
    "+test=saturation +verilator+rand+reset+2",
-   "+test=notch_shift +verilator+rand+reset+2",
-   "+test=reset_access +verilator+rand+reset+2"
+   "+test=notch_shift +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/specification.rst",

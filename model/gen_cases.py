@@ -319,7 +319,6 @@ def build_cases():
              burst=cm.FIFO_WORDS + OVERFLOW_DROPPED),
         saturation_case(),
         notch_shift_case(),
-        dict(name="reset_access", samples=workload[:2 * cm.HOP], frames=2),
     ]
 
 

@@ -217,6 +217,12 @@ core_rst_n falls instead of at once. The top's own logic resets at the fourth ed
 both, so with the mutant partition 2 has one edge less between its last action and the
 reset of the register path behind it.
 
+The sweep described below was first the run ``+test=reset_access``. After commit b5158c0
+it runs at the end of ``+test=reset_core`` instead, unchanged, because the sign-off takes
+twelve runs at most and release 1.1 adds its notch_hold run. The commands and figures
+below are those of the separate run; the sign-off's mutant check of the merged form is
+in runs/release_1.0.1.rst.
+
 The run ``+test=reset_access`` (testbench notes, section Core resets across an access)
 was written to time partition accesses against the reset at every core_clk edge. It
 drops core_rst_n after each edge of a PCTRL write, a PCTRL read and an SRAM word write in

@@ -193,7 +193,7 @@ module channelizer_tb;
         void'($value$plusargs("cases=%s", case_root));
         if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
         if (!(test_name inside {"workload", "registers", "backpressure", "reset_dc", "reset_core", "reset_rg", "tones",
-                                "skip_one", "overflow", "saturation", "notch_shift", "reset_access"}))
+                                "skip_one", "overflow", "saturation", "notch_shift"}))
             fail($sformatf("unknown test %s", test_name));
         case_dir = {case_root, "/", test_name};
         require_file("meta.hex");
@@ -1355,7 +1355,7 @@ module channelizer_tb;
     // Watchdog for the whole run: coefficients, samples at the line rate, the last frames' readout and the reset sweeps
     initial begin : watchdog
         wait (sample_count != 0);
-        #(2.0e6 + real'(sample_count) * 16.0 * dc_period_ns * 1.2 + (test_name == "reset_access" ? 3.0e6 : 0.0));
+        #(2.0e6 + real'(sample_count) * 16.0 * dc_period_ns * 1.2 + (test_name == "reset_core" ? 3.0e6 : 0.0));
         fail($sformatf("watchdog: %0d of %0d samples in and %0d outputs out when time ran out", sample_next, sample_count,
                        total_received));
     end
@@ -1394,7 +1394,8 @@ module channelizer_tb;
         final_checks();
 
         if (test_name == "tones") disabled_tail();
-        if (test_name == "reset_access") reset_access_sweep();
+        // The sign-off takes twelve runs at most, so the access sweep follows the core reset run
+        if (test_name == "reset_core") reset_access_sweep();
 
         if (test_name == "workload") begin
             if (interval_count == 0) fail("no partition 0 output spacing measured");

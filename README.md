@@ -52,8 +52,8 @@ timing of the top with the four partitions as their netlists and parasitics
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table (R1 to R10 and S1 to S6, each
-with its run), the bit-exact model and its twelve bench cases, the full RTL of both levels
-(frozen at commit 69a032e), the self-checking bench (twelve runs, all passing from random
+with its run), the bit-exact model and its eleven bench cases, the full RTL of both levels
+(frozen at commit 69a032e), the self-checking bench (eleven runs, all passing from random
 register and memory contents, every RTL line covered), constraints by mode with scan_en
 held at 0 in every functional constraint, the flow of both levels to a filled, merged GDS,
 the hand-off views of both levels with their checks and manifest (`make handoff`), the
@@ -83,8 +83,9 @@ Open, or not checked in full:
   other words between butterflies, a scan capture could load one, and its port B still
   meets the dealer's reads on one word, which the specification forbids and only that
   assertion sees. Mutant 107 (partition 2 entering reset one core_clk edge late) is
-  caught by the run reset_access, which expects at every edge of a register access cut
-  by a core reset the outcome that the interface specification's edges give
+  caught by the access sweep at the end of the reset_core run, which expects at every
+  edge of a register access cut by a core reset the outcome that the interface
+  specification's edges give
   ([runs/mutants.rst](runs/mutants.rst)). Seven other survivors are proved to change no
   output, and one more is caught by a new run. The mutant check passes its bar at both
   levels.

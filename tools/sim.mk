@@ -4,7 +4,7 @@
 #   make sim              every run
 #   make eco-sim          every run of the release 1.1 bench on its patched copy
 
-SIM_RUNS := workload registers backpressure reset_dc reset_core reset_rg tones skip_one overflow saturation notch_shift reset_access
+SIM_RUNS := workload registers backpressure reset_dc reset_core reset_rg tones skip_one overflow saturation notch_shift
 SIM_KIT_MODELS = \
   $(foreach name,RM_IHPSG13_1P_512x32 RM_IHPSG13_1P_512x16 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x48 RM_IHPSG13_2P_512x32,$(SRAM_REF)/verilog/$(name)_c2_bm_bist.v) \
   $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -26,3 +26,16 @@ channelizer,setup_slack_ns,0.68895
 channelizer,synth_cells,20457
 channelizer,timed_endpoints,16584
 channelizer,wire_length_um,2.54602e+06
+canceller_1_1,bench_channel_interval_cycles,51
+canceller_1_1,cell_area_um2,257022
+canceller_1_1,core_area_um2,1.06843e+06
+canceller_1_1,die_area_um2,1.09781e+06
+canceller_1_1,excepted_endpoints,0
+canceller_1_1,exceptions,5
+canceller_1_1,hold_slack_ns,0.100111
+canceller_1_1,period_ns,8.695
+canceller_1_1,power_mw,8.11862
+canceller_1_1,setup_slack_ns,1.0738
+canceller_1_1,synth_cells,14652
+canceller_1_1,timed_endpoints,7149
+canceller_1_1,wire_length_um,886467

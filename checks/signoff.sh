@@ -44,13 +44,14 @@ step channelizer-layout make channelizer-final
 # checks that do not apply follow them on the same line.
 # SIGNOFF_FLAGS passes more options to each run, such as --release or --record.
 
-# Release 1.1's configurations run from the patched copy's root (eco/patch.mk), with the build
+# Release 1.1's configurations run from the patched copy's root (eco/patch.mk), whose build
+# link leads back here. The layout's files must lie inside the root for the run to record them.
 signed_off() {
     local level=$1
     local root=.
     [[ $level == *_1_1 ]] && root=build/eco/src
     # shellcheck disable=SC2086
-    (cd "$root" && signoff run signoff/$level.toml -D build="$OLDPWD/build" --out "$OLDPWD/build/signoff/$level" ${SIGNOFF_FLAGS:-}) \
+    (cd "$root" && signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_FLAGS:-}) \
       | tee "$out/$level.verdict"
     local status=${PIPESTATUS[0]}
     ((status == 0)) && verdict_passed "$(tail -1 "$out/$level.verdict")"

@@ -5,9 +5,10 @@ design = "design.json"
 patience = 10
 
 # Run from the patched copy's root (build/eco/src, see eco/patch.mk), which holds the 1.1
-# sources, bench and cases; the build folder is two levels up, or given with -D build=PATH
+# sources, bench and cases. Its build link leads back to the build folder, so the layout's
+# files lie inside the root and the run records them, as the top's levels check needs.
 [vars]
-build = "../.."
+build = "build"
 released = "$build"
 layout = "$build/release_1.1"
 views = "$layout/canceller/abstract"

@@ -206,6 +206,8 @@ What is not closed
   inside the partitions, found 9,216 metal1_pin_Offgrid markers, all in the bit-line
   driver cells of the kit's SRAMs inside the partitions, which the sign-off otherwise
   takes as black boxes. The run was not repeated with those SRAMs named at the top.
+  Release 1.0.1 repeated it on the same layouts once the partition's own run had passed,
+  and it took the partitions as signed-off blocks and passed (runs/release_1.0.1.rst).
 * Top mutants 101 and 107 survive the bench (runs/mutants.rst); the mutant check passes
   its bar at both levels.
 * The partition's rtl check rests 138 of 5,396 compare points on 20,000 random cycles.
@@ -213,6 +215,18 @@ What is not closed
   timed by the flow or the sign-off.
 * The sign-off steps of ``make signoff`` in the clean rebuild failed on the flags they
   were given, and the runs were made by hand on the same build, as described above.
+* Correction, found in a later clean rebuild of commit 9520611: ``make signoff`` at this
+  release did not count a level as passed on SIGNOFF PASS. checks/signoff.sh compared the
+  whole verdict line with ``SIGNOFF PASS``, but the line goes on after those words
+  (``SIGNOFF PASS canceller: 30 passed; not applicable: ...``), so it printed both
+  sign-off steps as FAIL on passing runs and exited 2. Its check had been seen to fail on
+  a stand-in printing OPEN, never to pass on a real verdict. Commit 443baec matches the
+  leading words; release 1.0.1 (runs/release_1.0.1.rst) records it passing on real PASS
+  lines.
+* Correction: the hand-off GDS of both levels carried the build's time in its headers, so
+  the GDS checksums of the manifest above are not reproducible (a rebuild of 9520611 gave
+  channelizer.gds 46277905... for a82550e3..., same size). The LEF, netlists and other
+  views rebuild byte for byte. Release 1.0.1 writes the GDS with fixed dates.
 
 Commits after 0bb0aee add records, the new bench case notch_shift and the mutant proofs;
 they change no layout input, but the bench list is an input of the sign-off, so a run at

@@ -164,6 +164,50 @@ did not produce that figure.
      - 0
      - 28,660
      - 470,035
+   * - release 1.0.1, rebuild on a new machine
+     - canceller
+     - 444b93b
+     - sign-off PASS, release; whole run with the extra rules PASS (runs/release_1.0.1.rst)
+     - +1.072
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 17,769
+     - 257,022
+   * - release 1.0.1, rebuild on a new machine
+     - channelizer
+     - 4b637ea
+     - sign-off PASS, release; extra DRC rules PASS (runs/release_1.0.1.rst)
+     - +0.689
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 28,660
+     - 470,035
+   * - release 1.1, metal-only change
+     - canceller
+     - 4b637ea
+     - sign-off PASS, whole (runs/release_1.1.rst)
+     - +1.074
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 17,769
+     - 257,022
+   * - release 1.1, metal-only change
+     - channelizer
+     - 4b637ea
+     - sign-off FAIL: lvs inside/canceller, the partition's run recorded no GDS (runs/release_1.1.rst)
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - 28,660
+     - 470,035
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's
@@ -186,3 +230,8 @@ Records
 * `Surviving mutants <mutants.rst>`_: each survivor of both levels, killed by a run or proved.
 * `Release 1.0 <release_1.0.rst>`_: the clean rebuild, both levels' release runs and the
   project's own checks.
+* `Release 1.0.1 <release_1.0.1.rst>`_: the rebuild on a new machine, the kit's extra DRC
+  rules at each level, the access sweep that catches top mutant 107, and the release runs
+  on the final bench.
+* `Release 1.1 <release_1.1.rst>`_: the metal-only change, its mapping to spare clusters,
+  the change scripts, and its checks and sign-off runs.

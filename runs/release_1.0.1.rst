@@ -1,8 +1,8 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 closes items that release 1.0 (commit 0bb0aee) left open, on the same
-layouts. No layout input changed. The bench did change (a new access sweep in reset_core),
+Release 1.0.1 is commit 7e4db41. It closes items that release 1.0 (commit 0bb0aee) left
+open, on the same layouts. No layout input changed. The bench did change (a new access sweep in reset_core),
 so the runs that read it were made again.
 
 Which figures come from where

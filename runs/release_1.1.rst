@@ -454,3 +454,98 @@ Open
   check, which passed at both levels, is the proof of the whole netlist.
 * The top's bit 0 takes its constant from cluster 21's tie-low, which also ties the
   cluster's unused inputs.
+
+Sign-off runs on the main build
+-------------------------------
+
+The change was built again in the build of the 1.0.1 rebuild (``make canceller-1.1
+channelizer-1.1``, then ``make canceller-1.1-checks channelizer-1.1-checks`` and ``make
+release-1.1-handoff``), with the same figures as above. Every own check passed, and every
+1.1 hand-off view was written and checked. The 1.1 configurations run from the patched
+copy's root (build/eco/src).
+
+The partition's first whole run failed only on its record, which had no row for
+canceller_1_1. A run of the recorded checks with ``--record`` wrote the row (commit
+4b637ea), and the second whole run passed:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=8.1186 period_ns=8.695 setup_slack_ns=1.0738 hold_slack_ns=0.10011 timed_endpoints=7149
+   SIGNOFF PASS canceller_1_1: 32 passed; not applicable: levels, faults
+
+The top's whole run (with ``--record``) on it passed every check up to LVS, frozen and
+gatesim included, and failed there:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 413 s
+   PASS  slack        42 of 42 items passed, 246 s
+   PASS  power        5 of 5 items passed, 586 s
+           note: the power of canceller is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   ERROR lvs          13 of 14 items passed, 1536 s
+           error inside/canceller: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's run had read its DEF and GDS through an absolute build path
+(``-D build=/work/main/build``), outside the copy's root, and its report lists no layout
+file among its inputs, so the top had nothing to compare its partition GDS with, and took
+the partition's power from its Liberty alone. Commit d824b74 gives the copy a build link
+back to the build folder and names the build inside the root in both 1.1 configurations,
+and make signoff no longer passes an absolute build path. Both whole runs were then made
+again on that commit, the partition first, and both passed. The partition's report now
+lists build/release_1.1/canceller/final.gds and final.def among its inputs, and the top
+took the partition as signed off and counted it with the power of its run:
+
+.. code-block:: text
+
+   canceller_1_1 (d824b74):
+   PASS  frozen       11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... power_mw=8.1186 setup_slack_ns=1.0738 hold_slack_ns=0.10011
+   SIGNOFF PASS canceller_1_1: 32 passed; not applicable: levels, faults
+
+   channelizer_1_1 (d824b74, with --record):
+   PASS  slack        42 of 42 items passed, 218 s
+   PASS  frozen       11 of 11 items passed, 362 s
+   PASS  power        5 of 5 items passed, 407 s
+           note: each canceller counts with the 8.119 mW of its own run
+   PASS  gatesim      24 of 24 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 833 s
+   PASS  ir           2 of 2 items passed, 1061 s
+   PASS  lvs          13 of 13 items passed, 1408 s
+           note: black boxes, not checked inside: canceller (passed in build/signoff/canceller_1_1/report.json)
+   PASS  drc          3 of 3 items passed, 2479 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=57.536 period_ns=8.695 setup_slack_ns=0.68912 hold_slack_ns=0.11219
+   SIGNOFF PASS channelizer_1_1: 32 passed; not applicable: faults, record
+
+The top's recorded figures are committed in runs/signoff.csv beside the partition's. The
+top's run is the one that wrote them, so its record check did not apply; a later release
+run of 1.1 compares with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup slow, 1.0 / 1.1 (ns)
+     - hold fast, 1.0 / 1.1 (ns)
+     - power, 1.0 / 1.1 (mW)
+   * - canceller, sign-off
+     - +1.072 / +1.074
+     - +0.099 / +0.100
+     - 8.118 / 8.119
+   * - channelizer, sign-off
+     - +0.689 / +0.689
+     - +0.112 / +0.112
+     - 57.533 / 57.536
+   * - channelizer, flat
+     - +0.717 / +0.717
+     - +0.070 / +0.072
+     -
+
+Not done: ``make signoff``, which now rebuilds 1.0, applies the change and signs off 1.1
+with the own checks, was not run end to end in a clean clone; each of its steps was run
+on this build. No release run (``--release``) of 1.1 was made.

@@ -188,7 +188,7 @@ did not produce that figure.
      - 470,035
    * - release 1.1, metal-only change
      - canceller
-     - 4b637ea
+     - d824b74
      - sign-off PASS, whole (runs/release_1.1.rst)
      - +1.074
      - 0
@@ -204,6 +204,17 @@ did not produce that figure.
      - -
      - 0
      - -
+     - 0
+     - 0
+     - 28,660
+     - 470,035
+   * - release 1.1, metal-only change
+     - channelizer
+     - d824b74
+     - sign-off PASS, whole (runs/release_1.1.rst)
+     - +0.689
+     - 0
+     - +0.112
      - 0
      - 0
      - 28,660

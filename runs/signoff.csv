@@ -39,3 +39,17 @@ canceller_1_1,setup_slack_ns,1.0738
 canceller_1_1,synth_cells,14652
 canceller_1_1,timed_endpoints,7149
 canceller_1_1,wire_length_um,886467
+channelizer_1_1,bench_channel_interval_cycles,51
+channelizer_1_1,cell_area_um2,470035
+channelizer_1_1,core_area_um2,7.00607e+06
+channelizer_1_1,die_area_um2,7.10997e+06
+channelizer_1_1,excepted_endpoints,275
+channelizer_1_1,exceptions,14
+channelizer_1_1,hold_slack_ns,0.11219
+channelizer_1_1,max_delays_ns,8.695
+channelizer_1_1,period_ns,8.695
+channelizer_1_1,power_mw,57.5361
+channelizer_1_1,setup_slack_ns,0.689123
+channelizer_1_1,synth_cells,20418
+channelizer_1_1,timed_endpoints,16584
+channelizer_1_1,wire_length_um,2.54645e+06

@@ -17,12 +17,14 @@ are coloured by module, and the triangles are the ports. The picture and the lar
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
 release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.0 (commit 0bb0aee) is signed off by the `signoff` command: a clean rebuild of both levels from a fresh clone ends with SIGNOFF PASS at the partition (whole run and release run) and at the top (release run), and the project's own checks pass on that build. One DRC run stays failed: the run of the kit's extra rules, which looked inside the kit's SRAMs in the partitions and found their off-grid Metal1 pins. The record is [runs/release_1.0.rst](runs/release_1.0.rst). Later commits add records, a bench case and the mutant proofs, and change no layout input; the open items are listed below.**
+**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs on commit d824b74 (SIGNOFF PASS canceller_1_1 and channelizer_1_1, each frozen against 1.0, no cell added, removed or moved). The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst) and [runs/release_1.1.rst](runs/release_1.1.rst); the open items are listed below.**
 
 ## Targets and results
 
-Figures are from release 1.0, commit 0bb0aee: a clean rebuild of both levels from a fresh clone with an empty build folder (`make signoff`), the release runs of the sign-off at both levels, and the project's own checks on that build (runs/release_1.0.rst). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
-3% setup uncertainty, and hold at the fast corner (1.32 V, -40 C), with extracted
+Figures are from release 1.0 (commit 0bb0aee, runs/release_1.0.rst), and the rebuild of
+its layouts for release 1.0.1 gave the same figures in the runs that commit 7e4db41 records
+(runs/release_1.0.1.rst); release 1.1's are in the table after this one. Timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, and hold at the fast corner (1.32 V, -40 C), with extracted
 parasitics. "sign-off" is the `signoff` command's whole run, "flat" the project's own
 timing of the top with the four partitions as their netlists and parasitics
 (checks/flat_timing.tcl), "own" one of the project's own checks in checks/.
@@ -46,37 +48,51 @@ timing of the top with the four partitions as their netlists and parasitics
 | scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 | own; scan shift simulation: all intact |
 | X-start | no control output unknown after reset | clean | clean | own (four-state simulation) |
 | antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
-| DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC (main and density rules, partitions as signed-off blocks) and LVS clean; a run checking inside the partitions: 9,216 off-grid Metal1 pins of the kit's SRAMs (below) | sign-off |
+| DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC with the extra rules (partitions as signed-off blocks) and LVS clean | sign-off |
 | synthesized cells | at most 36,000 and 28,000 (about 18,000 and 14,000 estimated) | 14,652 | 20,457 | sign-off |
+
+### Release 1.1 against 1.0
+
+Release 1.1 changes only Metal1 to Metal5 and their vias (runs/release_1.1.rst). Sign-off
+figures are from the whole runs of the 1.1 configurations, commit d824b74; flat figures
+from checks/flat_timing.tcl on the 1.1 layouts.
+
+| figure | canceller 1.0 | canceller 1.1 | channelizer 1.0 | channelizer 1.1 | source |
+|---|---|---|---|---|---|
+| setup, slow corner | +1.072 ns | +1.074 ns | +0.689 ns; flat +0.717 ns | +0.689 ns; flat +0.717 ns | sign-off; flat |
+| hold, fast corner | +0.099 ns | +0.100 ns | +0.112 ns; flat +0.070 ns | +0.112 ns; flat +0.072 ns | sign-off; flat |
+| worst new path, setup and hold | | +2.112 and +0.083 ns | | +1.440 and +0.505 ns | flow, through every wired pin |
+| cells added, removed, resized, moved | | 0 | | 0 | sign-off frozen check |
+| nets rerouted | | 28 | | 10 | sign-off frozen check |
+| power at the workload | 8.118 mW | 8.119 mW | 57.5 mW | 57.5 mW | sign-off |
+| spare cells, farthest flop from a whole cluster | 129.2 um | 143.7 um (cluster 2 used) | 138.4 um | 138.4 um | own |
+| scan chains | 388 to 389 | 389 to 390 | 366 to 389 | 366 to 390 | own; scan shift: all intact |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (R1 to R10 and S1 to S6, each
-with its run), the bit-exact model and its eleven bench cases, the full RTL of both levels
-(frozen at commit 69a032e), the self-checking bench (eleven runs, all passing from random
-register and memory contents, every RTL line covered), constraints by mode with scan_en
-held at 0 in every functional constraint, the flow of both levels to a filled, merged GDS,
-the hand-off views of both levels with their checks and manifest (`make handoff`), the
-integration notes ([doc/integration.rst](doc/integration.rst)) and pin orders
-([doc/pins](doc/pins)). Both levels pass the sign-off on the release build (the partition
-in a whole run and a release run, the top in its release run), with
-the locked limits as they stand, an empty signoff/pending, and the project's own checks:
-flat timing in both modes at both corners (hold at least +20 ps at every level, +70 ps
-measured), insertion and skew, the scan shift through all 26 chains, the X-start
-simulation, utilization, decap, spare distance and chain balance.
+Closed: the specification and interface, the review table (R1 to R10, S1 to S6 and E1
+to E3, each with its run), the bit-exact model and its eleven bench cases, the full RTL of
+both levels (frozen at commit 69a032e), the self-checking bench (eleven runs, all passing
+from random register and memory contents, every RTL line covered), constraints by mode
+with scan_en held at 0 in every functional constraint, the flow of both levels to a
+filled, merged GDS, the hand-off views of both levels with their checks and a manifest
+that a rebuild reproduces (`make handoff`), the integration notes
+([doc/integration.rst](doc/integration.rst)) and pin orders ([doc/pins](doc/pins)). Both
+levels of release 1.0.1 pass their release runs with the locked limits as they stand and
+an empty signoff/pending, the kit's extra DRC rules pass at both levels, and the
+project's own checks pass: flat timing in both modes at both corners (hold at least
++20 ps at every level, +70 ps measured), insertion and skew, the scan shift through all
+26 chains, the X-start simulation, utilization, decap, spare distance and chain balance.
+Release 1.1's change: the patches of RTL, model and bench (eco/), the mapping to spare
+clusters, the metal-only flow stage of each level, its own checks on the 1.1 layouts
+(all passing), its hand-off views, and the whole sign-off runs of both levels.
 
 Open, or not checked in full:
 
-* The kit's extra DRC rules on the top's merged GDS ran once on their own, on the build
-  whose top DEF is the release's, in six groups of one core each (1.1 to 3.8 hours a
-  group): every group found no marker. That run did not take the partitions as signed-off
-  blocks, and its main back-end deck found 9,216 metal1_pin_Offgrid markers inside them.
-  Their count and places match the 576 off-grid Metal1 pin shapes of the kit's own SRAM
-  layouts in each partition (the bit-line driver cells), which the sign-off takes as
-  black boxes in every other run; the top's configuration names only its own SRAM types. The run was not repeated
-  with the partition's SRAMs named at the top, so it stands failed (runs/release_1.0.rst).
-  A release of over 10,000 cells leaves the extra rules out, and so does the top's whole
-  run.
+* Release 1.1 has whole runs at both levels but no release run (`--release`).
+* `make signoff`, which now rebuilds 1.0, applies the 1.1 change and signs off both
+  releases (`RELEASE=1.0` stops at 1.0), has not run end to end in a clean clone. Its
+  steps were run one by one on this build (runs/release_1.0.1.rst, runs/release_1.1.rst).
 * One mutant of the top is not closed: 101 (the frame buffer's port B reading in every
   idle cycle, which the RTL's own assertion flags but the mutant check strips). It is
   proved to change no output of the FFT in func mode, but its port B read registers hold
@@ -85,24 +101,28 @@ Open, or not checked in full:
   assertion sees. Mutant 107 (partition 2 entering reset one core_clk edge late) is
   caught by the access sweep at the end of the reset_core run, which expects at every
   edge of a register access cut by a core reset the outcome that the interface
-  specification's edges give
-  ([runs/mutants.rst](runs/mutants.rst)). Seven other survivors are proved to change no
-  output, and one more is caught by a new run. The mutant check passes its bar at both
-  levels.
+  specification's edges give ([runs/mutants.rst](runs/mutants.rst)). Seven other
+  survivors are proved to change no output, and one more is caught by a new run. The
+  mutant proofs (checks/mutants/run.sh, about 20 minutes) are not part of CI.
 * With core_rst_n low for less than two rg_clk cycles, the register bridge can take an
   access that it has already acknowledged a second time, and a request that the host
   raises at once after that acknowledge can be answered by the second run (interface
   specification, Register port, Core reset against an access). The RTL keeps this, and
   the bench waits two rg_clk cycles after every cut access.
+* The access sweep cuts accesses only in partitions without traffic, sweeps SRAM words
+  in one of the five rg_clk phases, and leaves the top's own registers out.
+* Release 1.1's bench does not test dc_rst_n against notch_hold, and the reset of the
+  channel copy of notch_hold can't be seen from the pins, since the copy reloads at every
+  channel start. The comparison of the 1.1 netlists with the patched synthesis proves the
+  changed cone and rests the other points on random patterns; the sign-off's equivalence
+  check, which passed at both levels, is the full proof. In the partition the tie cell of
+  spare cluster 2 now drives nothing, and the top's new constant shares cluster 21's tie.
 * The partition's rtl check rests 138 of 5,396 compare points, in the MAC lanes' split
   multipliers, on 20,000 random cycles rather than a proof.
 * scan_en is a constant in both modes, so neither the flow nor the sign-off times the net
   from the scan_en port to the scan flops; its slew and load are checked.
 * The top's timing view leaves out the exceptions that name -through or -to points, so it
   may be tighter than the layout at the crossings.
-* In the clean rebuild, `make signoff` was given flags that the command refuses together
-  (`--release --record`), so its two sign-off steps failed at once and the whole,
-  recorded and release runs were made by hand on the same build (runs/release_1.0.rst).
 
 ## Layout of the repository
 
@@ -129,7 +149,8 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
 `signoff` command, which is the project's sign-off.
 
     make ci                   # the checks of every landing (checks/ci.sh)
-    make signoff              # both levels rebuilt to GDS, the sign-off and own checks (checks/signoff.sh)
+    make signoff              # both levels rebuilt to GDS, then release 1.1 on them, each signed off
+                              # with the own checks (checks/signoff.sh); RELEASE=1.0 stops at 1.0
     make handoff              # views of both levels for the chip team, with a manifest
     make flat-timing          # the top and its partitions flat, both modes and corners
     signoff run signoff/channelizer_extra_rules.toml --only drc --out build/signoff/extra
@@ -138,6 +159,7 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
     make channelizer-final    # the top on the routed partition's views
     make sim                  # the bench in the four-state simulator
     make eco-src              # release 1.1: a copy of the sources with eco/*.patch, cases from its model
+    make release-1.1          # the 1.1 change of both levels on the 1.0 databases, and its own checks
     make eco-function         # the 1.1 function checks of both levels on that copy; eco-sim, eco-bench
     python3 model/gen_cases.py
 
@@ -145,8 +167,9 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
 on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy, the
 partition and the top through placement with the flow's own stops, the floorplan and scan check, the equivalence proof of the placed partition, and
 `signoff run --early` on both placed levels. `make signoff` counts a level as passed only
-when its run ends with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives both runs the
-release bars, which compare the figures with runs/signoff.csv (write that with `--record`
-in runs of their own). `build/` should be a link to an empty folder outside the checkout,
+when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
+the release bars, which compare the figures with runs/signoff.csv (write that with
+`--record` in runs of their own). The 1.1 configurations run from the patched copy's root, and find
+the build two folders up (`cd build/eco/src && signoff run signoff/canceller_1_1.toml`). `build/` should be a link to an empty folder outside the checkout,
 and the top's extra DRC rules should not run beside a whole run of the top on a 48 GB
 machine.

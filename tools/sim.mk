@@ -21,7 +21,7 @@ SIM_BENCH = $(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MOD
 
 $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@mkdir -p $(BUILD)/sim
-	@$(SIM_BENCH) +test=$* +period_ns=8.695 > $(BUILD)/sim/$*.log 2>&1; \
+	@$(SIM_BENCH) +test=$* +period_ns=$(CORE_PERIOD) > $(BUILD)/sim/$*.log 2>&1; \
 	  status=$$?; echo "$*: $$(grep -E 'BENCH (PASS|FAIL)' $(BUILD)/sim/$*.log | tail -1) (exit $$status)"; \
 	  grep -q 'BENCH PASS' $(BUILD)/sim/$*.log && test $$status -eq 0
 
@@ -35,7 +35,7 @@ eco-sim: $(addprefix eco-sim-,$(ECO_SIM_RUNS))
 
 $(addprefix eco-sim-,$(ECO_SIM_RUNS)): eco-sim-%: $(ECO_SRC)/.patched
 	@mkdir -p $(ECO_SIM_LOGS)
-	@cd $(ECO_SRC) && $(SIM_BENCH) +test=$* +period_ns=8.695 > $(ECO_SIM_LOGS)/$*.log 2>&1; \
+	@cd $(ECO_SRC) && $(SIM_BENCH) +test=$* +period_ns=$(CORE_PERIOD) > $(ECO_SIM_LOGS)/$*.log 2>&1; \
 	  status=$$?; echo "1.1 $*: $$(grep -E 'BENCH (PASS|FAIL)' $(ECO_SIM_LOGS)/$*.log | tail -1) (exit $$status)"; \
 	  grep -q 'BENCH PASS' $(ECO_SIM_LOGS)/$*.log && test $$status -eq 0
 

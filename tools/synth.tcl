@@ -50,6 +50,8 @@ set_keep_registers
 # Clock gates with a test enable, beside those that the RTL instantiates
 set_clock_gating -cells sg13g2_slgcp_1
 
+# The constraints take the grade's core_clk period from CORE_PERIOD
+if {![info exists ::env(CORE_PERIOD)]} { error "CORE_PERIOD is not set: the constraints need the grade's core_clk period" }
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
 synthesize -stages $out_dir/stages
 

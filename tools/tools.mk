@@ -7,6 +7,9 @@ SYNTH         := gatesyn
 SYNTH_VERSION := 0.19.0
 SYNTH_SCRIPT  := tools/synth.tcl
 RUN_SYNTH      = $(SYNTH) $(SYNTH_SCRIPT)
+# A constraint line that synthesis could not run is only a warning in its log (SDC-002): the
+# Makefile fails synthesis on it, so that a grade's period can't be lost unseen
+SYNTH_LOG_ERRORS := SDC-002
 
 # Layout: laypnr takes OpenROAD's command line and Tcl, one script per stage
 PNR           := laypnr

@@ -12,8 +12,22 @@
 #   make doc-pictures         the floorplan pictures in doc/images, from both levels' layouts
 #   make LEVEL-equiv          proof that the placed netlist equals the RTL
 #   make clean
+#
+# GRADE selects the speed grade: 115 (core_clk at 115 MHz, releases 1.0 and 1.1, in build/) or 130
+# (130 MHz, release 1.2, in build/grade_130/), e.g. make GRADE=130 canceller-final.
 
-BUILD := build
+GRADES := 115 130
+GRADE ?= 115
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE): the grades are $(GRADES))
+endif
+# core_clk period of each grade in ns, which the constraints read as CORE_PERIOD and derive every
+# period-bound figure from
+CORE_PERIOD_115 := 8.695
+CORE_PERIOD_130 := 7.692
+CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+export CORE_PERIOD
+BUILD := $(if $(filter 115,$(GRADE)),build,build/grade_$(GRADE))
 
 include eco/patch.mk
 include tools/tools.mk
@@ -23,6 +37,10 @@ include tools/units.mk
 include flow/common.mk
 include flow/canceller.mk
 include flow/channelizer.mk
+# Settings that a grade changes
+ifneq ($(GRADE),115)
+include flow/grade_$(GRADE).mk
+endif
 include checks/checks.mk
 
 LEVELS := canceller channelizer
@@ -40,12 +58,16 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
+# Scripts that a stage's settings name (NAME=flow/x.tcl), whose content its stamp must hold too
+setting_scripts = $(foreach setting,$(1),$(filter %.tcl,$(lastword $(subst =, ,$(setting)))))
+
 # Source files named by a file list
 list_files = $(filter-out +% -%,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(1)))
 
 # Environment of every step of a level
 level_env = \
   DESIGN=$(1) \
+  CORE_PERIOD=$(CORE_PERIOD) \
   THREADS=$(THREADS) \
   TECH_LEF=$(TECH_LEF) \
   CELL_LEF=$(CELL_LEF) \
@@ -69,6 +91,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@echo "$(1) synthesis: $(SYNTH), log in $(BUILD)/$(1)/synth/synth.log"
 	@env $$(call level_env,$(1)) OUT_DIR=$(BUILD)/$(1)/synth RTL_LIST=$$($(1)_RTL_LIST) BLACKBOXES='$$($(1)_BLACKBOXES)' \
 	  $$(RUN_SYNTH) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_LOG_ERRORS)' $(BUILD)/$(1)/synth/synth.log; then echo "$(1) synthesis: a constraint line was not taken"; exit 1; fi
 	@cp $(BUILD)/$(1)/synth/$(1).v $$@
 	@grep -E 'FLOW-040|Warning|ERROR' $(BUILD)/$(1)/synth/synth.log || true
 
@@ -79,7 +102,7 @@ endef
 # $(1) level, $(2) stage, $(3) checkpoint read, $(4) checkpoint written, $(5) scripts
 define layout_stage
 $(BUILD)/$(1)/$(4).stamp: $(BUILD)/$(1)/$(3) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) $(5) flow/load.tcl $$($(1)_SDC) tools/tools.mk,$$(call level_env,$(1)) $$($(1)_$(2)))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) $(5) $$(call setting_scripts,$$($(1)_$(2))) flow/load.tcl $$($(1)_SDC) tools/tools.mk,$$(call level_env,$(1)) $$($(1)_$(2)))
 
 $(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/$(4).stamp
 	@echo "$(1) $(2): $(PNR) on $(BUILD)/$(1)/$(3), log in $(BUILD)/$(1)/$(4).log"

@@ -71,14 +71,14 @@ $(1)-x-sim: $(1)-x-sim-rtl $(1)-x-sim-netlist
 $(1)-x-sim-rtl: tests/x_watch.sv tests/$(1)_x_tb.sv
 	@mkdir -p $(OWN)/$(1)
 	@echo "$(1) RTL from X, log in $(OWN)/$(1)/x_rtl.log"
-	@$$(call sim_rtl,$(1),tests/x_watch.sv tests/$(1)_x_tb.sv,$(1)_x_tb) > $(OWN)/$(1)/x_rtl.log 2>&1; \
+	@$$(call sim_rtl,$(1),tests/x_watch.sv tests/$(1)_x_tb.sv,$(1)_x_tb) +period_ns=$(CORE_PERIOD) > $(OWN)/$(1)/x_rtl.log 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|X CHECK|read of)|unknown of|ERROR' $(OWN)/$(1)/x_rtl.log; \
 	  test $$$$status -eq 0 && grep -q '^X CHECK PASS' $(OWN)/$(1)/x_rtl.log
 
 $(1)-x-sim-netlist: $$($(1)_check_netlists) tests/x_watch.sv tests/$(1)_x_tb.sv
 	@mkdir -p $(OWN)/$(1)
 	@echo "$(1) netlist $$(firstword $$($(1)_check_netlists)) from X, log in $(OWN)/$(1)/x_netlist.log"
-	@$$(call sim_netlist,$$($(1)_check_netlists) tests/x_watch.sv tests/$(1)_x_tb.sv,$(1)_x_tb) > $(OWN)/$(1)/x_netlist.log 2>&1; \
+	@$$(call sim_netlist,$$($(1)_check_netlists) tests/x_watch.sv tests/$(1)_x_tb.sv,$(1)_x_tb,+period_ns=$(CORE_PERIOD)) > $(OWN)/$(1)/x_netlist.log 2>&1; \
 	  status=$$$$?; grep -E '^(FIGURE|X CHECK|read of)|unknown of|ERROR' $(OWN)/$(1)/x_netlist.log; \
 	  test $$$$status -eq 0 && grep -q '^X CHECK PASS' $(OWN)/$(1)/x_netlist.log
 endef
@@ -360,3 +360,25 @@ $(1)-hold-correlation: $(BUILD)/$(1)/11_global_route.odb $(BUILD)/$(1)/final_slo
 	@python3 checks/hold_gap.py $(OWN)/$(1)/hold_global_route.csv $(OWN)/$(1)/hold_final.csv
 endef
 $(foreach level,canceller channelizer,$(eval $(call hold_correlation_rule,$(level))))
+
+# Worst setup (func, slow) and hold (func, fast) by path class of a final layout as it stands, each
+# corner in a session of its own. It rebuilds nothing. PATH_PERIOD times the layout at another
+# core_clk period than its grade's: PATH_PERIOD=7.692 on the 115 MHz build times release 1.0's
+# layout at 130 MHz.
+PATH_PERIOD ?= $(CORE_PERIOD)
+define path_classes_rule
+.PHONY: $(1)-path-classes
+$(1)-path-classes: checks/path_classes.tcl
+	@for file in $(BUILD)/$(1)/final.def $(foreach corner,slow fast,$(BUILD)/$(1)/final_$(corner).spef); do \
+	  test -s $$$$file || { echo "FAIL: no $$$$file: the layout is not finished"; exit 1; }; done
+	@mkdir -p $(OWN)/$(1)
+	@$$(foreach corner,slow fast,echo "$(1) path classes at $$(corner), $(PATH_PERIOD) ns, log in $(OWN)/$(1)/path_classes_$(PATH_PERIOD)_$$(corner).log" && \
+	  env $$(call level_env,$(1)) CORE_PERIOD=$(PATH_PERIOD) CELL_LIB=$$(call corner_cell_lib,$$(corner)) \
+	  MACRO_LIBS='$$(call corner_sram_libs,$$($(1)_MACROS),$$(corner)) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),$$(corner))' \
+	  SDC=constraints/$(1)_func.sdc IN=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/final_$$(corner).spef \
+	  CHECK=$$(if $$(filter slow,$$(corner)),max,min) OUT=$(OWN)/$(1)/path_classes_$(PATH_PERIOD)_$$(corner).csv \
+	  $$(RUN_TIMER) checks/path_classes.tcl > $(OWN)/$(1)/path_classes_$(PATH_PERIOD)_$$(corner).log 2>&1 || \
+	  { tail -20 $(OWN)/$(1)/path_classes_$(PATH_PERIOD)_$$(corner).log; exit 1; };)
+	@grep -h '^FIGURE' $(foreach corner,slow fast,$(OWN)/$(1)/path_classes_$(PATH_PERIOD)_$(corner).log)
+endef
+$(foreach level,canceller channelizer,$(eval $(call path_classes_rule,$(level))))

@@ -1,8 +1,12 @@
 # Canceller partition, functional mode
 
-# core_clk
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+# core_clk at the grade's period, which the flow and the sign-off give as CORE_PERIOD: 8.695 ns for
+# 115 MHz (release 1.0), 7.692 ns for 130 MHz (release 1.2). Every figure below that follows the
+# period is derived from it and rounded to the picosecond.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+# Setup uncertainty 3% of the period: 0.261 ns at 115 MHz, 0.231 ns at 130 MHz
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # On-chip variation
@@ -24,12 +28,12 @@ set_load 0.020 [all_outputs]
 
 # Port budgets
 # The top's route between its register slices and these pins takes 65% of the period on either
-# side, so every input arrives 0.65 x 8.695 = 5.652 ns after the clock and every output must be
-# out 5.652 ns before the next edge.
+# side, so every input arrives 65% of the period after the clock and every output must be out as
+# long before the next edge: 5.652 ns at 115 MHz, 5.000 ns at 130 MHz.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [delete_from_list [all_inputs] [get_ports {core_clk test_mode}]]
-set_input_delay {*}$outside -max 5.652 $inputs
+set_input_delay {*}$outside -max [format %.3f [expr {0.65 * $core_period}]] $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 5.652 [all_outputs]
+set_output_delay {*}$outside -max [format %.3f [expr {0.65 * $core_period}]] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

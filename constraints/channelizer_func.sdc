@@ -1,10 +1,15 @@
 # Channelizer top level, functional mode
 
-# Clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# Clocks. core_clk runs at the grade's period, which the flow and the sign-off give as CORE_PERIOD:
+# 8.695 ns for 115 MHz (release 1.0), 7.692 ns for 130 MHz (release 1.2). Every figure below that
+# follows it is derived from it and rounded to the picosecond. dc_clk and rg_clk belong to the
+# down-converter and the host, and are the same in every grade.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name dc_clk -period 19.531 [get_ports dc_clk]
 create_clock -name rg_clk -period 40.0 [get_ports rg_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+# Setup uncertainty 3% of each period: core_clk 0.261 ns at 115 MHz, 0.231 ns at 130 MHz
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
 set_clock_uncertainty -setup 0.586 [get_clocks dc_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks rg_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -42,11 +47,11 @@ set dm_outputs [get_ports {dm_valid dm_data[*] dm_tag[*]}]
 set_output_delay {*}$outside -max 4.3 $dm_outputs
 set_output_delay {*}$outside -min 0.0 $dm_outputs
 
-# Core reset and test ports, 40% of core_clk
+# Core reset and test ports, 40% of core_clk: 3.478 ns at 115 MHz, 3.077 ns at 130 MHz
 set core_inputs [get_ports {core_rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 3.478 $core_inputs
+set_input_delay {*}$outside -max [format %.3f [expr {0.4 * $core_period}]] $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
-set_output_delay {*}$outside -max 3.478 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [format %.3f [expr {0.4 * $core_period}]] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Register port, 45% of rg_clk
@@ -62,15 +67,15 @@ set_output_delay {*}$outside -min 0.0 $rg_outputs
 # The dc FIFO's Gray pointers, drop toggle and reset cross through two-flop synchronizers, and its
 # words are read only after the write pointer has passed them. One core period bounds each crossing,
 # so the pointer never overtakes the data it stands for.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks dc_clk] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dc_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks dc_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dc_clk]
 # Hold between asynchronous clocks has no meaning; the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks dc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dc_clk]
 # The register bridge hands request and acknowledge over by synchronized handshakes, and holds the
 # address and data steady while they cross. One core period bounds each crossing.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks rg_clk] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rg_clk]
 # Hold between asynchronous clocks has no meaning; the handshake synchronizers take the metastability.
 set_false_path -hold -from [get_clocks rg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rg_clk]
@@ -80,4 +85,4 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rg_clk]
 # timed against core_clk from the mean clock arrival, into that domain, although scan_en keeps
 # the scan input from being taken. The path is bounded by one core period counted with both
 # clock latencies, since the port's delay already counts from the launching latency.
-set_max_delay 8.695 -from [get_ports {scan_in[*]}] -to [get_clocks {dc_clk rg_clk}]
+set_max_delay $core_period -from [get_ports {scan_in[*]}] -to [get_clocks {dc_clk rg_clk}]

@@ -10,13 +10,16 @@ synth = "$build/canceller/1_synth.v"
 def = "$build/canceller/final.def"
 gds = "$build/canceller/final.gds"
 
+# Modes: the constraints take the core_clk period of the 115 MHz grade as CORE_PERIOD
 [[mode]]
 name = "func"
 sdc = ["constraints/canceller_func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/canceller_shift.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 # Port budgets of the partition: the top's route takes 65% of the period on either side
 [[timing.port]]

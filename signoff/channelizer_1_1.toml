@@ -54,13 +54,16 @@ max = 0
 sources.VDD = [["TopMetal2", 614.69, 597.56], ["TopMetal2", 1844.06, 597.56], ["TopMetal2", 3073.44, 597.56], ["TopMetal2", 4302.82, 597.56], ["TopMetal2", 5532.19, 597.56]]
 sources.VSS = [["TopMetal2", 614.69, 567.56], ["TopMetal2", 1844.06, 567.56], ["TopMetal2", 3073.44, 567.56], ["TopMetal2", 4302.82, 567.56], ["TopMetal2", 5532.19, 567.56]]
 
+# Modes: the constraints take the core_clk period of the 115 MHz grade as CORE_PERIOD
 [[mode]]
 name = "func"
 sdc = ["constraints/channelizer_func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/channelizer_shift.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -2,7 +2,9 @@
 // register read
 module canceller_x_tb;
 
-    localparam realtime PERIOD = 8.695ns;
+    // core_clk period of the grade
+    realtime PERIOD;
+    real     period_ns;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -15,7 +17,12 @@ module canceller_x_tb;
     logic [31:0] cr_rdata;
     logic [3:0]  scan_out;
 
-    always #(PERIOD / 2) clk = !clk;
+    // core_clk at the period of the grade, from +period_ns=NS (8.695 at 115 MHz, 7.692 at 130 MHz)
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) $fatal(1, "no +period_ns=NS given");
+        PERIOD = period_ns * 1ns;
+        forever #(PERIOD / 2) clk = !clk;
+    end
 
     canceller dut (
         .core_clk (clk),

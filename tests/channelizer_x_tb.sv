@@ -2,7 +2,9 @@
 // one register read
 module channelizer_x_tb;
 
-    localparam realtime CORE_PERIOD = 8.695ns;
+    // core_clk period of the grade
+    realtime CORE_PERIOD;
+    real     period_ns;
     localparam realtime DC_PERIOD = 19.531ns;
     localparam realtime RG_PERIOD = 40ns;
 
@@ -27,7 +29,12 @@ module channelizer_x_tb;
     initial begin
         #7ns forever #(RG_PERIOD / 2) rg_clk = !rg_clk;
     end
-    always #(CORE_PERIOD / 2) core_clk = !core_clk;
+    // core_clk at the period of the grade, from +period_ns=NS (8.695 at 115 MHz, 7.692 at 130 MHz)
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) $fatal(1, "no +period_ns=NS given");
+        CORE_PERIOD = period_ns * 1ns;
+        forever #(CORE_PERIOD / 2) core_clk = !core_clk;
+    end
 
     channelizer dut (
         .core_clk  (core_clk),

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it. A
 second round found six more cases (S1 to S6) by reading the plan and the requirements,
-and the plan of the release 1.1 metal revision brought three findings of its own (E1 to
-E3).
+the plan of the release 1.1 metal revision brought three findings of its own (E1 to
+E3), and the plan of release 1.2, the 130 MHz grade, six more (G1 to G6).
 Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -162,3 +162,72 @@ test or run that covers it. No requirement was eased.
        before the change script.
      - release 1.1 run record, section on the mapping; the own spare check on the 1.1
        build
+   * - G1
+     - The grade's plan kept MAC_LANES at 2, but release 1.0 is built with 3. Changing the
+       default breaks 1.0's released netlist, which release 1.1's change needs; two lanes
+       leave the 1.0 core at (557,337 - 38,378) / 1,068,436 = 48.6%, outside 52% within its
+       tolerance, and the two-lane trial placed 0.20 ns slower at 115 MHz, about -0.1 ns at
+       130 MHz.
+     - high
+     - MAC_LANES stays 3 in the grade, as released.
+     - the own utilization check on the grade's partition, and the partition's whole
+       sign-off run of the grade (signoff/canceller_130.toml)
+   * - G2
+     - An RTL change as a parameter needs an override on the partition's instances,
+       which they may not take, and a build of the release from its old commit still
+       reads the working tree's RTL in the 1.0 configurations and in 1.1's patched copy,
+       so the equivalence of 1.0 and of the 1.1 patch would both fail.
+     - medium
+     - An RTL change for the grade enters only through a define that the grade's design
+       file and flow pass to synthesis, equivalence and simulation. Without it the
+       sources elaborate exactly as 1.0, and the rebuilt 1.0 netlist is compared with the
+       released one.
+     - make signoff rebuilding 1.0 and 1.1 to their released figures and manifests beside
+       the grade; the comparison of the rebuilt 1.0 netlists and layouts with the
+       released ones (release 1.2 run record)
+   * - G3
+     - The grade has 1.0's function, so a host that sets notch_hold on 1.1 loses it on
+       the grade, and the ID (0x43484E01, checked by the bench) does not tell the grade
+       from 1.0.
+     - medium
+     - The grade is released as a 130 MHz build of release 1.0, not as a successor of
+       1.1; the specification and the integration notes say that the ID does not tell
+       the grades apart and that 1.1's metal change is not in it.
+     - the bench, unchanged, on the grade's RTL at 7.692 ns (signoff/canceller_130.toml
+       and signoff/channelizer_130.toml, bench and gates)
+   * - G4
+     - An SRAM's inputs were taken to have about 0.6 ns of negative setup to spare, so
+       that its clock could be advanced. That holds for ADDR, DIN and BM only: MEN and
+       WEN need +0.31 to +0.85 ns and REN up to +0.46 ns at the slow corner, and they carry
+       the dealer's port-A slot and the FFT's schedule.
+     - low
+     - An advance of a macro's clock is limited by the slack of its enable paths, which
+       are budgeted with the read paths (specification, Release 1.2).
+     - the grade's sign-off slack at the macros' pins in both modes and at both corners,
+       and the worst paths by class in the release 1.2 run record
+   * - G5
+     - The frame buffer's read margin is about half the plan's 0.3 ns: 6.61 ns clock to
+       DOUT, 6.94 ns derated, and a scan capture flop leave about 0.2 ns for the route and
+       for OCV on the unshared clock branches. In the 1.0 layout the B_DOUT to b_rdata
+       path had +0.78 ns at 115 MHz (about -0.19 ns at 130) because the macro's clock and
+       its capture flops' clock part at the second level of the tree.
+     - low
+     - Each macro and the flops that capture its read data share the tree down to a late
+       branch, with the capture flops at the pins; the read margin of every macro is in
+       the specification (Release 1.2), computed by checks/sram_read_margin.py.
+     - the grade's sign-off slack on every DOUT-to-flop path, and the SRAM read class in
+       the release 1.2 run record
+   * - G6
+     - Figures derived from 8.695 ns carried over unchanged: the interface's bound on a
+       core reset under which the register bridge repeats an access (nine core cycles),
+       its example of 4.6 core cycles per rg_clk cycle, the literals 5.652, 3.478 and
+       8.695 in the constraints, and the simulator's period.
+     - low
+     - The constraints derive every such figure from the period that the flow and the
+       sign-off give them, the simulator and the own simulations take the grade's period,
+       and the interface states its rules in core_clk edges for both grades, the bound in
+       ns (80 ns: nine cycles at 115 MHz, ten at 130 MHz) and its example at both
+       periods.
+     - the sign-off's constraint checks of both grades (nothing unconstrained, budgets
+       held against the period); the bench at 7.692 ns; 1.0's rebuild giving 1.0's
+       figures from the same constraints

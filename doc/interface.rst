@@ -21,7 +21,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz (130 MHz in release 1.2's grade)
    * - core_rst_n
      - in
      - 1
@@ -235,8 +235,8 @@ edge r + 4, which is edge 0 of a new access with the numbers above. The partitio
 reset after edge r + 4, so a PCTRL access is made at once and an SRAM word waits for the
 clear.
 
-For example, at the nominal clock periods the rg_clk edges come 4.6 core_clk cycles
-apart. Take a PCTRL write to partition 2 taken by an rg_clk edge 0.1 cycle before edge 0.
+The rules above count core_clk edges and hold in both grades. For example, at 115 MHz the
+rg_clk edges come 4.6 core_clk cycles apart. Take a PCTRL write to partition 2 taken by an rg_clk edge 0.1 cycle before edge 0.
 The next rg_clk edges come at 4.5, 9.1, 13.7 and 18.3 cycles. The done flag rises at
 edge 9 and is seen at 9.1, so rg_ack rises at 18.3. The write is delivered when k is 7 or
 more. With core_rst_n falling a third of a cycle after edge k, rg_ack comes before it
@@ -245,10 +245,19 @@ leaves it, and the write is carried out again after the reset. For partition 3 t
 flag rises at edge 11 and is seen at 13.7, so the same write is delivered only when k is
 10 or more, and rg_ack rises at 22.9.
 
+At 130 MHz the rg_clk edges come 5.2 core_clk cycles apart, and the same write taken 0.1
+cycle before edge 0 sees the next rg_clk edges at 5.1, 10.3, 15.5, 20.7 and 25.9 cycles.
+The done flag of partition 2 rises at edge 9 and is seen at 10.3, so rg_ack rises at 20.7.
+The write is delivered when k is 7 or more, and with core_rst_n falling a third of a
+cycle after edge k, rg_ack comes before it falls when k is 21 or more. For partition 3
+the done flag is seen at 15.5, so the write is delivered only when k is 12 or more, and
+rg_ack rises at 25.9.
+
 A delivered access whose rg_ack rises after edge r + 4 is still held by the port side
 when the top's logic leaves reset. The bridge then takes it a second time and carries it
 out without an acknowledge, so a write stands after the reset. This needs core_rst_n low
-for less than two rg_clk cycles (nine core_clk cycles or fewer at the nominal periods),
+for less than two rg_clk cycles, 80 ns: nine core_clk cycles or fewer at 115 MHz (78.3 ns)
+and ten or fewer at 130 MHz (76.9 ns),
 because rg_ack rises two rg_clk cycles after the rg_clk edge that saw the done flag, which
 came before edge k + 4. The port sees the second run as busy only two rg_clk edges after
 it starts. If the acknowledge came less than two core_clk cycles after edge r + 4 and the
@@ -336,9 +345,11 @@ returns the word as it stands between two channels. While the partition clears i
 SRAMs after reset, an access waits until the clear has finished.
 
 While an SRAM access waits for its slot, the partition takes no new bin, so the access
-waits at most for the channel in progress (60 cycles). Outside a clear, a host access to
-a partition SRAM is therefore acknowledged within 30 rg_clk cycles of rg_req: the
-channel takes 14 of them, and the bridge, the register slices and the read the rest.
+waits at most for the channel in progress (60 cycles: 522 ns at 115 MHz, 462 ns at
+130 MHz). Outside a clear, a host access to a partition SRAM is therefore acknowledged
+within 30 rg_clk cycles of rg_req in either grade: the channel takes 14 of them at
+115 MHz and 12 at 130 MHz, and the bridge, the register slices and the read the rest,
+whose core_clk part only shrinks at 130 MHz.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ The channelizer splits the down-converter's 3.2 Msps complex stream into 256 bin
 identical canceller partitions then clean each of their 64 channels with an adaptive
 notch and an 8-tap complex NLMS canceller that uses the two neighbouring bins as
 references, and the top merges their outputs into one tagged stream for the
-demodulators. The kit is IHP SG13G2, the core clock is 115 MHz, and the design holds
-about 86,000 placed cells and 18 SRAMs.
+demodulators. The kit is IHP SG13G2, the core clock is 115 MHz (130 MHz in release 1.2's
+grade), and the design holds about 86,000 placed cells and 18 SRAMs.
 
 This page makes the plan exact. Ports, registers and the outcome of requests that
 meet on one resource are in the interface specification. Arithmetic is given bit for
@@ -481,6 +481,119 @@ Release 1.0 differs in two places: PCTRL bit 17 reads 0 and ignores writes, and 
 0x43484E01. The repository keeps the 1.0 RTL, model and bench. The 1.1 changes to them
 are patches in eco/, which make applies to a copy of the sources (eco/patch.mk), and
 the bench cases of that copy are generated there by its patched model.
+
+Release 1.2: the 130 MHz grade
+------------------------------
+
+Release 1.2 is a faster speed grade of release 1.0: the same RTL, function and ID
+(0x43484E01, no notch_hold), MAC_LANES 3, the same partition and top outlines, pins and
+pin orders, with core_clk at 130 MHz. It is a 130 MHz build of release 1.0, not a
+successor of release 1.1. dc_clk, rg_clk and the scan shift clock belong to the
+down-converter, the host and the tester and do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 115 MHz (releases 1.0, 1.1)
+     - 130 MHz (release 1.2)
+   * - core_clk period, setup uncertainty (3%)
+     - 8.695 ns, 0.261 ns
+     - 7.692 ns, 0.231 ns
+   * - dc_clk, rg_clk, shift clock
+     - 19.531, 40, 50 ns
+     - unchanged
+   * - core cycles per frame (40 us)
+     - 4,600
+     - 5,200
+   * - core cycles per channel sample of a partition (625 ns)
+     - 72
+     - 81
+   * - core cycles per input sample
+     - 35.9
+     - 40.6
+   * - rg_clk cycle in core cycles
+     - 4.6
+     - 5.2
+   * - dc_clk cycle in core cycles
+     - 2.25
+     - 2.54
+   * - partition input and output delay, 65% of the period
+     - 5.652 ns
+     - 5.000 ns
+   * - partition's own side of each port, period less 65%
+     - 3.04 ns
+     - 2.69 ns
+   * - dm_* budget outside, and left inside the top (period less uncertainty less 4.3 ns)
+     - 4.3 ns, 4.13 ns
+     - 4.3 ns, 3.16 ns
+   * - core_rst_n, scan_en, scan_in and scan_out, 40% of the period
+     - 3.478 ns
+     - 3.077 ns
+   * - bound of each crossing between core_clk and dc_clk or rg_clk (one core period)
+     - 8.695 ns
+     - 7.692 ns
+
+The cycle budgets do not change: a channel interval of at most 64 cycles, at most 60
+cycles from a window-completing bin at the port to the last weight write, and 4,600
+cycles of work per frame, with 5,200 available at 130 MHz. The constraints derive every
+figure of the table above from the period, which the flow and the sign-off give them;
+1.0's constraints therefore give exactly 1.0's figures.
+
+SRAM read margin. Read data is registered at the macros' pins by scan flops
+(sg13g2_sdfrbp_1, 0.351 ns of setup at 0.1 ns slews at the slow corner). The table
+gives each macro's clock to DOUT at the slow corner at 0.1 ns clock slew and 5 fF, the
+same with the 5% late derate, and what is left of the period for the route from DOUT to
+the capture flop and for OCV on the unshared clock branches of the macro and its flop
+(period less setup uncertainty, derated clock to DOUT and setup). checks/sram_read_margin.py
+computes it from the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro (use)
+     - clock to DOUT, derated
+     - margin at 115 MHz
+     - margin at 130 MHz
+   * - RM_IHPSG13_1P_256x48 (partition notch state)
+     - 5.308 ns, 5.573 ns
+     - 2.510 ns
+     - 1.537 ns
+   * - RM_IHPSG13_1P_512x16 (PFB coefficients)
+     - 6.297 ns, 6.612 ns
+     - 1.472 ns
+     - 0.499 ns
+   * - RM_IHPSG13_1P_512x32 (PFB history, partition references)
+     - 6.429 ns, 6.750 ns
+     - 1.333 ns
+     - 0.360 ns
+   * - RM_IHPSG13_1P_512x64 (partition weights)
+     - 6.464 ns, 6.787 ns
+     - 1.296 ns
+     - 0.323 ns
+   * - RM_IHPSG13_2P_512x32 (frame buffer, ports A and B)
+     - 6.603 ns, 6.933 ns
+     - 1.150 ns
+     - 0.177 ns
+
+At 130 MHz the frame buffer leaves 0.18 ns, so each macro and the flops that capture
+its read data share the clock tree down to a late branch, where the reconvergence
+credit takes back the derate of the shared part, and the capture flops stand against
+the macro's pin edge. A macro's clock may come earlier than its capture flops' only
+within the 0.7 ns skew target and within the slack of the macro's own input paths: its
+ADDR, DIN and BM pins have setup to spare, but MEN, WEN and REN need +0.31 to +0.85 ns of
+setup at the slow corner and carry the dealer's port-A slot and the FFT's schedule, so
+they are budgeted with the read paths.
+
+Every other target of release 1.0 holds as it is: setup at the slow corner with 5% OCV,
+hold at the fast corner and at least +20 ps in the flat timing of the top, the port
+budgets above, clock insertion at most 5.1 ns (2.7 ns in a partition) and skew 0.7 ns,
+2:1 partitions at 52%, channels of at most 40 um, static drop, decap, spare cells, chain
+balance, antenna, fill and density, DRC and LVS on the filled, merged GDS. An RTL change
+for the grade would enter only through a define that the grade's design file and flow
+pass to synthesis, equivalence and simulation, with every output bit-exact and every
+cycle budget kept; without the define the sources elaborate exactly as release 1.0.
+The grade's ID is release 1.0's, so it does not tell the grades apart.
 
 Verification
 ------------

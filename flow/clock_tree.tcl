@@ -66,6 +66,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_other_modes
 
+# A level may rework the tree before timing repair, in one script of its settings
+if {[info exists ::env(CLOCK_TREE_HOOK)]} { source $::env(CLOCK_TREE_HOOK) }
+
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -1,0 +1,166 @@
+# SRAM clock pins on the leaf of their read-data capture flops (130 MHz grade)
+#
+# The tree builder gives each SRAM clock pin a branch of its own, which parts from the branches of
+# the clock gates in front of the flops that capture the SRAM's read data near the root. The late
+# derate on the two long unshared branches, and a macro clock that comes later than its capture
+# flops', then take the read path's margin. For each SRAM port this moves the port's clock pin
+# onto the leaf net that clocks the nearest of those gates, so that the macro and the gate share
+# the whole tree and the gate's other flops share it down to their common branch. The capture
+# flops keep their arrival, and the macro's clock comes at the gates' clock, ahead of its flops by
+# the gate and its buffer. The macro's input paths pay for that advance, so they are budgeted with
+# the read paths (specification, Release 1.2). The macro's old branch, left without loads, is
+# removed.
+#
+# Sourced by flow/clock_tree.tcl once the tree is built and the clocks are propagated, before
+# timing repair. Settings: CLOCK_SHARE_CELLS (macro masters, glob), CLOCK_SHARE_FANOUT (most loads
+# a leaf net may reach with the macro pin), CLOCK_SHARE_DELAY_CELL (optional: a cell between the
+# leaf and the macro pin), CLOCK_GATE, CLOCK_GATE_CLOCK_PIN, FLOP_CLOCK_PIN.
+
+proc share_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc share_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc share_is_buffer {inst} {
+    string match {sg13g2_buf_*} [[$inst getMaster] getName]
+}
+
+proc share_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc share_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    return $loads
+}
+
+proc share_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Remove a buffer of the tree that drives nothing any more, and any above it left so
+proc share_prune {net} {
+    while {$net ne "NULL"} {
+        if {[share_loads $net] || [llength [$net getBTerms]]} return
+        set driver [share_driver $net]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+        if {![share_is_buffer $inst]} return
+        set above [[share_input $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ::share_pruned
+        set net $above
+    }
+}
+
+set ::share_pruned 0
+set share_moved 0
+set share_macros {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(CLOCK_SHARE_CELLS) [[$inst getMaster] getName]]} { lappend share_macros $inst }
+}
+estimate_parasitics -placement
+
+foreach inst $share_macros {
+    foreach clock [$inst getITerms] {
+        set clock_name [[$clock getMTerm] getName]
+        if {![string match {?_CLK} $clock_name] || [$clock getNet] eq "NULL"} continue
+        set port [string index $clock_name 0]
+
+        # Gates in front of the flops that take this port's read data, through clock buffers
+        set gates {}
+        set flops 0
+        foreach dout [$inst getITerms] {
+            if {![string match "${port}_DOUT*" [[$dout getMTerm] getName]] || [$dout getNet] eq "NULL"} continue
+            foreach load [[$dout getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set flop_clock [[$load getInst] findITerm $::env(FLOP_CLOCK_PIN)]
+                if {$flop_clock eq "NULL"} continue
+                set net [$flop_clock getNet]
+                for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+                    set driver [share_driver $net]
+                    if {$driver eq "NULL"} break
+                    set up [$driver getInst]
+                    if {[[$up getMaster] getName] eq $::env(CLOCK_GATE)} {
+                        incr flops
+                        if {[lsearch -exact $gates $up] < 0} { lappend gates $up }
+                        break
+                    }
+                    if {![share_is_buffer $up]} break
+                    set net [[share_input $up] getNet]
+                }
+            }
+        }
+        if {![llength $gates]} {
+            puts "clock share: [$inst getName] $clock_name has no gated read-data flops"
+            continue
+        }
+
+        # The leaf of the nearest gate that has room for one more load
+        lassign [share_centre $clock] x y
+        set choices {}
+        foreach gate $gates {
+            set gate_clock [$gate findITerm $::env(CLOCK_GATE_CLOCK_PIN)]
+            lassign [share_centre $gate_clock] gx gy
+            lappend choices [list [expr {abs($gx - $x) + abs($gy - $y)}] $gate_clock]
+        }
+        set leaf ""
+        foreach choice [lsort -integer -index 0 $choices] {
+            set net [[lindex $choice 1] getNet]
+            if {$net eq [$clock getNet]} { set leaf ""; break }
+            if {[share_loads $net] < $::env(CLOCK_SHARE_FANOUT)} {
+                set leaf $net
+                set distance [expr {[lindex $choice 0] / double($dbu)}]
+                set gate_pin [share_pin [lindex $choice 1]]
+                break
+            }
+        }
+        if {$leaf eq ""} {
+            puts "clock share: [$inst getName] $clock_name stays: no gate leaf with room, or already shared"
+            continue
+        }
+        set before [get_property [share_pin $clock] arrival_max_rise]
+        set gate_arrival [get_property $gate_pin arrival_max_rise]
+        set old [$clock getNet]
+        $clock disconnect
+        if {[info exists ::env(CLOCK_SHARE_DELAY_CELL)]} {
+            # A delay cell at the macro pin, so that the macro comes less far ahead of its flops
+            set name clock_share_delay_$share_moved
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SHARE_DELAY_CELL)] $name]
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            set delay_net [odb::dbNet_create $block ${name}_net]
+            $delay_net setSigType CLOCK
+            [share_input $delay] connect $leaf
+            foreach iterm [$delay getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $delay_net } }
+            $clock connect $delay_net
+        } else {
+            $clock connect $leaf
+        }
+        share_prune $old
+        incr share_moved
+        puts [format "clock share: %s %s onto %s (gate %s, %.1f um away), %d gates of %d flops; macro was at %.3f ns, the gate at %.3f" \
+            [$inst getName] $clock_name [$leaf getName] [get_full_name $gate_pin] $distance [llength $gates] $flops $before $gate_arrival]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach inst $share_macros {
+    foreach clock [$inst getITerms] {
+        if {![string match {?_CLK} [[$clock getMTerm] getName]] || [$clock getNet] eq "NULL"} continue
+        puts [format "clock share: %s %s now at %.3f ns" [$inst getName] [[$clock getMTerm] getName] [get_property [share_pin $clock] arrival_max_rise]]
+    }
+}
+puts "clock share: $share_moved macro clock pins moved, $::share_pruned tree buffers left without loads removed"

@@ -1,0 +1,22 @@
+# 130 MHz grade (release 1.2): the settings that differ from release 1.0's at both levels. The
+# grade keeps 1.0's outlines, pin orders, floorplans and MAC_LANES, and its own build folder.
+
+# Each SRAM port's clock pin on the leaf of the nearest clock gate of its read-data flops, behind
+# a delay cell (flow/clock_share.tcl): the read paths, with 0.18 to 0.50 ns of margin at 130 MHz
+# (specification, Release 1.2), then share the tree with their capture flops, and the macro's
+# clock comes about 0.2 ns ahead of theirs. Straight on the leaf it came 0.35 ns ahead, which
+# put the partition's skew at 0.49 ns against its share of 0.35; with sg13g2_buf_2 at 0.38.
+grade_clock_share = \
+  CLOCK_TREE_HOOK=flow/clock_share.tcl \
+  CLOCK_SHARE_CELLS='RM_IHPSG13_*' \
+  CLOCK_SHARE_FANOUT=8 \
+  CLOCK_SHARE_DELAY_CELL=sg13g2_dlygate4sd1_1
+
+# Setup margins of the repairs from the clock tree on. The final timing at the slow corner reads
+# the extraction with 12% more capacitance than the flow's repairs see, and the first pass of the
+# grade's top ended 0.12 ns worse there than at the flow's last repair; so each repair aims 0.1 to
+# 0.15 ns higher than in release 1.0. Before the tree the margin stays 1.0's: 0.1 ns there moved
+# the partition's placement so that its tree came 0.3 ns later (2.57 against 2.26 ns).
+$(foreach level,canceller channelizer,$(eval $(level)_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value $(level)_clock_tree)) SETUP_MARGIN=0.15 $$(grade_clock_share)))
+$(foreach level,canceller channelizer,$(eval $(level)_global_route = $$(filter-out SETUP_MARGIN=%,$(value $(level)_global_route)) SETUP_MARGIN=0.12))
+$(foreach level,canceller channelizer,$(eval $(level)_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value $(level)_route_repair)) ROUTED_SETUP_MARGIN=0.1))

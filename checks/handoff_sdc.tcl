@@ -94,6 +94,29 @@ proc names_of {objects kind} {
     }
 }
 
+# A command with the numbers that the constraints compute written out: a variable that holds a
+# number, and a [format ...] or [expr ...] word, become their values, as the timer gets them.
+# Object commands stay as they are written.
+set numeric_variables {}
+proc resolved {text} {
+    while {[regexp -indices {\[\s*(format|expr)\s} $text match]} {
+        set start [lindex $match 0]
+        set depth 0
+        for {set end $start} {$end < [string length $text]} {incr end} {
+            set char [string index $text $end]
+            if {$char eq "\["} { incr depth } elseif {$char eq "\]"} { incr depth -1; if {$depth == 0} break }
+        }
+        if {$depth != 0} { error "unbalanced brackets in: $text" }
+        set value [uplevel #0 [list subst -nobackslashes -novariables [string range $text $start $end]]]
+        if {![string is double -strict $value]} { error "a computed word is not a number: $text" }
+        set text [string replace $text $start $end $value]
+    }
+    foreach variable $::numeric_variables {
+        regsub -all "\\\$$variable\\M" $text [set ::$variable] text
+    }
+    return $text
+}
+
 proc run {command} {
     if {[catch { uplevel #0 $command } message]} { error "$message\n    in: $command" }
 }
@@ -115,6 +138,7 @@ proc take {items} {
             set {
                 if {![regexp {^set\s+(\S+)\s+(.*)$} $text -> variable value]} { error "unread assignment: $text" }
                 run $text
+                if {[string is double -strict [set ::$variable]]} { lappend ::numeric_variables $variable }
                 if {[regexp {^\[at_mean_arrival\s+(\S+)\]$} $value -> clock]} {
                     lappend ::plan [list arrival $clock]
                 } elseif {[is_plain $value] && [regexp {^\[.*\]$} $value]} {
@@ -138,6 +162,7 @@ proc take {items} {
             set_multicycle_path -
             set_max_delay -
             set_min_delay {
+                set text [resolved $text]
                 if {![is_plain $text]} { error "only plain SDC can be written out: $text" }
                 set words [uplevel #0 "list [string range $text [string length $name] end]"]
                 run $text
@@ -158,6 +183,7 @@ proc take {items} {
                 }
             }
             default {
+                set text [resolved $text]
                 if {![is_plain $text]} { error "only plain SDC can be written out: $text" }
                 run $text
                 lappend ::plan [list text $text]

@@ -1,11 +1,8 @@
 # Canceller partition, functional mode
 
-# core_clk at the grade's period, which the flow and the sign-off give as CORE_PERIOD: 8.695 ns for
-# 115 MHz (release 1.0), 7.692 ns for 130 MHz (release 1.2). Every figure below that follows the
-# period is derived from it and rounded to the picosecond.
-set core_period $::env(CORE_PERIOD)
+# core_clk
+set core_period $::env(CORE_PERIOD) ;# the grade's period, from the flow and the sign-off: 8.695 ns at 115 MHz, 7.692 ns at 130 MHz; each figure below that follows it is derived from it to the picosecond
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-# Setup uncertainty 3% of the period: 0.261 ns at 115 MHz, 0.231 ns at 130 MHz
 set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

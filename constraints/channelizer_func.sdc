@@ -1,14 +1,10 @@
 # Channelizer top level, functional mode
 
-# Clocks. core_clk runs at the grade's period, which the flow and the sign-off give as CORE_PERIOD:
-# 8.695 ns for 115 MHz (release 1.0), 7.692 ns for 130 MHz (release 1.2). Every figure below that
-# follows it is derived from it and rounded to the picosecond. dc_clk and rg_clk belong to the
-# down-converter and the host, and are the same in every grade.
-set core_period $::env(CORE_PERIOD)
+# Clocks
+set core_period $::env(CORE_PERIOD) ;# core_clk's period in the grade, from the flow and the sign-off: 8.695 ns at 115 MHz, 7.692 ns at 130 MHz; each figure below that follows it is derived from it to the picosecond, while dc_clk and rg_clk are the same in every grade
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name dc_clk -period 19.531 [get_ports dc_clk]
 create_clock -name rg_clk -period 40.0 [get_ports rg_clk]
-# Setup uncertainty 3% of each period: core_clk 0.261 ns at 115 MHz, 0.231 ns at 130 MHz
 set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
 set_clock_uncertainty -setup 0.586 [get_clocks dc_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks rg_clk]
@@ -47,7 +43,7 @@ set dm_outputs [get_ports {dm_valid dm_data[*] dm_tag[*]}]
 set_output_delay {*}$outside -max 4.3 $dm_outputs
 set_output_delay {*}$outside -min 0.0 $dm_outputs
 
-# Core reset and test ports, 40% of core_clk: 3.478 ns at 115 MHz, 3.077 ns at 130 MHz
+# Core reset and test ports, 40% of core_clk
 set core_inputs [get_ports {core_rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [format %.3f [expr {0.4 * $core_period}]] $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs

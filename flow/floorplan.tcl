@@ -25,7 +25,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist with scan flops: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-if {[info exists ::env(UTILIZATION)]} {
+if {[info exists ::env(CORE_SITES_ROWS)]} {
+    # Core of a given size in sites and rows: another build of an outline that is already fixed
+    lassign $::env(CORE_SITES_ROWS) sites rows
+} elseif {[info exists ::env(UTILIZATION)]} {
     # Core: the cells grown by the clock tree and repairs, and the macros, at the target utilization
     set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
     lassign $::env(CORE_MARGIN) margin_x margin_y
@@ -78,6 +81,23 @@ set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
 source flow/$::env(DESIGN)_plan.tcl
+
+# Regions that keep the cells of a unit together (PLACE_REGIONS: name, instance pattern and the
+# box in um, for each): the unit's cells stay inside, and other cells may share the box
+if {[info exists ::env(PLACE_REGIONS)]} {
+    foreach {name pattern x0 y0 x1 y1} $::env(PLACE_REGIONS) {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members }
+        }
+        if {!$members} { error "region $name: no instance matches $pattern" }
+        puts "region $name: $members instances in ($x0 $y0) ($x1 $y1)"
+    }
+}
 
 lassign $::env(MACRO_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $::env(ROW_MIN_WIDTH)

@@ -20,3 +20,7 @@ grade_clock_share = \
 $(foreach level,canceller channelizer,$(eval $(level)_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value $(level)_clock_tree)) SETUP_MARGIN=0.15 $$(grade_clock_share)))
 $(foreach level,canceller channelizer,$(eval $(level)_global_route = $$(filter-out SETUP_MARGIN=%,$(value $(level)_global_route)) SETUP_MARGIN=0.12))
 $(foreach level,canceller channelizer,$(eval $(level)_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value $(level)_route_repair)) ROUTED_SETUP_MARGIN=0.1))
+# The partition keeps release 1.0's outline, so that pins, pin order and the top's floorplan stay
+# as released: its core of 3,067 sites by 192 rows (1,472.16 x 725.76 um), die 1,481.76 x 740.88 um.
+# From the grade's own netlist the utilization rule would give a slightly larger die.
+canceller_floorplan += CORE_SITES_ROWS='3067 192'

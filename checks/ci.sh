@@ -50,6 +50,16 @@ step channelizer-plan make channelizer-plan-check
 step canceller-early signoff run signoff/canceller.toml --early build/canceller/7_detail_place.def --out "$out/canceller-early"
 step channelizer-early signoff run signoff/channelizer.toml --early build/channelizer/7_detail_place.def --out "$out/channelizer-early"
 
+# Release 1.2, the 130 MHz grade: the lock, design description and bench of both grade
+# configurations (the bench at 7.692 ns), the grade's partition through placement with the flow's
+# stops, the top on its placed views, and the constraints and taps of both levels before routing
+step grade-function-canceller signoff run signoff/canceller_130.toml --only lock,design,bench --out "$out/grade-function-canceller"
+step grade-function-channelizer signoff run signoff/channelizer_130.toml --only lock,design,bench --out "$out/grade-function-channelizer"
+step grade-canceller-place make GRADE=130 canceller-place
+step grade-channelizer-place make GRADE=130 canceller-abstract channelizer-place canceller_ABSTRACT_SOURCE=7_detail_place
+step grade-canceller-early signoff run signoff/canceller_130.toml --early build/grade_130/canceller/7_detail_place.def --out "$out/grade-canceller-early"
+step grade-channelizer-early signoff run signoff/channelizer_130.toml --early build/grade_130/channelizer/7_detail_place.def --out "$out/grade-channelizer-early"
+
 if ((failed)); then echo "failed: ${failures[*]}"; fi
 echo "ci: $passed passed, $failed failed"
 ((failed == 0))

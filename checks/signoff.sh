@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Full sign-off: both levels rebuilt to GDS, the sign-off command at each level, and the
-# project's own checks of what the command does not measure, for release 1.0 and then for
-# release 1.1 on its layouts. Logs go to build/signoff-run/.
+# project's own checks of what the command does not measure, for release 1.0, then release 1.1
+# on its layouts, then release 1.2, the 130 MHz grade, in its own build folder. RELEASE=1.0,
+# 1.1 or 1.2 selects one (1.1 builds 1.0's layouts first). Logs go to build/signoff-run/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,9 +36,18 @@ step() {
     fi
 }
 
+release=${RELEASE:-all}
+case $release in
+    all|1.0|1.1|1.2) ;;
+    *) echo "RELEASE=$release: give 1.0, 1.1 or 1.2"; exit 2 ;;
+esac
+wants() { [[ $release == all || $release == "$1" ]]; }
+
 # Layout of both levels, the partition first, then the top on its views
+if wants 1.0 || wants 1.1; then
 step canceller-layout make canceller-final canceller-abstract
 step channelizer-layout make channelizer-final
+fi
 
 # The sign-off command, one whole run at a time. It exits 0 on OPEN and PARTIAL too, so a level
 # counts as passed only when its last line opens with the words SIGNOFF PASS; the counts and the
@@ -57,6 +67,7 @@ signed_off() {
     ((status == 0)) && verdict_passed "$(tail -1 "$out/$level.verdict")"
 }
 
+if wants 1.0; then
 step canceller-signoff signed_off canceller
 step channelizer-signoff signed_off channelizer
 
@@ -66,11 +77,11 @@ step channelizer-checks make channelizer-checks
 step scan-shift make canceller-scan-sim channelizer-scan-sim
 step x-start make canceller-x-sim channelizer-x-sim
 step flat-timing make flat-timing
+fi
 
 # Release 1.1: the metal-only change on the layouts just built, the partition first, then its
 # sign-off, the top on the partition's 1.1 views, and the project's own checks of both.
-# RELEASE=1.0 stops at release 1.0.
-if [[ ${RELEASE:-1.1} != 1.0 ]]; then
+if wants 1.1; then
     step canceller-1.1-layout make eco-src canceller-1.1
     step canceller-1.1-signoff signed_off canceller_1_1
     step channelizer-1.1-layout make channelizer-1.1
@@ -79,8 +90,24 @@ if [[ ${RELEASE:-1.1} != 1.0 ]]; then
     step channelizer-1.1-checks make channelizer-1.1-checks
 fi
 
-# Hand-off views of each release built, with their manifest
+# Hand-off views of the 115 MHz releases, with their manifest
+if wants 1.0 || wants 1.1; then
 step handoff make handoff
+fi
+
+# Release 1.2, the 130 MHz grade: both levels in build/grade_130, their sign-off, the own checks
+# and the hand-off views
+if wants 1.2; then
+    step grade-canceller-layout make GRADE=130 canceller-final canceller-abstract
+    step grade-channelizer-layout make GRADE=130 channelizer-final
+    step grade-canceller-signoff signed_off canceller_130
+    step grade-channelizer-signoff signed_off channelizer_130
+    step grade-checks make GRADE=130 canceller-checks channelizer-checks
+    step grade-scan-shift make GRADE=130 canceller-scan-sim channelizer-scan-sim
+    step grade-x-start make GRADE=130 canceller-x-sim channelizer-x-sim
+    step grade-flat-timing make GRADE=130 flat-timing
+    step grade-handoff make GRADE=130 handoff
+fi
 
 if ((failed)); then echo "failed: ${failures[*]}"; fi
 echo "signoff: $passed passed, $failed failed"

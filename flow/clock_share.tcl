@@ -14,7 +14,8 @@
 # Sourced by flow/clock_tree.tcl once the tree is built and the clocks are propagated, before
 # timing repair. Settings: CLOCK_SHARE_CELLS (macro masters, glob), CLOCK_SHARE_FANOUT (most loads
 # a leaf net may reach with the macro pin), CLOCK_SHARE_DELAY_CELL (optional: a cell between the
-# leaf and the macro pin), CLOCK_GATE, CLOCK_GATE_CLOCK_PIN, FLOP_CLOCK_PIN.
+# leaf and the macro pin), CLOCK_LATE_FLOPS and CLOCK_EARLY_FLOPS (optional, below), CLOCK_GATE,
+# CLOCK_GATE_CLOCK_PIN, FLOP_CLOCK_PIN.
 
 proc share_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -156,6 +157,110 @@ foreach inst $share_macros {
     }
 }
 detailed_placement
+# Late capture (CLOCK_LATE_FLOPS: instance pattern and delay cell, optional). A register whose
+# inputs come over long paths and whose outputs leave only through a crossing bounded without clock
+# latency, such as a read-data register taken across to another clock, can be clocked later at no
+# cost to the paths it launches. Each clock gate in front of the matching flops, or the flop itself
+# where none is, gets the delay cell at its clock pin.
+set late_count 0
+if {[info exists ::env(CLOCK_LATE_FLOPS)]} {
+    lassign $::env(CLOCK_LATE_FLOPS) late_pattern late_cell
+    set late_master [[ord::get_db] findMaster $late_cell]
+    if {$late_master eq "NULL"} { error "clock late: no cell $late_cell" }
+    set late_pins {}
+    set late_flops 0
+    foreach flop [$block getInsts] {
+        if {![string match $late_pattern [$flop getName]]} continue
+        set flop_clock [$flop findITerm $::env(FLOP_CLOCK_PIN)]
+        if {$flop_clock eq "NULL" || [$flop_clock getNet] eq "NULL"} continue
+        incr late_flops
+        set pin $flop_clock
+        set net [$flop_clock getNet]
+        for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+            set driver [share_driver $net]
+            if {$driver eq "NULL"} break
+            set up [$driver getInst]
+            if {[[$up getMaster] getName] eq $::env(CLOCK_GATE)} { set pin [$up findITerm $::env(CLOCK_GATE_CLOCK_PIN)]; break }
+            if {![share_is_buffer $up]} break
+            set net [[share_input $up] getNet]
+        }
+        if {[lsearch -exact $late_pins $pin] < 0} { lappend late_pins $pin }
+    }
+    if {!$late_flops} { error "clock late: no flop matches $late_pattern" }
+    foreach pin $late_pins {
+        set before [get_property [share_pin $pin] arrival_max_rise]
+        lassign [share_centre $pin] x y
+        set name clock_late_$late_count
+        set delay [odb::dbInst_create $block $late_master $name]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set delay_net [odb::dbNet_create $block ${name}_net]
+        $delay_net setSigType CLOCK
+        set leaf [$pin getNet]
+        $pin disconnect
+        [share_input $delay] connect $leaf
+        foreach iterm [$delay getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $delay_net } }
+        $pin connect $delay_net
+        incr late_count
+        puts [format "clock late: %s behind %s, was at %.3f ns" [get_full_name [share_pin $pin]] $late_cell $before]
+    }
+    puts "clock late: $late_count delay cells for $late_flops flops of $late_pattern"
+    detailed_placement
+}
+
+# Early launch (CLOCK_EARLY_FLOPS: instance pattern and a count of tree levels, optional). A
+# register whose inputs come only through a crossing bounded without clock latency, such as an
+# address register taken over from another clock, can be clocked earlier at no cost to the paths
+# that reach it. The clock gate in front of the matching flops, or the flop itself where none is,
+# moves that many levels up its branch, to the net that drives the buffer above it, while that net
+# has room for one more load.
+set early_count 0
+if {[info exists ::env(CLOCK_EARLY_FLOPS)]} {
+    lassign $::env(CLOCK_EARLY_FLOPS) early_pattern early_levels
+    set early_pins {}
+    set early_flops 0
+    foreach flop [$block getInsts] {
+        if {![string match $early_pattern [$flop getName]]} continue
+        set flop_clock [$flop findITerm $::env(FLOP_CLOCK_PIN)]
+        if {$flop_clock eq "NULL" || [$flop_clock getNet] eq "NULL"} continue
+        incr early_flops
+        set pin $flop_clock
+        set net [$flop_clock getNet]
+        for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+            set driver [share_driver $net]
+            if {$driver eq "NULL"} break
+            set up [$driver getInst]
+            if {[[$up getMaster] getName] eq $::env(CLOCK_GATE)} { set pin [$up findITerm $::env(CLOCK_GATE_CLOCK_PIN)]; break }
+            if {![share_is_buffer $up]} break
+            set net [[share_input $up] getNet]
+        }
+        if {[lsearch -exact $early_pins $pin] < 0} { lappend early_pins $pin }
+    }
+    if {!$early_flops} { error "clock early: no flop matches $early_pattern" }
+    foreach pin $early_pins {
+        set before [get_property [share_pin $pin] arrival_max_rise]
+        set old [$pin getNet]
+        set target $old
+        for {set level 0} {$level < $early_levels} {incr level} {
+            set driver [share_driver $target]
+            if {$driver eq "NULL" || ![share_is_buffer [$driver getInst]]} break
+            set above [[share_input [$driver getInst]] getNet]
+            if {$above eq "NULL" || [share_loads $above] >= $::env(CLOCK_SHARE_FANOUT)} break
+            set target $above
+        }
+        if {$target eq $old} {
+            puts "clock early: [get_full_name [share_pin $pin]] stays, no room above"
+            continue
+        }
+        $pin disconnect
+        $pin connect $target
+        share_prune $old
+        incr early_count
+        puts [format "clock early: %s onto %s, was at %.3f ns" [get_full_name [share_pin $pin]] [$target getName] $before]
+    }
+    puts "clock early: $early_count clock pins moved for $early_flops flops of $early_pattern"
+}
+
 estimate_parasitics -placement
 foreach inst $share_macros {
     foreach clock [$inst getITerms] {

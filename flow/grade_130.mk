@@ -24,3 +24,16 @@ $(foreach level,canceller channelizer,$(eval $(level)_route_repair = $$(filter-o
 # as released: its core of 3,067 sites by 192 rows (1,472.16 x 725.76 um), die 1,481.76 x 740.88 um.
 # From the grade's own netlist the utilization rule would give a slightly larger die.
 canceller_floorplan += CORE_SITES_ROWS='3067 192'
+
+# The top's register read: reg_addr, which the bridge takes over from rg_clk under a bound that
+# leaves clock latency out, feeds the register file's read multiplexer, whose inputs come from
+# across the strip. Its flops came among the tree's latest (4.54 ns against 4.00 at the capture
+# flops) and the path missed by 0.22 ns at sign-off's slow corner in the first closure run. Their
+# clock pins move one level up the tree (flow/clock_share.tcl), which took the path's slack to
+# +0.15 ns or more. Late capture instead (a delay cell at each rdata flop) put the top's skew at
+# 0.70 ns and its insertion at 5.19 ns; a region around the register file pulled its cells over the
+# FFT's, whose paths then missed by 0.47 ns.
+channelizer_clock_tree += CLOCK_EARLY_FLOPS='u_reg_bridge.reg_addr* 1'
+
+# The partition's power at 130 MHz, from its grade run, for the top's own drop check
+channelizer_ir := $(subst BLOCK_POWER_MW='canceller 6.57',BLOCK_POWER_MW='canceller 8.85',$(channelizer_ir))

@@ -12,6 +12,32 @@ canceller,setup_slack_ns,1.07217
 canceller,synth_cells,14652
 canceller,timed_endpoints,7139
 canceller,wire_length_um,884053
+canceller_130,bench_channel_interval_cycles,51
+canceller_130,cell_area_um2,255595
+canceller_130,core_area_um2,1.06843e+06
+canceller_130,die_area_um2,1.09781e+06
+canceller_130,excepted_endpoints,0
+canceller_130,exceptions,5
+canceller_130,hold_slack_ns,0.101802
+canceller_130,period_ns,7.692
+canceller_130,power_mw,8.84692
+canceller_130,setup_slack_ns,0.36724
+canceller_130,synth_cells,14719
+canceller_130,timed_endpoints,7139
+canceller_130,wire_length_um,884174
+canceller_1_1,bench_channel_interval_cycles,51
+canceller_1_1,cell_area_um2,257022
+canceller_1_1,core_area_um2,1.06843e+06
+canceller_1_1,die_area_um2,1.09781e+06
+canceller_1_1,excepted_endpoints,0
+canceller_1_1,exceptions,5
+canceller_1_1,hold_slack_ns,0.100111
+canceller_1_1,period_ns,8.695
+canceller_1_1,power_mw,8.11862
+canceller_1_1,setup_slack_ns,1.0738
+canceller_1_1,synth_cells,14652
+canceller_1_1,timed_endpoints,7149
+canceller_1_1,wire_length_um,886467
 channelizer,bench_channel_interval_cycles,51
 channelizer,cell_area_um2,470035
 channelizer,core_area_um2,7.00607e+06
@@ -26,19 +52,6 @@ channelizer,setup_slack_ns,0.68895
 channelizer,synth_cells,20457
 channelizer,timed_endpoints,16584
 channelizer,wire_length_um,2.54602e+06
-canceller_1_1,bench_channel_interval_cycles,51
-canceller_1_1,cell_area_um2,257022
-canceller_1_1,core_area_um2,1.06843e+06
-canceller_1_1,die_area_um2,1.09781e+06
-canceller_1_1,excepted_endpoints,0
-canceller_1_1,exceptions,5
-canceller_1_1,hold_slack_ns,0.100111
-canceller_1_1,period_ns,8.695
-canceller_1_1,power_mw,8.11862
-canceller_1_1,setup_slack_ns,1.0738
-canceller_1_1,synth_cells,14652
-canceller_1_1,timed_endpoints,7149
-canceller_1_1,wire_length_um,886467
 channelizer_1_1,bench_channel_interval_cycles,51
 channelizer_1_1,cell_area_um2,470035
 channelizer_1_1,core_area_um2,7.00607e+06

@@ -549,3 +549,40 @@ run of 1.1 compares with them.
 Not done: ``make signoff``, which now rebuilds 1.0, applies the change and signs off 1.1
 with the own checks, was not run end to end in a clean clone; each of its steps was run
 on this build. No release run (``--release``) of 1.1 was made.
+
+Release runs
+------------
+
+Both 1.1 configurations were run with ``--release``, each with its own --out, from the patched
+copy's root (``cd build/eco/src && signoff run signoff/canceller_1_1.toml --release --out
+build/signoff/canceller_1_1``, then the same for channelizer_1_1), on a rebuild of release 1.0
+and of the 1.1 change from sources equal to commit 46a8237's, the partition first:
+
+.. code-block:: text
+
+   canceller_1_1:
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  frozen       11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       15 of 15 items passed
+   figures: ... power_mw=8.1186 period_ns=8.695 setup_slack_ns=1.0738 hold_slack_ns=0.10011
+   SIGNOFF PASS canceller_1_1: 31 passed; not applicable: lock, levels, faults
+
+   channelizer_1_1:
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        42 of 42 items passed, 126 s
+   PASS  frozen       11 of 11 items passed, 204 s
+   PASS  ir           2 of 2 items passed, 614 s
+   PASS  lvs          13 of 13 items passed, 717 s
+   PASS  drc          3 of 3 items passed, 1514 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=57.536 period_ns=8.695 setup_slack_ns=0.68912 hold_slack_ns=0.11219
+   SIGNOFF PASS channelizer_1_1: 32 passed; not applicable: lock, faults
+
+The figures are the whole runs' to the last digit. The lock check does not apply in the copy:
+it compares the locked files beside the project's root, and the copy's root (build/eco/src)
+has none beside it. The 1.1 configurations include the project's own signoff/canceller.limits.toml
+and channelizer.limits.toml, copied into the copy unchanged, and the lock check of the project's
+root, which CI and make signoff run on the 1.0 configurations, passes on those files; so the 1.1
+limits are still the locked ones.

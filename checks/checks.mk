@@ -382,3 +382,13 @@ $(1)-path-classes: checks/path_classes.tcl
 	@grep -h '^FIGURE' $(foreach corner,slow fast,$(OWN)/$(1)/path_classes_$(PATH_PERIOD)_$(corner).log)
 endef
 $(foreach level,canceller channelizer,$(eval $(call path_classes_rule,$(level))))
+
+# The grade's outlines and pins against release 1.0's: each level's LEF footprint and pin order,
+# from the two builds' hand-off folders. Run after make handoff and make GRADE=130 handoff.
+.PHONY: grade-footprint-check
+grade-footprint-check: checks/lef_footprint.py
+	@for level in canceller channelizer; do \
+	  python3 checks/lef_footprint.py $$level build/handoff/$$level/$$level.lef build/grade_130/handoff/$$level/$$level.lef || exit 1; \
+	  cmp build/$$level/pin_order.csv build/grade_130/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs"; exit 1; }; \
+	  cmp -s doc/pins/$${level}_pins.csv build/grade_130/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs from doc/pins"; exit 1; }; \
+	  echo "PASS $$level pin order equal to release 1.0's"; done

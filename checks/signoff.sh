@@ -109,6 +109,11 @@ if wants 1.2; then
     step grade-handoff make GRADE=130 handoff
 fi
 
+# The grade's LEF footprints and pin orders against release 1.0's, when both were built
+if [[ $release == all ]]; then
+    step grade-footprint make grade-footprint-check
+fi
+
 if ((failed)); then echo "failed: ${failures[*]}"; fi
 echo "signoff: $passed passed, $failed failed"
 ((failed == 0))

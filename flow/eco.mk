@@ -195,13 +195,15 @@ $(ECO)/canceller/abstract/canceller.lef $(foreach corner,$(ABSTRACT_CORNERS),$(E
 canceller-1.1: $(ECO)/canceller/abstract/canceller.lef
 
 # Hand-off views of 1.1 with their manifest, by the 1.0 rules on the 1.1 build, written by
-# make handoff too unless RELEASE is 1.0
+# make handoff too unless RELEASE is 1.0; a 1.1 change exists only on the 115 MHz build
 RELEASE ?= 1.1
 release-1.1-handoff: canceller-1.1 channelizer-1.1
 	@$(eco_make) handoff RELEASE=1.0
 
 ifneq ($(RELEASE),1.0)
+ifeq ($(GRADE),115)
 handoff: release-1.1-handoff
+endif
 endif
 
 .PHONY: release-1.1 release-1.1-handoff $(foreach level,$(ECO_LEVELS),$(level)-1.1 $(level)-1.1-timing $(level)-1.1-paths $(level)-1.1-checks)

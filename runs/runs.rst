@@ -246,3 +246,6 @@ Records
   on the final bench.
 * `Release 1.1 <release_1.1.rst>`_: the metal-only change, its mapping to spare clusters,
   the change scripts, and its checks and sign-off runs.
+* `Release 1.2, the 130 MHz grade <grade_130.rst>`_: the first pass at 7.692 ns, the
+  closure by path class with every idea tried, the own checks and the sign-off runs of
+  both levels.

@@ -17,7 +17,7 @@ are coloured by module, and the triangles are the ports. The picture and the lar
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
 release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs on commit d824b74 (SIGNOFF PASS canceller_1_1 and channelizer_1_1, each frozen against 1.0, no cell added, removed or moved). The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst) and [runs/release_1.1.rst](runs/release_1.1.rst); the open items are listed below.**
+**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders: both levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below, with one own check open (the top's drop at the timer's default activity). The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/grade_130.rst](runs/grade_130.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -68,6 +68,37 @@ from checks/flat_timing.tcl on the 1.1 layouts.
 | spare cells, farthest flop from a whole cluster | 129.2 um | 143.7 um (cluster 2 used) | 138.4 um | 138.4 um | own |
 | scan chains | 388 to 389 | 389 to 390 | 366 to 389 | 366 to 390 | own; scan shift: all intact |
 
+### Release 1.2, the 130 MHz grade, against 1.0
+
+Release 1.2 is release 1.0's RTL and function (ID 0x43484E01) with core_clk at 130 MHz
+(7.692 ns, setup uncertainty 0.231 ns), built by `make GRADE=130` in build/grade_130 and
+signed off by signoff/canceller_130.toml and signoff/channelizer_130.toml, which include the
+locked 130 MHz limits. Sign-off figures of the grade are from its --record runs (partition on
+commit f325254's inputs, top on 9825e75's, both SIGNOFF PASS); its whole and release runs are
+listed in [runs/grade_130.rst](runs/grade_130.rst). Own figures from the grade's layouts.
+
+| figure | required | canceller 1.0 | canceller 1.2 | channelizer 1.0 | channelizer 1.2 | source |
+|---|---|---|---|---|---|---|
+| core clock | 115 / 130 MHz | setup +1.072 ns | setup +0.367 ns | +0.689 ns; flat +0.717 ns | +0.194 ns; flat +0.148 ns | sign-off; flat |
+| hold, fast corner | no violation, flat at least +20 ps | +0.099 ns | +0.102 ns | +0.112 ns; flat +0.070 ns | +0.116 ns; flat +0.081 ns | sign-off; flat |
+| clock insertion, slow corner with derate | 5.1 ns, 2.7 in a partition | 2.34 ns | 2.36 ns | 4.53 ns flat | 4.53 ns flat, 2.33 inside a partition | own |
+| clock skew | 0.7 ns over all levels (0.35 ns a partition's share) | 0.23 ns | 0.26 ns | 0.39 ns flat | 0.51 ns flat | own |
+| outline, pin order | 1.0's | 1,481.76 x 740.88 um | the same, pin order equal | 6,146.88 x 1,156.68 um | the same, pin order equal | sign-off rebuilt |
+| utilization | 52% | 52.2% | 52.1% | | | own |
+| IR drop at the workload | 0.6% partition, 1.0% top | 0.034% | 0.042% | 0.35% | 0.38% | sign-off |
+| IR drop, default activity at five taps | own proxy, 1.0% | | | 0.81% | 1.12%, open | own |
+| power at the workload | | 8.12 mW | 8.85 mW | 57.5 mW | 63.8 mW | sign-off |
+| channel interval | at most 64 cycles | 51 | 51 | 51 | 51 | bench |
+| decap, spare distance | 5%, 150 um | 39.8%, 129.2 um | 39.8%, 129.2 um | 39.0%, 138.4 um | 39.0%, 140.3 um | own |
+| scan chains, shift | within 10%, intact | 388 to 389 | 388 to 389, 4 of 4 | 366 to 389 | 366 to 389, 26 of 26 | own |
+
+What the grade changed, physically and only in its own settings (flow/grade_130.mk): each SRAM
+port's clock pin sits on the leaf of its read-data clock gates behind a delay cell, so that
+macro and capture flops share the tree (flow/clock_share.tcl); the top's register address flops
+are clocked one tree level earlier; the repairs after the clock tree aim 0.10 to 0.15 ns higher;
+the partition keeps 1.0's core size. The RTL is release 1.0's, with no define. The ID does not
+tell the grades apart, and release 1.1's metal change is not in the grade (integration notes).
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table (R1 to R10, S1 to S6 and E1
@@ -85,14 +116,33 @@ project's own checks pass: flat timing in both modes at both corners (hold at le
 26 chains, the X-start simulation, utilization, decap, spare distance and chain balance.
 Release 1.1's change: the patches of RTL, model and bench (eco/), the mapping to spare
 clusters, the metal-only flow stage of each level, its own checks on the 1.1 layouts
-(all passing), its hand-off views, and the whole sign-off runs of both levels.
+(all passing), its hand-off views, and the whole and release sign-off runs of both levels
+(the release runs list lock as not applicable: the patched copy's root has no locked files
+beside it, and its limits are the project's locked ones, whose lock check passes).
+Release 1.2, the 130 MHz grade: the specification's budgets at 7.692 ns, the interface's
+rules for both grades, review rows G1 to G6, constraints that derive every period-bound
+figure from the grade's period (1.0's rebuild from them gives 1.0's netlists, DEFs and
+views), the grade's design files, flow settings and sign-off configurations, the first
+pass and the closure by path class (runs/grade_130.rst), SIGNOFF PASS at both levels, the
+kit's extra DRC rules in the partition's runs, pin orders and outlines equal to 1.0's, and
+the own checks on the grade's layouts but the one below.
 
 Open, or not checked in full:
 
-* Release 1.1 has whole runs at both levels but no release run (`--release`).
-* `make signoff`, which now rebuilds 1.0, applies the 1.1 change and signs off both
-  releases (`RELEASE=1.0` stops at 1.0), has not run end to end in a clean clone. Its
-  steps were run one by one on this build (runs/release_1.0.1.rst, runs/release_1.1.rst).
+* Release 1.2: the top's own drop check, which feeds the grid at the five taps with the
+  timer's default activity (106 mW, about 1.7 times the workload), gives 1.117% on VDD
+  against its 1.0% and fails; the sign-off's drop at the workload's power is 0.38% (limit
+  1.0%). The grid is release 1.0's.
+* `make signoff`, which rebuilds 1.0, applies the 1.1 change and builds the grade, signing
+  off each (`RELEASE=1.0`, `1.1` or `1.2` selects one), has not run end to end in a clean
+  clone; its grade steps would stop at the top's own drop check above. Its steps were run
+  one by one on this build (runs/release_1.0.1.rst, runs/release_1.1.rst, runs/grade_130.rst).
+* Release 1.0's hand-off SDCs of the partition, rebuilt from the period-derived constraints,
+  differ from those written at commit 3af687e in two comment lines; the top's are equal, and
+  every constraint command is the same. Rebuilt GDS files match 1.0's geometrically, not byte
+  for byte (the density fill writes its shapes in thread order), and the stamps in the
+  hand-off manifest differ, since the flow's scripts changed; the LEF and netlist views of
+  both levels equal the 1.0.1 manifest's.
 * One mutant of the top is not closed: 101 (the frame buffer's port B reading in every
   idle cycle, which the RTL's own assertion flags but the mutant check strips). It is
   proved to change no output of the FFT in func mode, but its port B read registers hold
@@ -149,12 +199,18 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
 `signoff` command, which is the project's sign-off.
 
     make ci                   # the checks of every landing (checks/ci.sh)
-    make signoff              # both levels rebuilt to GDS, then release 1.1 on them, each signed off
-                              # with the own checks (checks/signoff.sh); RELEASE=1.0 stops at 1.0
+    make signoff              # both levels rebuilt to GDS, release 1.1 on them, then the 130 MHz
+                              # grade, each signed off with the own checks (checks/signoff.sh);
+                              # RELEASE=1.0, 1.1 or 1.2 selects one
     make handoff              # views of both levels for the chip team, with a manifest
     make flat-timing          # the top and its partitions flat, both modes and corners
     signoff run signoff/channelizer_extra_rules.toml --only drc --out build/signoff/extra
                               # the kit's extra DRC rules on the top, hours on one core a group
+    make GRADE=130 canceller-final canceller-abstract channelizer-final
+                              # release 1.2, the 130 MHz grade, in build/grade_130 (flow/grade_130.mk)
+    make GRADE=130 handoff    # the grade's views, SDC at 7.692 ns
+    make grade-footprint-check # the grade's LEF footprints and pin orders against 1.0's
+    make LEVEL-path-classes   # worst setup and hold by path class; PATH_PERIOD=7.692 times 1.0 at 130 MHz
     make canceller-final      # the partition to its filled GDS
     make channelizer-final    # the top on the routed partition's views
     make sim                  # the bench in the four-state simulator
@@ -164,9 +220,11 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
     python3 model/gen_cases.py
 
 `make ci` runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy, the
-partition and the top through placement with the flow's own stops, the floorplan and scan check, the equivalence proof of the placed partition, and
-`signoff run --early` on both placed levels. `make signoff` counts a level as passed only
+on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy and of the
+130 MHz grade, the partition and the top through placement with the flow's own stops (both
+grades), the floorplan and scan check, the equivalence proof of the placed partition, and
+`signoff run --early` on both placed levels of both grades (11.1 minutes on commit f325254,
+17 steps passing). `make signoff` counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with
 `--record` in runs of their own). The 1.1 configurations run from the patched copy's root, and find

@@ -603,11 +603,14 @@ Sign-off
 --------
 
 Each level was first run with ``--record``, and its figures were committed to
-runs/signoff.csv (partition in f325254, top in 9825e75). The whole and release runs of both
-levels were then made on commit 9825e75, each with its own --out; the partition's before the
-top's, which takes it as a signed-off block. The partition was also run whole and with
-``--release`` on f325254, with the same figures, and the top's runs took that whole run as the
-partition's sign-off; both partition runs list the same layout files.
+runs/signoff.csv (partition in f325254, top in 9825e75). The partition's whole and release
+runs on f325254 passed, and the top's whole and release runs on 9825e75 took that whole run as
+the partition's sign-off. The partition's whole and release runs were made again on 9825e75,
+from a clone of that commit, each with its own --out (build/signoff/canceller_130_whole_9825e75
+and canceller_130_release_9825e75), on the same layout files, with the same verdicts and
+figures; so both levels have whole and release runs passing on commit 9825e75. Between the two
+commits only records changed (the top's rows of runs/signoff.csv, runs/grade_130 and the 1.1
+record).
 
 .. code-block:: text
 

@@ -73,9 +73,11 @@ from checks/flat_timing.tcl on the 1.1 layouts.
 Release 1.2 is release 1.0's RTL and function (ID 0x43484E01) with core_clk at 130 MHz
 (7.692 ns, setup uncertainty 0.231 ns), built by `make GRADE=130` in build/grade_130 and
 signed off by signoff/canceller_130.toml and signoff/channelizer_130.toml, which include the
-locked 130 MHz limits. Sign-off figures of the grade are from its --record runs (partition on
-commit f325254's inputs, top on 9825e75's, both SIGNOFF PASS); its whole and release runs are
-listed in [runs/grade_130.rst](runs/grade_130.rst). Own figures from the grade's layouts.
+locked 130 MHz limits. Sign-off figures of the grade are from its whole and release runs on
+commit 9825e75 (SIGNOFF PASS canceller_130: 31 passed; SIGNOFF PASS channelizer_130: 32
+passed), equal to those of its --record runs; the kit's extra DRC rules passed at both
+levels ([runs/grade_130.rst](runs/grade_130.rst)). Own figures from the grade's layouts
+built from commit f325254's inputs, which 9825e75 does not change.
 
 | figure | required | canceller 1.0 | canceller 1.2 | channelizer 1.0 | channelizer 1.2 | source |
 |---|---|---|---|---|---|---|

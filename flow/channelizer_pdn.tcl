@@ -22,6 +22,7 @@ set via_box [$via getBBox]
 set via_half_height [expr {([$via_box yMax] - [$via_box yMin]) / 2}]
 
 set bridges 0
+set unbridged {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
 
@@ -94,7 +95,10 @@ foreach net_name {VDD VSS} {
                 set distance [expr {abs(($x0 + $x1) / 2 - $pin_x)}]
                 if {![llength $nearest] || $distance < [lindex $nearest 0]} { set nearest [list $distance {*}$strap] }
             }
-            if {![llength $nearest] || [lindex $nearest 0] > round($::env(PDN_BRIDGE_REACH) * $um)} continue
+            if {![llength $nearest] || [lindex $nearest 0] > round($::env(PDN_BRIDGE_REACH) * $um)} {
+                dict incr unbridged "[$inst getName] $net_name"
+                continue
+            }
             lassign $nearest - x0 y0 x1 y1
             set top [expr {[$pin yMin] + 2 * $via_half_height + round(1.0 * $um)}]
             odb::dbSBox_create $bridge_wire $tm2 [expr {min($x0, [$pin xMin])}] $bridge_low [expr {max($x1, [$pin xMax])}] $top STRIPE
@@ -105,3 +109,12 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "supply bridges to the partition pins: $bridges"
+
+# A partition pin without a bridge feeds the strip only through its neighbours, so a grade that
+# asks for every pin stops here
+dict for {pin count} $unbridged {
+    puts "no strip strap within $::env(PDN_BRIDGE_REACH) um of $count $pin pins"
+}
+if {[dict size $unbridged] && [info exists ::env(PDN_BRIDGE_EVERY_PIN)] && $::env(PDN_BRIDGE_EVERY_PIN)} {
+    error "supply pins of the partitions without a bridge to the strip"
+}

@@ -37,3 +37,11 @@ channelizer_clock_tree += CLOCK_EARLY_FLOPS='u_reg_bridge.reg_addr* 1'
 
 # The partition's power at 130 MHz, from its grade run, for the top's own drop check
 channelizer_ir := $(subst BLOCK_POWER_MW='canceller 6.57',BLOCK_POWER_MW='canceller 8.85',$(channelizer_ir))
+
+# Supply bridges to every partition pin. The partitions sit 1,512 um apart, 12 um off the strip's
+# 60 um strap pitch, so with 1.0's strap offset partition 2's pins fall 28 to 32 um from the
+# nearest strip strap of their net, beyond the bridges' 20 um reach, and the strip under it was
+# fed only sideways. Under the FFT that gave 13.4 mV on VDD in the top's own drop check, against
+# its 12 mV (runs/release_1.2.rst). An offset of 42.56 um puts every partition's pins within 5.8
+# to 17.8 um of a strap, and the grid now fails where a pin is left without a bridge.
+channelizer_pdn := $(subst TopMetal1 4.0 60.0 20.0,TopMetal1 4.0 60.0 42.56,$(channelizer_pdn)) PDN_BRIDGE_EVERY_PIN=1

@@ -277,18 +277,52 @@ channelizer-check-ir: $(BUILD)/channelizer/reports/power_taps.toml flow/ir_drop.
 	  IN=$(BUILD)/channelizer/final.odb TAPS=$< OUT=$(BUILD)/channelizer/reports/ir_drop.txt \
 	  $(RUN_PNR) -log $(BUILD)/channelizer/reports/ir_drop.log flow/ir_drop.tcl > /dev/null; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(BUILD)/channelizer/reports/ir_drop.log; exit $$status
+
+# The same drop check on the database of an earlier stage (STAGE, such as 11_global_route), to judge
+# a grid change before routing, and the grid's decks split by layer (checks/ir_parts.py), with the
+# drop map of VDD drawn over the floorplan (or into IR_PICTURE). Reports go to
+# $(BUILD)/channelizer/reports/ir_STAGE/.
+STAGE ?= final
+IR_MAP_MAX_MV ?= 14
+ir_stage_dir = $(BUILD)/channelizer/reports/ir_$(STAGE)
+ir_stage_env = $(call level_env,channelizer) $(channelizer_ir) CORNERS= CELL_LIB=$(CELL_LIB_TYP) \
+  MACRO_LIBS='$(call sram_lib_typ,$(channelizer_MACROS)) $(call block_lib_corner,$(channelizer_BLOCK_LIBS),typ)' \
+  IN=$(BUILD)/channelizer/$(STAGE).odb TAPS=$(ir_stage_dir)/power_taps.toml REPORTS=$(ir_stage_dir)
+
+.PHONY: channelizer-ir-stage channelizer-ir-parts
+channelizer-ir-stage:
+	@mkdir -p $(ir_stage_dir)
+	@env $(call level_env,channelizer) $(channelizer_taps) IN=$(BUILD)/channelizer/$(STAGE).def OUT=$(ir_stage_dir)/power_taps.toml \
+	  $(RUN_TIMER) flow/power_taps.tcl > $(ir_stage_dir)/power_taps.log 2>&1 || { tail -20 $(ir_stage_dir)/power_taps.log; exit 1; }
+	@echo "channelizer static drop at the taps on $(STAGE), log in $(ir_stage_dir)/ir_drop.log"
+	@env $(ir_stage_env) OUT=$(ir_stage_dir)/ir_drop.txt \
+	  $(RUN_PNR) -log $(ir_stage_dir)/ir_drop.log flow/ir_drop.tcl > /dev/null; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)|Error' $(ir_stage_dir)/ir_drop.log; exit $$status
+
+channelizer-ir-parts:
+	@test -s $(ir_stage_dir)/ir_drop.txt || { echo "no drop check on $(STAGE) in $(ir_stage_dir): run make channelizer-ir-stage first"; exit 1; }
+	@env $(ir_stage_env) DECK_DIR=$(ir_stage_dir) $(RUN_PNR) -log $(ir_stage_dir)/ir_deck.log flow/ir_deck.tcl > /dev/null \
+	  || { tail -20 $(ir_stage_dir)/ir_deck.log; exit 1; }
+	@status=0; for net in VDD VSS; do \
+	  drop=$$(sed -n "s/^FIGURE ir_drop_$${net}_pct [^ ]* (\([0-9.]*\) mV.*/\1/p" $(ir_stage_dir)/ir_drop.txt); \
+	  python3 checks/ir_parts.py $(ir_stage_dir)/$$net.sp --check-drop-mv "$$drop" --map $(ir_stage_dir)/map_$$net.csv \
+	    > $(ir_stage_dir)/parts_$$net.txt || status=1; cat $(ir_stage_dir)/parts_$$net.txt; done; \
+	python3 flow/ir_picture.py --map $(ir_stage_dir)/map_VDD.csv --def $(BUILD)/channelizer/$(STAGE).def \
+	  --lefs $(call sram_lef,$(channelizer_MACROS)) $(channelizer_BLOCK_LEFS) --out $(or $(IR_PICTURE),$(ir_stage_dir)/drop_VDD.png) --max-mv $(IR_MAP_MAX_MV) \
+	  --taps $(ir_stage_dir)/power_taps_VDD.vsrc --title "VDD drop, $(BUILD)/channelizer/$(STAGE)" || status=1; exit $$status
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
-# Floorplan pictures in doc/images, drawn from an existing layout. $(1) level, $(2) picture,
-# $(3) stage whose DEF is drawn, $(4) size and area
+# Floorplan pictures in doc/images, drawn from an existing layout, with _130 in the names of the
+# 130 MHz grade's. $(1) level, $(2) picture, $(3) stage whose DEF is drawn, $(4) size and area
+picture_grade := $(if $(filter 115,$(GRADE)),,_$(GRADE))
 define doc_picture
-doc/images/$(1)_$(2).png: $(BUILD)/$(1)/$(3).def flow/picture.tcl
+doc/images/$(1)$(picture_grade)_$(2).png: $(BUILD)/$(1)/$(3).def flow/picture.tcl
 	@mkdir -p $(BUILD)/$(1)/reports
 	@echo "$(1) picture $$@ of $$<, log in $(BUILD)/$(1)/reports/doc_$(2).picture.log"
 	@env $$(call level_env,$(1)) $$(floorplan_picture_settings) $$($(1)_picture_groups) $(4) IN=$$< OUT=$$@ \
 	  $$(RUN_PICTURE) flow/picture.tcl > $(BUILD)/$(1)/reports/doc_$(2).picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/reports/doc_$(2).picture.log; exit 1; }
 
-DOC_PICTURES += doc/images/$(1)_$(2).png
+DOC_PICTURES += doc/images/$(1)$(picture_grade)_$(2).png
 endef
 
 $(eval $(call doc_picture,canceller,final,final,PICTURE_WIDTH=2000))

@@ -595,6 +595,15 @@ pass to synthesis, equivalence and simulation, with every output bit-exact and e
 cycle budget kept; without the define the sources elaborate exactly as release 1.0.
 The grade's ID is release 1.0's, so it does not tell the grades apart.
 
+Release 1.2.1 changes only the strip's supply grid. The top joins each partition's
+TopMetal1 supply straps to the strip's TopMetal1 strap of the same net by a short
+TopMetal2 bridge, and only where that strap lies within 20 um. With the strip's straps
+20 um off the core edge at a 60 um pitch, partition 2's straps lie 28 to 32 um from them,
+so the strip under it was fed only from its neighbours. The grade puts the strip's straps
+42.56 um off the core edge, which brings every partition's straps within 5.8 to 17.8 um
+of one and gives all 196 a bridge. The TopMetal2 straps, the top's supply pins and the
+taps stay as they are. Releases 1.0 and 1.1 keep their grid.
+
 Verification
 ------------
 

@@ -53,19 +53,19 @@ channelizer,synth_cells,20457
 channelizer,timed_endpoints,16584
 channelizer,wire_length_um,2.54602e+06
 channelizer_130,bench_channel_interval_cycles,51
-channelizer_130,cell_area_um2,473185
+channelizer_130,cell_area_um2,473529
 channelizer_130,core_area_um2,7.00607e+06
 channelizer_130,die_area_um2,7.10997e+06
 channelizer_130,excepted_endpoints,275
 channelizer_130,exceptions,14
-channelizer_130,hold_slack_ns,0.116231
+channelizer_130,hold_slack_ns,0.124271
 channelizer_130,max_delays_ns,7.692
 channelizer_130,period_ns,7.692
-channelizer_130,power_mw,63.8487
-channelizer_130,setup_slack_ns,0.194302
+channelizer_130,power_mw,63.6397
+channelizer_130,setup_slack_ns,0.293934
 channelizer_130,synth_cells,20618
 channelizer_130,timed_endpoints,16584
-channelizer_130,wire_length_um,2.62935e+06
+channelizer_130,wire_length_um,2.62262e+06
 channelizer_1_1,bench_channel_interval_cycles,51
 channelizer_1_1,cell_area_um2,470035
 channelizer_1_1,core_area_um2,7.00607e+06

@@ -17,7 +17,7 @@ are coloured by module, and the triangles are the ports. The picture and the lar
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
 release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders: both levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below, with one own check open (the top's drop at the timer's default activity). The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/grade_130.rst](runs/grade_130.rst); the open items are listed below.**
+**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst) and [runs/release_1.2.rst](runs/release_1.2.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -73,32 +73,36 @@ from checks/flat_timing.tcl on the 1.1 layouts.
 Release 1.2 is release 1.0's RTL and function (ID 0x43484E01) with core_clk at 130 MHz
 (7.692 ns, setup uncertainty 0.231 ns), built by `make GRADE=130` in build/grade_130 and
 signed off by signoff/canceller_130.toml and signoff/channelizer_130.toml, which include the
-locked 130 MHz limits. Sign-off figures of the grade are from its whole and release runs on
-commit 9825e75 (SIGNOFF PASS canceller_130: 31 passed; SIGNOFF PASS channelizer_130: 32
-passed), equal to those of its --record runs; the kit's extra DRC rules passed at both
-levels ([runs/grade_130.rst](runs/grade_130.rst)). Own figures from the grade's layouts
-built from commit f325254's inputs, which 9825e75 does not change.
+locked 130 MHz limits. Release 1.2.1 changes only the top's strip grid (below). Its sign-off
+figures are from the top's --record run and the partition's whole run on release 1.2.1's
+layouts (SIGNOFF PASS channelizer_130: 31 passed, with the record not compared; SIGNOFF PASS
+canceller_130: 31 passed); the partition's layout is release 1.2's. Own figures are from the
+same layouts ([runs/release_1.2.rst](runs/release_1.2.rst);
+release 1.2's own record is [runs/grade_130.rst](runs/grade_130.rst)).
 
 | figure | required | canceller 1.0 | canceller 1.2 | channelizer 1.0 | channelizer 1.2 | source |
 |---|---|---|---|---|---|---|
-| core clock | 115 / 130 MHz | setup +1.072 ns | setup +0.367 ns | +0.689 ns; flat +0.717 ns | +0.194 ns; flat +0.148 ns | sign-off; flat |
-| hold, fast corner | no violation, flat at least +20 ps | +0.099 ns | +0.102 ns | +0.112 ns; flat +0.070 ns | +0.116 ns; flat +0.081 ns | sign-off; flat |
-| clock insertion, slow corner with derate | 5.1 ns, 2.7 in a partition | 2.34 ns | 2.36 ns | 4.53 ns flat | 4.53 ns flat, 2.33 inside a partition | own |
-| clock skew | 0.7 ns over all levels (0.35 ns a partition's share) | 0.23 ns | 0.26 ns | 0.39 ns flat | 0.51 ns flat | own |
+| core clock | 115 / 130 MHz | setup +1.072 ns | setup +0.367 ns | +0.689 ns; flat +0.717 ns | +0.294 ns; flat +0.223 ns | sign-off; flat |
+| hold, fast corner | no violation, flat at least +20 ps | +0.099 ns | +0.102 ns | +0.112 ns; flat +0.070 ns | +0.124 ns; flat +0.081 ns | sign-off; flat |
+| clock insertion, slow corner with derate | 5.1 ns, 2.7 in a partition | 2.34 ns | 2.36 ns | 4.53 ns flat | 4.56 ns flat, 2.32 inside a partition | own |
+| clock skew | 0.7 ns over all levels (0.35 ns a partition's share) | 0.23 ns | 0.26 ns | 0.39 ns flat | 0.50 ns flat | own |
 | outline, pin order | 1.0's | 1,481.76 x 740.88 um | the same, pin order equal | 6,146.88 x 1,156.68 um | the same, pin order equal | sign-off rebuilt |
 | utilization | 52% | 52.2% | 52.1% | | | own |
-| IR drop at the workload | 0.6% partition, 1.0% top | 0.034% | 0.042% | 0.35% | 0.38% | sign-off |
-| IR drop, default activity at five taps | own proxy, 1.0% | | | 0.81% | 1.12%, open | own |
-| power at the workload | | 8.12 mW | 8.85 mW | 57.5 mW | 63.8 mW | sign-off |
+| IR drop at the workload | 0.6% partition, 1.0% top | 0.034% | 0.042% | 0.35% | VDD 0.245%, VSS 0.243% (1.2: 0.38%) | sign-off |
+| IR drop, default activity at five taps | own proxy, 1.0% | | | 0.81% | VDD 0.713%, VSS 0.714% (1.2: 1.117%, failing) | own |
+| power at the workload | | 8.12 mW | 8.85 mW | 57.5 mW | 63.6 mW | sign-off |
 | channel interval | at most 64 cycles | 51 | 51 | 51 | 51 | bench |
-| decap, spare distance | 5%, 150 um | 39.8%, 129.2 um | 39.8%, 129.2 um | 39.0%, 138.4 um | 39.0%, 140.3 um | own |
+| decap, spare distance | 5%, 150 um | 39.8%, 129.2 um | 39.8%, 129.2 um | 39.0%, 138.4 um | 38.9%, 139.2 um | own |
 | scan chains, shift | within 10%, intact | 388 to 389 | 388 to 389, 4 of 4 | 366 to 389 | 366 to 389, 26 of 26 | own |
 
 What the grade changed, physically and only in its own settings (flow/grade_130.mk): each SRAM
 port's clock pin sits on the leaf of its read-data clock gates behind a delay cell, so that
 macro and capture flops share the tree (flow/clock_share.tcl); the top's register address flops
 are clocked one tree level earlier; the repairs after the clock tree aim 0.10 to 0.15 ns higher;
-the partition keeps 1.0's core size. The RTL is release 1.0's, with no define. The ID does not
+the partition keeps 1.0's core size. Release 1.2.1 moves the strip's TopMetal1 straps to
+42.56 um off the core edge, so that each of the partitions' 196 supply straps gets a bridge
+to the strip; with 1.0's offset partition 2 had none and the strip under it was fed only
+from its neighbours. The RTL is release 1.0's, with no define. The ID does not
 tell the grades apart, and release 1.1's metal change is not in the grade (integration notes).
 
 ## What is closed and what is open
@@ -127,18 +131,19 @@ figure from the grade's period (1.0's rebuild from them gives 1.0's netlists, DE
 views), the grade's design files, flow settings and sign-off configurations, the first
 pass and the closure by path class (runs/grade_130.rst), SIGNOFF PASS at both levels, the
 kit's extra DRC rules in the partition's runs, pin orders and outlines equal to 1.0's, and
-the own checks on the grade's layouts but the one below.
+the own checks on the grade's layouts. Release 1.2.1: the top's own drop check, which failed
+on release 1.2 at 1.117%, traced to partition 2's supply straps having no bridge to the
+strip, fixed in the grade's grid settings and passing at 0.713% (runs/release_1.2.rst).
 
 Open, or not checked in full:
 
-* Release 1.2: the top's own drop check, which feeds the grid at the five taps with the
-  timer's default activity (106 mW, about 1.7 times the workload), gives 1.117% on VDD
-  against its 1.0% and fails; the sign-off's drop at the workload's power is 0.38% (limit
-  1.0%). The grid is release 1.0's.
+* Releases 1.0 and 1.1 keep their grid, in which partition 2's supply straps have no bridge
+  to the strip and the strip under it is fed from its neighbours. Their checks pass (own
+  drop check 0.806%, sign-off 0.35% at the workload), and only the 130 MHz grade changes.
 * `make signoff`, which rebuilds 1.0, applies the 1.1 change and builds the grade, signing
   off each (`RELEASE=1.0`, `1.1` or `1.2` selects one), has not run end to end in a clean
-  clone; its grade steps would stop at the top's own drop check above. Its steps were run
-  one by one on this build (runs/release_1.0.1.rst, runs/release_1.1.rst, runs/grade_130.rst).
+  clone. Its steps were run one by one on this build (runs/release_1.0.1.rst,
+  runs/release_1.1.rst, runs/grade_130.rst, runs/release_1.2.rst).
 * Release 1.0's hand-off SDCs of the partition, rebuilt from the period-derived constraints,
   differ from those written at commit 3af687e in two comment lines; the top's are equal, and
   every constraint command is the same. Rebuilt GDS files match 1.0's geometrically, not byte
@@ -197,7 +202,7 @@ The tools and which of them runs each step are listed in [tools/README.rst](tool
 ## Building and testing
 
 Tools needed on the machine: the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD with OpenSTA,
-KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and the
+KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of tools/README.rst, and the
 `signoff` command, which is the project's sign-off.
 
     make ci                   # the checks of every landing (checks/ci.sh)
@@ -212,6 +217,9 @@ KLayout, Verilator, Python 3 with NumPy, the four tools of tools/README.rst, and
                               # release 1.2, the 130 MHz grade, in build/grade_130 (flow/grade_130.mk)
     make GRADE=130 handoff    # the grade's views, SDC at 7.692 ns
     make grade-footprint-check # the grade's LEF footprints and pin orders against 1.0's
+    make GRADE=130 STAGE=11_global_route channelizer-ir-stage channelizer-ir-parts
+                              # the top's own drop check on a stage's database, split by layer,
+                              # with the drop map (checks/ir_parts.py, flow/ir_picture.py)
     make LEVEL-path-classes   # worst setup and hold by path class; PATH_PERIOD=7.692 times 1.0 at 130 MHz
     make canceller-final      # the partition to its filled GDS
     make channelizer-final    # the top on the routed partition's views

@@ -19,7 +19,9 @@ steepest rise in supply up to a tap and adds up the drop on each layer and via o
 the parts add up to the whole drop. ``make GRADE=130 STAGE=<stage> channelizer-ir-stage
 channelizer-ir-parts`` runs the check and the split on any stage's database.
 
-On the release 1.2 layout (VDD, worst cell clkbuf_20_7_0_core_clk at x = 4,102 um, y = 253 um):
+Release 1.2's final and global-route databases were kept aside before the rebuild and
+analysed the same way (STAGE naming links to them). On its final layout (VDD, worst cell
+clkbuf_20_7_0_core_clk at x = 4,102 um, y = 253 um):
 
 .. code-block:: text
 
@@ -34,6 +36,7 @@ On the release 1.2 layout (VDD, worst cell clkbuf_20_7_0_core_clk at x = 4,102 u
    via stack Metal1-TopMetal1      0.20    1.5%
    total                          13.41   (check: 13.40 mV, 1.117%)
 
+VSS splits the same way: 11.25 mV, of which 7.13 mV on TopMetal2 and 3.05 mV on Metal1.
 Half of the drop lies on the strip's own TopMetal2 straps, along 2 mm of the strip, and not
 on the way down from the taps. So the strip under the hot spot was fed sideways. The current
 that enters the strip across its top edge (y = 405 um) shows where from:
@@ -195,3 +198,50 @@ it was run with ``--record`` (21.6 min) and its rows of runs/signoff.csv were co
    * - wire length
      - 2,629,350 um
      - 2,622,620 um
+
+On commit 6e8e43e, which holds those rows, both levels then passed their whole and release
+runs on the same layout files, each with its own --out, the partition's whole run first and
+the top taking it as the partition's sign-off:
+
+.. code-block:: text
+
+   canceller_130, whole (11.3 min):     SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
+   canceller_130, --release (7.7 min):  SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
+                                        PASS  record       15 of 15 items passed
+   channelizer_130, whole (22.2 min):   SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
+                                        PASS  record       16 of 16 items passed
+                                        PASS  drc          3 of 3 items passed, 1326 s
+   channelizer_130, --release (21.0 min): SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
+
+Figures of both runs of a level are equal: partition setup +0.367 ns, hold +0.102 ns,
+8.85 mW, drop 0.042%; top setup +0.294 ns, hold +0.124 ns, 63.64 mW, drop 0.245%, skew at
+the port registers 0.217 ns. The grade's hand-off views were written again on 6e8e43e
+(``make GRADE=130 handoff``, 6.4 min), and their LEF footprints and pin orders equal release
+1.0's (``make grade-footprint-check``: 175 of 175 and 220 of 220 pins, both PASS). CI on a
+clean clone of 6e8e43e with an empty HOME: 17 passed, 0 failed, in 9.4 min.
+
+The top's GDS changed, so the kit's extra DRC rules were run on it again
+(signoff/channelizer_130_extra_rules.toml, ``--only drc``, own --out), started after the
+partition's whole run on 6e8e43e had passed and after the top's release run, with nothing
+else running: ``PASS  drc  3 of 3 items passed, 2497 s`` (41.6 min), every report empty
+(front, back, wells, density and the six extra groups, 0 markers; release 1.2's lone
+uncounted M2.d marker at a partition pin is gone too). The verdict line of such a run reads
+SIGNOFF PARTIAL, as only drc is run.
+
+Releases 1.0 and 1.1
+--------------------
+
+Both stay as released. The grid script's new count changes their logs only: release 1.0's
+rebuild (``make channelizer-final``) gave its netlists, DEFs, LEF and Liberty views byte for
+byte, and its grid log now says that 24 VDD and 25 VSS pins of u_canceller_2 have no strip
+strap within 20 um. Their checks pass with it (own drop check 0.806% on VDD, sign-off 0.35%
+at the workload), so the grid is listed as a weakness of those releases, not changed.
+
+All three releases from a clean clone
+-------------------------------------
+
+Not run yet. ``make signoff`` with no RELEASE rebuilds release 1.0, applies the 1.1 change
+and builds the grade, with a sign-off run of each level and the own checks of each release,
+one step after another; from the step times of this record it needs about three and a half
+hours, which did not fit after the fix and its sign-off in this session. It is listed open in
+the README.

@@ -74,10 +74,11 @@ Release 1.2 is release 1.0's RTL and function (ID 0x43484E01) with core_clk at 1
 (7.692 ns, setup uncertainty 0.231 ns), built by `make GRADE=130` in build/grade_130 and
 signed off by signoff/canceller_130.toml and signoff/channelizer_130.toml, which include the
 locked 130 MHz limits. Release 1.2.1 changes only the top's strip grid (below). Its sign-off
-figures are from the top's --record run and the partition's whole run on release 1.2.1's
-layouts (SIGNOFF PASS channelizer_130: 31 passed, with the record not compared; SIGNOFF PASS
-canceller_130: 31 passed); the partition's layout is release 1.2's. Own figures are from the
-same layouts ([runs/release_1.2.rst](runs/release_1.2.rst);
+figures are from the whole and release runs of both levels on commit 6e8e43e (SIGNOFF PASS
+canceller_130: 31 passed; SIGNOFF PASS channelizer_130: 32 passed), equal to those of the
+top's --record run; the partition's layout is release 1.2's, and the kit's extra DRC rules
+pass on the top's new GDS (0 markers) as on the partition's. Own figures are from the same
+layouts ([runs/release_1.2.rst](runs/release_1.2.rst);
 release 1.2's own record is [runs/grade_130.rst](runs/grade_130.rst)).
 
 | figure | required | canceller 1.0 | canceller 1.2 | channelizer 1.0 | channelizer 1.2 | source |
@@ -233,7 +234,7 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
 on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy and of the
 130 MHz grade, the partition and the top through placement with the flow's own stops (both
 grades), the floorplan and scan check, the equivalence proof of the placed partition, and
-`signoff run --early` on both placed levels of both grades (11.1 minutes on commit f325254,
+`signoff run --early` on both placed levels of both grades (9.4 minutes on commit 6e8e43e,
 17 steps passing). `make signoff` counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with

@@ -242,6 +242,21 @@ All three releases from a clean clone
 
 Not run yet. ``make signoff`` with no RELEASE rebuilds release 1.0, applies the 1.1 change
 and builds the grade, with a sign-off run of each level and the own checks of each release,
-one step after another; from the step times of this record it needs about three and a half
-hours, which did not fit after the fix and its sign-off in this session. It is listed open in
-the README.
+one step after another. It did not fit after the fix and its sign-off in this session, and is
+listed open in the README. As a trial of the clean-clone path, its release 1.0 steps were run
+alone (``make signoff RELEASE=1.0``) in a fresh clone of commit 712beb6 with an empty build
+folder, nothing else running; they passed in 48.9 min with release 1.0's figures:
+
+.. code-block:: text
+
+   PASS canceller-layout (265 s)        PASS channelizer-layout (491 s)
+   PASS canceller-signoff (672 s)       SIGNOFF PASS canceller: 31 passed; not applicable: frozen, levels, faults
+   PASS channelizer-signoff (1182 s)    SIGNOFF PASS channelizer: 32 passed; not applicable: frozen, faults
+   PASS canceller-checks (19 s)         PASS channelizer-checks (32 s)
+   PASS scan-shift (3 s)                PASS x-start (1 s)
+   PASS flat-timing (46 s)              PASS handoff (221 s)
+   signoff: 10 passed, 0 failed
+
+   canceller:   setup +1.072 ns, hold +0.099 ns, 8.118 mW, drop 0.034%   (README: the same)
+   channelizer: setup +0.689 ns, hold +0.112 ns, 57.53 mW, drop 0.353%   (README: +0.689, +0.112, 57.5 mW, 0.35%)
+   flat:        setup +0.717 ns, hold +0.070 ns                          (README: the same)

@@ -260,3 +260,23 @@ folder, nothing else running; they passed in 48.9 min with release 1.0's figures
    canceller:   setup +1.072 ns, hold +0.099 ns, 8.118 mW, drop 0.034%   (README: the same)
    channelizer: setup +0.689 ns, hold +0.112 ns, 57.53 mW, drop 0.353%   (README: +0.689, +0.112, 57.5 mW, 0.35%)
    flat:        setup +0.717 ns, hold +0.070 ns                          (README: the same)
+
+Then the grade's steps alone (``make signoff RELEASE=1.2``) in the same clone and build
+folder, nothing else running, passed in 45.8 min with the figures of this record:
+
+.. code-block:: text
+
+   PASS grade-canceller-layout (175 s)     PASS grade-channelizer-layout (387 s)
+   PASS grade-canceller-signoff (545 s)    SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
+   PASS grade-channelizer-signoff (1185 s) SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
+   PASS grade-checks (74 s)                (drop check 0.713% / 0.714%, as on this build)
+   PASS grade-scan-shift (4 s)             PASS grade-x-start (1 s)
+   PASS grade-flat-timing (68 s)           PASS grade-handoff (310 s)
+   signoff: 9 passed, 0 failed
+
+   canceller_130:   setup +0.367 ns, hold +0.102 ns, 8.85 mW, drop 0.042%   (README: the same)
+   channelizer_130: setup +0.294 ns, hold +0.124 ns, 63.64 mW, drop 0.245%  (README: +0.294, +0.124, 63.6 mW, 0.245%)
+   flat:            setup +0.223 ns, hold +0.081 ns                         (README: the same)
+
+Release 1.1's steps and the footprint step, which run only with no RELEASE, were not part of
+these trials; the one run of all three remains to be made.

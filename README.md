@@ -143,8 +143,9 @@ Open, or not checked in full:
   drop check 0.806%, sign-off 0.35% at the workload), and only the 130 MHz grade changes.
 * `make signoff`, which rebuilds 1.0, applies the 1.1 change and builds the grade, signing
   off each (`RELEASE=1.0`, `1.1` or `1.2` selects one), has not run end to end in a clean
-  clone. Its release 1.0 steps passed alone in a fresh clone of commit 712beb6 (10 of 10,
-  48.9 min, release 1.0's figures); the rest were run one by one on this build
+  clone. In a fresh clone of commit 712beb6, its release 1.0 steps (10 of 10, 48.9 min) and
+  then its grade steps (9 of 9, 45.8 min) passed alone, with the figures above; the 1.1 steps
+  and the footprint step were run one by one on this build
   (runs/release_1.0.1.rst, runs/release_1.1.rst, runs/grade_130.rst, runs/release_1.2.rst).
 * Release 1.0's hand-off SDCs of the partition, rebuilt from the period-derived constraints,
   differ from those written at commit 3af687e in two comment lines; the top's are equal, and

@@ -240,43 +240,108 @@ at the workload), so the grid is listed as a weakness of those releases, not cha
 All three releases from a clean clone
 -------------------------------------
 
-Not run yet. ``make signoff`` with no RELEASE rebuilds release 1.0, applies the 1.1 change
-and builds the grade, with a sign-off run of each level and the own checks of each release,
-one step after another. It did not fit after the fix and its sign-off in this session, and is
-listed open in the README. As a trial of the clean-clone path, its release 1.0 steps were run
-alone (``make signoff RELEASE=1.0``) in a fresh clone of commit 712beb6 with an empty build
-folder, nothing else running; they passed in 48.9 min with release 1.0's figures:
+``make signoff`` with no RELEASE rebuilds release 1.0, applies the 1.1 change on its
+layouts and builds the grade, with a sign-off run of each level and the own checks of each
+release, one step after another. It was run once in a fresh clone of commit 215f750, with
+build/ a link to an empty folder and the repository's sibling folder holding the locked
+limits, nothing else heavy running beside it (a probe of the kit's antenna deck, two threads
+at the lowest priority, ran during its first hour; see below). It passed every step in
+152.4 min (9,142 s):
 
 .. code-block:: text
 
-   PASS canceller-layout (265 s)        PASS channelizer-layout (491 s)
-   PASS canceller-signoff (672 s)       SIGNOFF PASS canceller: 31 passed; not applicable: frozen, levels, faults
-   PASS channelizer-signoff (1182 s)    SIGNOFF PASS channelizer: 32 passed; not applicable: frozen, faults
-   PASS canceller-checks (19 s)         PASS channelizer-checks (32 s)
-   PASS scan-shift (3 s)                PASS x-start (1 s)
-   PASS flat-timing (46 s)              PASS handoff (221 s)
-   signoff: 10 passed, 0 failed
+   PASS canceller-layout (224 s)              PASS channelizer-layout (422 s)
+   PASS canceller-signoff (553 s)             SIGNOFF PASS canceller: 31 passed; not applicable: frozen, levels, faults
+   PASS channelizer-signoff (1107 s)          SIGNOFF PASS channelizer: 32 passed; not applicable: frozen, faults
+   PASS canceller-checks (20 s)               PASS channelizer-checks (37 s)
+   PASS scan-shift (4 s)                      PASS x-start (1 s)
+   PASS flat-timing (51 s)
+   PASS canceller-1.1-layout (179 s)          PASS canceller-1.1-signoff (565 s)
+                                              SIGNOFF PASS canceller_1_1: 31 passed; not applicable: lock, levels, faults
+   PASS channelizer-1.1-layout (426 s)        PASS channelizer-1.1-signoff (1292 s)
+                                              SIGNOFF PASS channelizer_1_1: 32 passed; not applicable: lock, faults
+   PASS canceller-1.1-checks (144 s)          PASS channelizer-1.1-checks (360 s)
+   PASS handoff (510 s)
+   PASS grade-canceller-layout (210 s)        PASS grade-channelizer-layout (435 s)
+   PASS grade-canceller-signoff (619 s)       SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
+   PASS grade-channelizer-signoff (1439 s)    SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
+   PASS grade-checks (94 s)                   PASS grade-scan-shift (5 s)
+   PASS grade-x-start (1 s)                   PASS grade-flat-timing (88 s)
+   PASS grade-handoff (356 s)                 PASS grade-footprint (0 s)
+   signoff: 26 passed, 0 failed
 
-   canceller:   setup +1.072 ns, hold +0.099 ns, 8.118 mW, drop 0.034%   (README: the same)
-   channelizer: setup +0.689 ns, hold +0.112 ns, 57.53 mW, drop 0.353%   (README: +0.689, +0.112, 57.5 mW, 0.35%)
-   flat:        setup +0.717 ns, hold +0.070 ns                          (README: the same)
+The 1.1 runs list lock as not applicable since they run from the patched copy's root, as
+before (README). Every figure equals the README's:
 
-Then the grade's steps alone (``make signoff RELEASE=1.2``) in the same clone and build
-folder, nothing else running, passed in 45.8 min with the figures of this record:
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - README
+   * - canceller 1.0: setup, hold, power, drop
+     - +1.0722, +0.0990 ns, 8.1179 mW, 0.0336%
+     - +1.072, +0.099 ns, 8.12 mW, 0.034%
+   * - channelizer 1.0: setup, hold, power, drop
+     - +0.6890, +0.1122 ns, 57.533 mW, 0.3532%
+     - +0.689, +0.112 ns, 57.5 mW, 0.35%
+   * - 1.0 flat: setup, hold, insertion, in a partition, skew
+     - +0.717, +0.070, 4.527, 2.262, 0.394 ns
+     - +0.717, +0.070, 4.53, 2.26, 0.39 ns
+   * - 1.0 own: utilization, decap, spares, chains, own drop
+     - 52.2%; 39.78% / 38.98%; 129.2 / 138.4 um; 388-389 / 366-389; 0.806% / 0.719%
+     - 52.2%; 39.8% / 39.0%; 129.2 / 138.4 um; 388-389 / 366-389; 0.81%
+   * - canceller 1.1: setup, hold, power
+     - +1.0738, +0.1001 ns, 8.1186 mW
+     - +1.074, +0.100 ns, 8.119 mW
+   * - channelizer 1.1: setup, hold, power, drop
+     - +0.6891, +0.1122 ns, 57.536 mW, 0.3532%
+     - +0.689, +0.112 ns, 57.5 mW, 0.35%
+   * - 1.1 own: spares, chains of the partition
+     - 143.7 um, 389-390
+     - 143.7 um, 389-390
+   * - canceller 1.2: setup, hold, power, drop
+     - +0.3672, +0.1018 ns, 8.8469 mW, 0.0422%
+     - +0.367, +0.102 ns, 8.85 mW, 0.042%
+   * - channelizer 1.2: setup, hold, power, drop
+     - +0.2939, +0.1243 ns, 63.64 mW, 0.2448%
+     - +0.294, +0.124 ns, 63.6 mW, 0.245%
+   * - 1.2 flat: setup, hold, insertion, in a partition, skew
+     - +0.223, +0.081, 4.557, 2.319, 0.499 ns
+     - +0.223, +0.081, 4.56, 2.32, 0.50 ns
+   * - 1.2 own: utilization, decap, spares, own drop VDD / VSS
+     - 52.1%; 39.78% / 38.91%; 129.2 / 139.2 um; 0.713% / 0.714%
+     - 52.1%; 39.8% / 38.9%; 129.2 / 139.2 um; 0.713% / 0.714%
+   * - 1.2 footprints and pin orders against 1.0
+     - 175 of 175, 220 of 220, both orders equal
+     - equal
+
+The hand-off views of this build were compared with those of the build that made this
+record: netlists, LEF, Liberty and SDC views of both releases' hand-offs are equal byte for
+byte, and the SPEF files differ only in their date line.
+
+Two trials came before it, also in a fresh clone (of 712beb6) with an empty build folder:
+the release 1.0 steps alone (``RELEASE=1.0``, 10 of 10, 48.9 min) and then the grade's
+steps alone (``RELEASE=1.2``, 9 of 9, 45.8 min), with the same figures.
+
+A probe of the antenna rules across the partitions' edges
+---------------------------------------------------------
+
+The sign-off does not judge in full the nets that cross a partition's edge, since the
+partition's abstract has no antenna values (the sign-off command's help, closing), and the
+kit's antenna deck marks a net as protected once any
+diffusion joins it, by whatever layer, even one made after the metal being judged. As a
+probe beyond the sign-off, a copy of the kit's antenna deck was run in which a diffusion
+counts at a layer only where the layers up to that one join it (more than 0.16 um2 of it
+sets that layer's ratio to zero), and every net is judged against the limit for gates
+without a diode (Ant.b, 200). It ran on the merged, filled GDS of both tops, the partitions
+flat inside them (63 million polygons each), two threads at the lowest priority:
 
 .. code-block:: text
 
-   PASS grade-canceller-layout (175 s)     PASS grade-channelizer-layout (387 s)
-   PASS grade-canceller-signoff (545 s)    SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
-   PASS grade-channelizer-signoff (1185 s) SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
-   PASS grade-checks (74 s)                (drop check 0.713% / 0.714%, as on this build)
-   PASS grade-scan-shift (4 s)             PASS grade-x-start (1 s)
-   PASS grade-flat-timing (68 s)           PASS grade-handoff (310 s)
-   signoff: 9 passed, 0 failed
+   release 1.0 top (build/channelizer/final.gds)            0 markers in 31 rules, 17.6 min
+   release 1.2.1 top (build/grade_130/channelizer/final.gds) 0 markers in 31 rules, 18.6 min
 
-   canceller_130:   setup +0.367 ns, hold +0.102 ns, 8.85 mW, drop 0.042%   (README: the same)
-   channelizer_130: setup +0.294 ns, hold +0.124 ns, 63.64 mW, drop 0.245%  (README: +0.294, +0.124, 63.6 mW, 0.245%)
-   flat:            setup +0.223 ns, hold +0.081 ns                         (README: the same)
-
-Release 1.1's steps and the footprint step, which run only with no RELEASE, were not part of
-these trials; the one run of all three remains to be made.
+The same copy of the deck flags a 1,000 um Metal1 wire on one inverter input with no diode
+(Ant.b on every layer from Metal1 up, the cumulative ratio), so it does see a bad net.
+The copy is not committed, as it is the kit's file; the probe is not part of make signoff.

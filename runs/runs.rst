@@ -249,3 +249,6 @@ Records
 * `Release 1.2, the 130 MHz grade <grade_130.rst>`_: the first pass at 7.692 ns, the
   closure by path class with every idea tried, the own checks and the sign-off runs of
   both levels.
+* `Release 1.2.1 <release_1.2.rst>`_: where the grade top's drop built and its fix in the
+  strip's grid, the grade signed off again, the clean ``make signoff`` of all three releases,
+  and a probe of the antenna rules across the partitions' edges.

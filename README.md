@@ -17,7 +17,7 @@ are coloured by module, and the triangles are the ports. The picture and the lar
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
 release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst) and [runs/release_1.2.rst](runs/release_1.2.rst); the open items are listed below.**
+**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. `make signoff`, which rebuilds all three releases and signs off each of their levels, passed all 26 of its steps in a fresh clone of commit 215f750 with an empty build folder (152.4 min), with every figure below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst) and [runs/release_1.2.rst](runs/release_1.2.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ timing of the top with the four partitions as their netlists and parasitics
 | spare cells | every flop within 150 um | 129.2 um | 138.4 um | own (checks/spare_cells.tcl) |
 | scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 | own; scan shift simulation: all intact |
 | X-start | no control output unknown after reset | clean | clean | own (four-state simulation) |
-| antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
+| antenna, routing | clean | 0, 0 | 0, 0; kit's antenna deck made stricter, on the merged GDS: 0 markers | sign-off; probe (runs/release_1.2.rst) |
 | DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC with the extra rules (partitions as signed-off blocks) and LVS clean | sign-off |
 | synthesized cells | at most 36,000 and 28,000 (about 18,000 and 14,000 estimated) | 14,652 | 20,457 | sign-off |
 
@@ -135,18 +135,17 @@ kit's extra DRC rules in the partition's runs, pin orders and outlines equal to 
 the own checks on the grade's layouts. Release 1.2.1: the top's own drop check, which failed
 on release 1.2 at 1.117%, traced to partition 2's supply straps having no bridge to the
 strip, fixed in the grade's grid settings and passing at 0.713% (runs/release_1.2.rst).
+`make signoff` in a fresh clone of commit 215f750 with an empty build folder: release 1.0
+rebuilt and signed off, the 1.1 change applied and signed off, the grade built and signed
+off, with the own checks of each and the hand-off views, 26 of 26 steps passing in
+152.4 min, every figure equal to those in the tables above, and the hand-off netlists, LEF,
+Liberty and SDC views equal byte for byte to those of the build that made the records.
 
 Open, or not checked in full:
 
 * Releases 1.0 and 1.1 keep their grid, in which partition 2's supply straps have no bridge
   to the strip and the strip under it is fed from its neighbours. Their checks pass (own
   drop check 0.806%, sign-off 0.35% at the workload), and only the 130 MHz grade changes.
-* `make signoff`, which rebuilds 1.0, applies the 1.1 change and builds the grade, signing
-  off each (`RELEASE=1.0`, `1.1` or `1.2` selects one), has not run end to end in a clean
-  clone. In a fresh clone of commit 712beb6, its release 1.0 steps (10 of 10, 48.9 min) and
-  then its grade steps (9 of 9, 45.8 min) passed alone, with the figures above; the 1.1 steps
-  and the footprint step were run one by one on this build
-  (runs/release_1.0.1.rst, runs/release_1.1.rst, runs/grade_130.rst, runs/release_1.2.rst).
 * Release 1.0's hand-off SDCs of the partition, rebuilt from the period-derived constraints,
   differ from those written at commit 3af687e in two comment lines; the top's are equal, and
   every constraint command is the same. Rebuilt GDS files match 1.0's geometrically, not byte
@@ -181,6 +180,9 @@ Open, or not checked in full:
   multipliers, on 20,000 random cycles rather than a proof.
 * scan_en is a constant in both modes, so neither the flow nor the sign-off times the net
   from the scan_en port to the scan flops; its slew and load are checked.
+* The stricter antenna probe of both tops' merged GDS (0 markers) ran by hand on a scratch
+  copy of the kit's deck, which the repository doesn't hold; it is not part of `make
+  signoff` or CI, and was made once, on the layouts of the build that made the records.
 * The top's timing view leaves out the exceptions that name -through or -to points, so it
   may be tighter than the layout at the crossings.
 
@@ -237,7 +239,7 @@ on both levels, `--only lock,design,bench` on both levels of the release 1.1 cop
 130 MHz grade, the partition and the top through placement with the flow's own stops (both
 grades), the floorplan and scan check, the equivalence proof of the placed partition, and
 `signoff run --early` on both placed levels of both grades (9.4 minutes on commit 6e8e43e,
-17 steps passing). `make signoff` counts a level as passed only
+17 steps passing). `make signoff` (152.4 minutes for all 26 steps in a fresh clone of commit 215f750) counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with
 `--record` in runs of their own). The 1.1 configurations run from the patched copy's root, and find

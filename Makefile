@@ -14,9 +14,25 @@
 #   make clean
 #
 # GRADE selects the speed grade: 115 (core_clk at 115 MHz, releases 1.0 and 1.1, in build/) or 130
-# (130 MHz, release 1.2, in build/grade_130/), e.g. make GRADE=130 canceller-final.
+# (130 MHz, release 1.2, in build/grade_130/), e.g. make GRADE=130 canceller-final. VARIANT=1.3
+# selects release 1.3 of the 130 MHz grade, in build/release_1_3/.
 
 GRADES := 115 130
+# VARIANT=1.3 selects release 1.3, the grade's power recovery: the 130 MHz grade's settings and
+# its own (flow/release_1_3.mk), in build/release_1_3, e.g. make VARIANT=1.3 canceller-final.
+VARIANTS := 1.3
+VARIANT ?=
+ifneq ($(VARIANT),)
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT=$(VARIANT): the variants are $(VARIANTS))
+endif
+ifeq ($(origin GRADE),command line)
+ifneq ($(GRADE),130)
+$(error VARIANT=$(VARIANT) is a variant of the 130 MHz grade, not of GRADE=$(GRADE))
+endif
+endif
+override GRADE := 130
+endif
 GRADE ?= 115
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE): the grades are $(GRADES))
@@ -27,7 +43,8 @@ CORE_PERIOD_115 := 8.695
 CORE_PERIOD_130 := 7.692
 CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
 export CORE_PERIOD
-BUILD := $(if $(filter 115,$(GRADE)),build,build/grade_$(GRADE))
+variant_name := $(subst .,_,$(VARIANT))
+BUILD := $(if $(VARIANT),build/release_$(variant_name),$(if $(filter 115,$(GRADE)),build,build/grade_$(GRADE)))
 
 include eco/patch.mk
 include tools/tools.mk
@@ -40,6 +57,9 @@ include flow/channelizer.mk
 # Settings that a grade changes
 ifneq ($(GRADE),115)
 include flow/grade_$(GRADE).mk
+endif
+ifneq ($(VARIANT),)
+include flow/release_$(variant_name).mk
 endif
 include checks/checks.mk
 
@@ -314,7 +334,7 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # Floorplan pictures in doc/images, drawn from an existing layout, with _130 in the names of the
 # 130 MHz grade's. $(1) level, $(2) picture, $(3) stage whose DEF is drawn, $(4) size and area
-picture_grade := $(if $(filter 115,$(GRADE)),,_$(GRADE))
+picture_grade := $(if $(VARIANT),_$(variant_name),$(if $(filter 115,$(GRADE)),,_$(GRADE)))
 define doc_picture
 doc/images/$(1)$(picture_grade)_$(2).png: $(BUILD)/$(1)/$(3).def flow/picture.tcl
 	@mkdir -p $(BUILD)/$(1)/reports

@@ -392,3 +392,32 @@ grade-footprint-check: checks/lef_footprint.py
 	  cmp build/$$level/pin_order.csv build/grade_130/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs"; exit 1; }; \
 	  cmp -s doc/pins/$${level}_pins.csv build/grade_130/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs from doc/pins"; exit 1; }; \
 	  echo "PASS $$level pin order equal to release 1.0's"; done
+
+# Power by group, clock network part, unit and SRAM, from the sign-off's instance tables of a
+# level's whole run and of its traffic-window run (signoff/NAME_window.toml, POWER_RUN=NAME), with
+# the clock network traced on the flow's final layout and its parasitics at the typical corner (scale
+# 1). It rebuilds nothing.
+POWER_RUN_115 := LEVEL
+POWER_RUN_130 := LEVEL_130
+POWER_RUN ?= $(if $(VARIANT),LEVEL_$(variant_name),$(POWER_RUN_$(GRADE)))
+power_run = build/signoff/$(subst LEVEL,$(1),$(POWER_RUN))
+canceller_CLOCK_PORTS := core_clk core_clk
+channelizer_CLOCK_PORTS := core_clk core_clk dc_clk dc_clk rg_clk rg_clk
+channelizer_POWER_BLOCKS = --blocks canceller --block-report $(call power_run,canceller)/report.json \
+  --block-window-report $(call power_run,canceller)_window/report.json
+
+define power_table_rule
+.PHONY: $(1)-power-table
+$(1)-power-table: checks/clock_network.tcl checks/power_table.py
+	@test -s $(BUILD)/$(1)/final.spef || { echo "FAIL: no $(BUILD)/$(1)/final.spef: the layout is not finished"; exit 1; }
+	@mkdir -p $(OWN)/$(1)
+	@echo "$(1) clock network of $(BUILD)/$(1)/final.def, log in $(OWN)/$(1)/clock_network.log"
+	@env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$$(call sram_lef,$$($(1)_MACROS)) $$($(1)_BLOCK_LEFS)' \
+	  CELL_LIB=$(CELL_LIB_TYP) MACRO_LIBS='$$(call sram_lib_typ,$$($(1)_MACROS)) $$(call block_lib_corner,$$($(1)_BLOCK_LIBS),typ)' \
+	  IN=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/final.spef CLOCK_PORTS='$$($(1)_CLOCK_PORTS)' OUT=$(OWN)/$(1)/clock_network.tsv \
+	  $$(RUN_CHECK) checks/clock_network.tcl > $(OWN)/$(1)/clock_network.log 2>&1 || { tail -20 $(OWN)/$(1)/clock_network.log; exit 1; }
+	@python3 checks/power_table.py --whole $$(call power_run,$(1))/power/instances.tsv \
+	  --window $$(call power_run,$(1))_window/power/instances.tsv --clock-network $(OWN)/$(1)/clock_network.tsv \
+	  --netlist $(BUILD)/$(1)/final.v $$($(1)_POWER_BLOCKS) --title "$(1), $$(notdir $$(call power_run,$(1)))" | tee $(OWN)/$(1)/power_table.rst
+endef
+$(foreach level,canceller channelizer,$(eval $(call power_table_rule,$(level))))

@@ -4,8 +4,18 @@ source flow/load.tcl
 
 estimate_parasitics -placement
 
-# Clock nets at double width and spacing against crosstalk, which sign-off timing does not model
-create_ndr -name clock_double -width $::env(CLOCK_NDR_WIDTH) -spacing $::env(CLOCK_NDR_SPACING)
+# Clock nets at double width and spacing against crosstalk, which sign-off timing does not model,
+# unless a level sets CLOCK_NDR=0
+set clock_ndr [expr {![info exists ::env(CLOCK_NDR)] || $::env(CLOCK_NDR)}]
+if {$clock_ndr} {
+    create_ndr -name clock_double -width $::env(CLOCK_NDR_WIDTH) -spacing $::env(CLOCK_NDR_SPACING)
+}
+
+# Cells of the tree, where a level names them
+set tree_cells {}
+foreach {option setting} {-buf_list CTS_BUF_LIST -root_buf CTS_ROOT_BUF -sink_clustering_buffer CTS_SINK_BUF} {
+    if {[info exists ::env($setting)]} { lappend tree_cells $option $::env($setting) }
+}
 
 # The cell library's fanout limit binds the tree too, so sink clusters stay within it
 clock_tree_synthesis \
@@ -13,8 +23,9 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -max_skew $::env(CTS_MAX_SKEW) \
+    {*}$tree_cells \
     -apply_ndr none
-assign_ndr -ndr clock_double -all_clocks
+if {$clock_ndr} { assign_ndr -ndr clock_double -all_clocks }
 
 # Delay at a clock's root that brings the middle of its sinks' latency, blocks' own included, to the
 # insertion asked for. Cells go in one at a time after the port: the first of CLOCK_DELAY_CELLS while
@@ -56,7 +67,7 @@ if {[info exists ::env(CLOCK_LATENCY_AIM)]} {
         }
         puts [format "root delay of %s: %d cells, latency middle %.3f ns to %.3f ns (aim %s ns)" $clock $count $before $middle $aim]
     }
-    assign_ndr -ndr clock_double -all_clocks
+    if {$clock_ndr} { assign_ndr -ndr clock_double -all_clocks }
 }
 report_cts -out_file $::env(REPORTS)/clock_tree.cts.rpt
 

@@ -44,3 +44,12 @@ $(addprefix eco-sim-,$(ECO_SIM_RUNS)): eco-sim-%: $(ECO_SRC)/.patched
 SIM_FROM_X = $(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS)
 sim_netlist = $(SIM_FROM_X) $(1) --top $(2) $(3)
 sim_rtl = $(SIM_FROM_X) -f rtl/$(1).f $(2) --top $(3)
+
+# The workload's traffic window for the power figures (signoff/*_window.toml): the RTL run with
+# tests/window_probe.sv as a second top, which prints the enable and the last output
+.PHONY: power-window
+power-window: tests/window_probe.sv
+	@mkdir -p $(BUILD)/sim
+	@$(SIM_BENCH) tests/window_probe.sv --top window_probe +test=workload +period_ns=$(CORE_PERIOD) > $(BUILD)/sim/window.log 2>&1; \
+	  status=$$?; grep -E '^WINDOW|BENCH (PASS|FAIL)' $(BUILD)/sim/window.log; \
+	  test $$status -eq 0 && grep -q '^WINDOW [0-9]' $(BUILD)/sim/window.log

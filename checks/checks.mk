@@ -384,13 +384,15 @@ endef
 $(foreach level,canceller channelizer,$(eval $(call path_classes_rule,$(level))))
 
 # The grade's outlines and pins against release 1.0's: each level's LEF footprint and pin order,
-# from the two builds' hand-off folders. Run after make handoff and make GRADE=130 handoff.
+# from the two builds' hand-off folders. Run after make handoff and make GRADE=130 handoff, or with
+# FOOTPRINT_BUILD=build/release_1_3 after make VARIANT=1.3 handoff.
+FOOTPRINT_BUILD ?= build/grade_130
 .PHONY: grade-footprint-check
 grade-footprint-check: checks/lef_footprint.py
 	@for level in canceller channelizer; do \
-	  python3 checks/lef_footprint.py $$level build/handoff/$$level/$$level.lef build/grade_130/handoff/$$level/$$level.lef || exit 1; \
-	  cmp build/$$level/pin_order.csv build/grade_130/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs"; exit 1; }; \
-	  cmp -s doc/pins/$${level}_pins.csv build/grade_130/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs from doc/pins"; exit 1; }; \
+	  python3 checks/lef_footprint.py $$level build/handoff/$$level/$$level.lef $(FOOTPRINT_BUILD)/handoff/$$level/$$level.lef || exit 1; \
+	  cmp build/$$level/pin_order.csv $(FOOTPRINT_BUILD)/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs"; exit 1; }; \
+	  cmp -s doc/pins/$${level}_pins.csv $(FOOTPRINT_BUILD)/$$level/pin_order.csv || { echo "FAIL: $$level pin order differs from doc/pins"; exit 1; }; \
 	  echo "PASS $$level pin order equal to release 1.0's"; done
 
 # Power by group, clock network part, unit and SRAM, from the sign-off's instance tables of a

@@ -60,6 +60,18 @@ step grade-channelizer-place make GRADE=130 canceller-abstract channelizer-place
 step grade-canceller-early signoff run signoff/canceller_130.toml --early build/grade_130/canceller/7_detail_place.def --out "$out/grade-canceller-early"
 step grade-channelizer-early signoff run signoff/channelizer_130.toml --early build/grade_130/channelizer/7_detail_place.def --out "$out/grade-channelizer-early"
 
+# Release 1.3, the grade with less power: the workload case that sets every power figure stays
+# as at the grade's sign-off; the lock, design description and bench of both 1.3 configurations;
+# both levels through placement in the release's own build folder, and their constraints and taps
+# before routing
+step workload-case checks/workload_case.sh
+step r13-function-canceller signoff run signoff/canceller_1_3.toml --only lock,design,bench --out "$out/r13-function-canceller"
+step r13-function-channelizer signoff run signoff/channelizer_1_3.toml --only lock,design,bench --out "$out/r13-function-channelizer"
+step r13-canceller-place make VARIANT=1.3 canceller-place
+step r13-channelizer-place make VARIANT=1.3 canceller-abstract channelizer-place canceller_ABSTRACT_SOURCE=7_detail_place
+step r13-canceller-early signoff run signoff/canceller_1_3.toml --early build/release_1_3/canceller/7_detail_place.def --out "$out/r13-canceller-early"
+step r13-channelizer-early signoff run signoff/channelizer_1_3.toml --early build/release_1_3/channelizer/7_detail_place.def --out "$out/r13-channelizer-early"
+
 if ((failed)); then echo "failed: ${failures[*]}"; fi
 echo "ci: $passed passed, $failed failed"
 ((failed == 0))

@@ -11,6 +11,7 @@ import sys
 PHYSICAL = re.compile(r"^sg13g2_(decap|fill|antenna|tie)")
 REGISTER = re.compile(r"^sg13g2_(s?dfr|dll|dlh|sdfr)")
 SRAM = re.compile(r"^RM_IHPSG13_")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def read_instances(path):
@@ -45,7 +46,8 @@ def read_clock_network(path):
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^()\s]+)\s*\)")
+NET = re.compile(r"\\\S+|[^{},\s]+")
 
 
 def unit_of(name):
@@ -65,15 +67,16 @@ def logic_units(path, cells):
         if name not in cells:
             continue
         found += 1
-        for pin, net in CONNECTION.findall(pins):
-            (drives if pin in OUTPUT_PINS else loads)[net.lstrip("\\")].append(name)
+        for pin, nets in CONNECTION.findall(pins):
+            for net in NET.findall(nets):
+                (drives if pin in OUTPUT_PINS else loads)[net.lstrip("\\")].append(name)
     if found < len(cells) * 0.9:
         sys.exit(f"FAIL: {path}: {found} of {len(cells)} instances found in the netlist")
     inputs = collections.defaultdict(list)
     for net, names in loads.items():
         for name in names:
             inputs[name].append(net)
-    units = {name: unit_of(name) for name in cells if unit_of(name)}
+    units = {name: unit_of(name) for name in sorted(cells) if unit_of(name)}
     queue = collections.deque(units)
     while queue:
         name = queue.popleft()
@@ -136,6 +139,8 @@ def main():
             row = drivers[name]
             part = {"buffer": "tree buffers", "gate": "clock gates", "delay": "SRAM clock delay cells",
                     "root_delay": "root delay cells"}[row["kind"]]
+            if SPARE.match(name):
+                part = "spare clock gates"
             if row["kind"] == "buffer":
                 part += ", behind a gate" if row["gated"] == "1" else ", ungated"
             # Switching power of the net that a driver drives, by the share of each load
@@ -153,6 +158,8 @@ def main():
         elif REGISTER.match(cell):
             group = "sequential"
             kind = "behind a clock gate" if sinks.get(name, {}).get("gated") == "1" else "on an ungated clock"
+            if SPARE.match(name):
+                kind = "spare flops, " + kind
             entry = registers[kind]
             entry[0] += 1
             entry[1] += total
@@ -172,6 +179,8 @@ def main():
             unit = "clock network"
         elif cell in blocks:
             unit = name
+        elif SPARE.match(name):
+            unit = "spare cells"
         elif group.startswith("combinational: decap"):
             unit = "decap, fill, ties and diodes"
         else:

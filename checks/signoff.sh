@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Full sign-off: both levels rebuilt to GDS, the sign-off command at each level, and the
 # project's own checks of what the command does not measure, for release 1.0, then release 1.1
-# on its layouts, then release 1.2, the 130 MHz grade, in its own build folder. RELEASE=1.0,
-# 1.1 or 1.2 selects one (1.1 builds 1.0's layouts first). Logs go to build/signoff-run/.
+# on its layouts, then release 1.2, the 130 MHz grade, and release 1.3, its power recovery, each
+# in its own build folder. RELEASE=1.0, 1.1, 1.2 or 1.3 selects one (1.1 builds 1.0's layouts
+# first). Logs go to build/signoff-run/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,8 +39,8 @@ step() {
 
 release=${RELEASE:-all}
 case $release in
-    all|1.0|1.1|1.2) ;;
-    *) echo "RELEASE=$release: give 1.0, 1.1 or 1.2"; exit 2 ;;
+    all|1.0|1.1|1.2|1.3) ;;
+    *) echo "RELEASE=$release: give 1.0, 1.1, 1.2 or 1.3"; exit 2 ;;
 esac
 wants() { [[ $release == all || $release == "$1" ]]; }
 
@@ -109,9 +110,24 @@ if wants 1.2; then
     step grade-handoff make GRADE=130 handoff
 fi
 
-# The grade's LEF footprints and pin orders against release 1.0's, when both were built
+# Release 1.3, the grade with less power: both levels in build/release_1_3, as for the grade
+if wants 1.3; then
+    step r13-canceller-layout make VARIANT=1.3 canceller-final canceller-abstract
+    step r13-channelizer-layout make VARIANT=1.3 channelizer-final
+    step r13-canceller-signoff signed_off canceller_1_3
+    step r13-channelizer-signoff signed_off channelizer_1_3
+    step r13-checks make VARIANT=1.3 canceller-checks channelizer-checks
+    step r13-scan-shift make VARIANT=1.3 canceller-scan-sim channelizer-scan-sim
+    step r13-x-start make VARIANT=1.3 canceller-x-sim channelizer-x-sim
+    step r13-flat-timing make VARIANT=1.3 flat-timing
+    step r13-handoff make VARIANT=1.3 handoff
+fi
+
+# The grade's and release 1.3's LEF footprints and pin orders against release 1.0's, when all
+# were built
 if [[ $release == all ]]; then
     step grade-footprint make grade-footprint-check
+    step r13-footprint make grade-footprint-check FOOTPRINT_BUILD=build/release_1_3
 fi
 
 if ((failed)); then echo "failed: ${failures[*]}"; fi

@@ -45,6 +45,44 @@ proc share_loads {net} {
     return $loads
 }
 
+# Worst setup slack of the paths from an SRAM port's read data
+proc share_read_slack {inst port} {
+    set pins {}
+    foreach dout [$inst getITerms] {
+        if {[string match "${port}_DOUT*" [[$dout getMTerm] getName]] && [$dout getNet] ne "NULL"} { lappend pins [share_pin $dout] }
+    }
+    set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1]
+    if {![llength $paths]} { error "clock share: no read path from [$inst getName] port $port" }
+    get_property [lindex $paths 0] slack
+}
+
+# The macro's clock pin onto a leaf, behind the delay cell if there is one
+proc share_connect {clock leaf name x y} {
+    $clock disconnect
+    if {![info exists ::env(CLOCK_SHARE_DELAY_CELL)]} {
+        $clock connect $leaf
+        return
+    }
+    set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(CLOCK_SHARE_DELAY_CELL)] $name]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $::block ${name}_net]
+    $delay_net setSigType CLOCK
+    [share_input $delay] connect $leaf
+    foreach iterm [$delay getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $delay_net } }
+    $clock connect $delay_net
+}
+
+proc share_disconnect {clock old name} {
+    $clock disconnect
+    set delay [$::block findInst $name]
+    if {$delay ne "NULL"} {
+        odb::dbNet_destroy [$::block findNet ${name}_net]
+        odb::dbInst_destroy $delay
+    }
+    $clock connect $old
+}
+
 proc share_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -118,38 +156,39 @@ foreach inst $share_macros {
             lappend choices [list [expr {abs($gx - $x) + abs($gy - $y)}] $gate_clock]
         }
         set leaf ""
+        set candidates {}
         foreach choice [lsort -integer -index 0 $choices] {
             set net [[lindex $choice 1] getNet]
-            if {$net eq [$clock getNet]} { set leaf ""; break }
-            if {[share_loads $net] < $::env(CLOCK_SHARE_FANOUT)} {
-                set leaf $net
-                set distance [expr {[lindex $choice 0] / double($dbu)}]
-                set gate_pin [share_pin [lindex $choice 1]]
-                break
+            if {$net eq [$clock getNet]} { set leaf ""; set candidates {}; break }
+            if {[share_loads $net] < $::env(CLOCK_SHARE_FANOUT) && [lsearch -exact [lmap candidate $candidates { lindex $candidate 0 }] $net] < 0} {
+                lappend candidates [list $net [expr {[lindex $choice 0] / double($dbu)}] [share_pin [lindex $choice 1]]]
             }
         }
-        if {$leaf eq ""} {
+        if {![llength $candidates]} {
             puts "clock share: [$inst getName] $clock_name stays: no gate leaf with room, or already shared"
             continue
         }
+        lassign [lindex $candidates 0] leaf distance gate_pin
         set before [get_property [share_pin $clock] arrival_max_rise]
-        set gate_arrival [get_property $gate_pin arrival_max_rise]
         set old [$clock getNet]
-        $clock disconnect
-        if {[info exists ::env(CLOCK_SHARE_DELAY_CELL)]} {
-            # A delay cell at the macro pin, so that the macro comes less far ahead of its flops
-            set name clock_share_delay_$share_moved
-            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SHARE_DELAY_CELL)] $name]
-            $delay setLocation $x $y
-            $delay setPlacementStatus PLACED
-            set delay_net [odb::dbNet_create $block ${name}_net]
-            $delay_net setSigType CLOCK
-            [share_input $delay] connect $leaf
-            foreach iterm [$delay getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $delay_net } }
-            $clock connect $delay_net
-        } else {
-            $clock connect $leaf
+        # A delay cell at the macro pin, so that the macro comes less far ahead of its flops
+        set name clock_share_delay_$share_moved
+
+        # With CLOCK_SHARE_BY_SLACK the leaf is the one of the gates' whose read paths keep the most
+        # setup slack on the estimated wires, since the gates of one port's flops can part near the root
+        if {[info exists ::env(CLOCK_SHARE_BY_SLACK)] && [llength $candidates] > 1} {
+            set best -Inf
+            foreach candidate $candidates {
+                share_connect $clock [lindex $candidate 0] $name $x $y
+                estimate_parasitics -placement
+                set slack [share_read_slack $inst $port]
+                puts [format "clock share: %s %s on %s, read slack %.3f ns" [$inst getName] $clock_name [[lindex $candidate 0] getName] $slack]
+                if {$slack > $best} { set best $slack; lassign $candidate leaf distance gate_pin }
+                share_disconnect $clock $old $name
+            }
         }
+        set gate_arrival [get_property $gate_pin arrival_max_rise]
+        share_connect $clock $leaf $name $x $y
         share_prune $old
         incr share_moved
         puts [format "clock share: %s %s onto %s (gate %s, %.1f um away), %d gates of %d flops; macro was at %.3f ns, the gate at %.3f" \

@@ -2,6 +2,9 @@
 
 source flow/load.tcl
 
+# A level may set the router's own repair options, in one script of its settings
+if {[info exists ::env(REPAIR_HOOK)]} { source $::env(REPAIR_HOOK) }
+
 estimate_parasitics -placement
 
 # Clock nets at double width and spacing against crosstalk, which sign-off timing does not model,

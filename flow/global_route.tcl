@@ -2,6 +2,9 @@
 
 source flow/load.tcl
 
+# A level may set the router's own repair options, in one script of its settings
+if {[info exists ::env(REPAIR_HOOK)]} { source $::env(REPAIR_HOOK) }
+
 # A diode beside every gate that an input port drives. The parent's check sees no gate behind the
 # pin, so its wire up to the pin is judged only here, and it can be far longer than ours.
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]

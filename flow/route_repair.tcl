@@ -2,6 +2,9 @@
 
 source flow/load.tcl
 
+# A level may set the router's own repair options, in one script of its settings
+if {[info exists ::env(REPAIR_HOOK)]} { source $::env(REPAIR_HOOK) }
+
 extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
 report_stage detail_route_extracted
 
@@ -13,6 +16,9 @@ repair_routed_timing \
     -setup_margin $::env(ROUTED_SETUP_MARGIN) \
     -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
     -route_args [list -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]]
+
+# A level may change cells on the routed layout before it is saved, in one script of its settings
+if {[info exists ::env(ROUTED_ECO)]} { source $::env(ROUTED_ECO) }
 
 save_stage
 

@@ -101,6 +101,15 @@ foreach clock [all_clocks] {
     }
 }
 
+# A level may clock each cluster's flops through a clock gate of their own, held shut by the
+# cluster's tie-low, so that the spare flops take no clock power. A fix that takes one of them
+# moves the gate's enable onto the cluster's tie-high, in metal.
+set gate_master NULL
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+    set gate_master [$db findMaster $::env(SPARE_CLOCK_GATE)]
+    if {$gate_master eq "NULL"} { error "no spare clock gate $::env(SPARE_CLOCK_GATE)" }
+}
+
 set index 0
 foreach point $points {
     lassign $point x y
@@ -108,7 +117,27 @@ foreach point $points {
     set low [tie_net ${prefix}_tie_low $low_master $::env(TIE_LOW_PIN) $x $y]
     set high [tie_net ${prefix}_tie_high $high_master $::env(TIE_HIGH_PIN) $x $y]
 
+    set flop_clock $clock_net
     set cells {}
+    if {$gate_master ne "NULL"} {
+        set gate [odb::dbInst_create $block $gate_master ${prefix}_clock_gate]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        set flop_clock [odb::dbNet_create $block ${prefix}_clock]
+        $flop_clock setSigType CLOCK
+        foreach iterm [$gate getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                $iterm connect $flop_clock
+            } elseif {[$mterm getName] eq $::env(CLOCK_GATE_CLOCK_PIN)} {
+                $iterm connect $clock_net
+            } else {
+                $iterm connect $low
+            }
+        }
+        set_dont_touch ${prefix}_clock_gate
+    }
     for {set flop 0} {$flop < $::env(SPARE_FLOPS)} {incr flop} { lappend cells [list ${prefix}_flop$flop $flop_master] }
     foreach gate $::env(SPARE_GATES) { lappend cells [list ${prefix}_[regsub {^[^_]*_} $gate {}] [$db findMaster $gate]] }
     set left $x
@@ -122,7 +151,7 @@ foreach point $points {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             if {$master eq $flop_master && [$mterm getName] eq $::env(FLOP_CLOCK_PIN)} {
-                $iterm connect $clock_net
+                $iterm connect $flop_clock
             } elseif {$master eq $flop_master && [$mterm getName] eq $::env(FLOP_RESET_PIN)} {
                 $iterm connect $high
             } else {

@@ -38,6 +38,19 @@ canceller_1_1,setup_slack_ns,1.0738
 canceller_1_1,synth_cells,14652
 canceller_1_1,timed_endpoints,7149
 canceller_1_1,wire_length_um,886467
+canceller_1_3,bench_channel_interval_cycles,51
+canceller_1_3,cell_area_um2,253611
+canceller_1_3,core_area_um2,1.06843e+06
+canceller_1_3,die_area_um2,1.09781e+06
+canceller_1_3,excepted_endpoints,0
+canceller_1_3,exceptions,5
+canceller_1_3,hold_slack_ns,0.108284
+canceller_1_3,period_ns,7.692
+canceller_1_3,power_mw,7.08415
+canceller_1_3,setup_slack_ns,0.255984
+canceller_1_3,synth_cells,14719
+canceller_1_3,timed_endpoints,7139
+canceller_1_3,wire_length_um,873602
 channelizer,bench_channel_interval_cycles,51
 channelizer,cell_area_um2,470035
 channelizer,core_area_um2,7.00607e+06

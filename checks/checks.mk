@@ -120,7 +120,7 @@ flat_env = DESIGN=channelizer PARTITION=canceller PARTITION_CLOCK_PIN=core_clk \
   TOP_SPEF=$(call flat_top_spef,$(2)) PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/final_$(2).spef \
   TOP_TREE=$(if $(flat_routed),1,0) SDC=constraints/channelizer_$(1).sdc MODE=$(1) CORNER=$(2) REPORTS=$(FLAT_DIR) \
   CLOCK_FIGURES=$(if $(filter func-slow,$(1)-$(2)),1,0) CLOCK=core_clk SCAN_DATA_PIN=SCD \
-  INSERTION_LIMIT=5.1 PARTITION_INSERTION_LIMIT=2.7 SKEW_LIMIT=0.7 \
+  INSERTION_LIMIT=5.1 PARTITION_INSERTION_LIMIT=2.7 SKEW_LIMIT=0.7 SHUT_CLOCK_SINKS='*spare_*_flop*' \
   PORT_GROUPS='bins {bin_*} channels {ch_*} registers {cr_*}'
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast

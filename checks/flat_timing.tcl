@@ -126,6 +126,16 @@ if {$::env(CLOCK_FIGURES) && !$::env(TOP_TREE)} {
     set insertion 0.0
     set counts {}
     set latest {}
+    # Spare flops behind a clock gate that their tie cells hold shut get no clock at all, so they
+    # drop out of insertion and skew; any other sink that the clock misses fails
+    set shut 0
+    set clocked {}
+    foreach pin $sinks {
+        if {[arrival $pin max] eq "" && [string match $::env(SHUT_CLOCK_SINKS) [get_full_name $pin]]} { incr shut; continue }
+        lappend clocked $pin
+    }
+    if {$shut} { puts "$shut spare flops with their clock held shut" }
+    set sinks $clocked
     foreach pin $sinks {
         set time [arrival $pin max]
         if {$time eq ""} { fail "$::env(CLOCK) does not reach [get_full_name $pin]" }

@@ -93,3 +93,17 @@ channelizer_1_1,setup_slack_ns,0.689123
 channelizer_1_1,synth_cells,20418
 channelizer_1_1,timed_endpoints,16584
 channelizer_1_1,wire_length_um,2.54645e+06
+channelizer_1_3,bench_channel_interval_cycles,51
+channelizer_1_3,cell_area_um2,476142
+channelizer_1_3,core_area_um2,7.00607e+06
+channelizer_1_3,die_area_um2,7.10997e+06
+channelizer_1_3,excepted_endpoints,275
+channelizer_1_3,exceptions,14
+channelizer_1_3,hold_slack_ns,0.124353
+channelizer_1_3,max_delays_ns,7.692
+channelizer_1_3,period_ns,7.692
+channelizer_1_3,power_mw,54.346
+channelizer_1_3,setup_slack_ns,0.221004
+channelizer_1_3,synth_cells,20556
+channelizer_1_3,timed_endpoints,16584
+channelizer_1_3,wire_length_um,2.579e+06

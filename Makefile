@@ -360,3 +360,6 @@ clean:
 
 # Release 1.1 on the released layouts
 include flow/eco.mk
+
+# Power of a stage at the workload
+include flow/power.mk

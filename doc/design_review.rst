@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by working concrete cases through it. A
 second round found six more cases (S1 to S6) by reading the plan and the requirements,
 the plan of the release 1.1 metal revision brought three findings of its own (E1 to
-E3), and the plan of release 1.2, the 130 MHz grade, six more (G1 to G6).
+E3), the plan of release 1.2, the 130 MHz grade, six more (G1 to G6), and the plan of release
+1.3, the grade's power recovery, six more (P1 to P6).
 Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -231,3 +232,60 @@ test or run that covers it. No requirement was eased.
      - the sign-off's constraint checks of both grades (nothing unconstrained, budgets
        held against the period); the bench at 7.692 ns; 1.0's rebuild giving 1.0's
        figures from the same constraints
+   * - P1
+     - The top's mutant check passes at its bar with survivors 1, 6, 21, 23 and 101, two of
+       them power mutants (the frame buffer's port A output register loading in every cycle,
+       the MAC lanes' clock gate held open). An RTL power lever makes just such mutants, since
+       a stuck-open enable changes no port, and with the bench locked one new survivor fails
+       the top's draw.
+     - high
+     - An RTL change is kept only once the sign-off's coverage and mutants checks pass on the
+       1.3 configuration with its define; otherwise the level keeps to physical levers.
+     - ``signoff run --only coverage,mutants`` on both 1.3 configurations before the layout
+       (both pass; release 1.3 changes no RTL), and the whole runs
+   * - P2
+     - The grade's raised repair margins look like margin that buys nothing, and ideas judged
+       before routing miss the sign-off's slow corner, which reads about 12% more capacitance
+       than the repairs (the grade's register read path stood at +0.23 ns in the repairs' view
+       and -0.22 ns in the sign-off's).
+     - medium
+     - The grade's margins (0.15, 0.12, 0.10 ns) stay as a floor, and a change that moves the
+       paths is kept only if it holds on the routed, extracted layout at the sign-off's slow
+       corner, at +0.10 ns or more.
+     - the whole runs' setup at each level and the flat timing (runs/release_1.3.rst); the
+       top's margins were raised above the floor
+   * - P3
+     - Decap and leaf fanout named as levers: decap leaks about 6 uW in a partition at the
+       typical corner against 887 uW to save, it is the density fill of the rows, and leaf
+       fanout is already the kit's limit of 8.
+     - medium
+     - Both struck from the levers; decap stays at 40%.
+     - the power tables by group of both levels (decap 6 and 11 uW), and the top's DRC with
+       density on the merged GDS
+   * - P4
+     - The goal counts the whole run, whose stimulus the model's case generator writes; a
+       workload change alone once moved the partition by more than the 10% sought, and a
+       saving made only while the datapath waits meets the goal without touching full-load
+       power.
+     - medium
+     - The workload case stays byte for byte as at 6e8e43e and the sign-off's power settings
+       stay the grade's; every idea is reported over the whole run and over the traffic
+       window from the enable.
+     - checks/workload_case.sh in CI (seen failing on a changed and on an added file), and
+       the two figures per idea in runs/release_1.3.rst
+   * - P5
+     - Release 1.1 is built by applying eco/rtl.patch with no fuzz, and its hunks sit where
+       power enables would go; a define-guarded line in a hunk's context stops the patch.
+     - medium
+     - 1.3's edits stay clear of the patch's hunks and context, or the patch is refreshed and
+       1.1's netlists shown equal to the released ones.
+     - make signoff's 1.1 steps in the clean rebuild, with 1.1's netlists equal to the
+       release's (release 1.3 changes no RTL)
+   * - P6
+     - With partitions at 7.96 mW the top's own cells must come to 25.36 mW, 2.89 mW or 10.2%
+       below 28.25 mW, not 10%.
+     - low
+     - Stated so in the plan.
+     - the top's whole run against its goal of 57.2 mW (54.35 mW); the top's own cells come
+       to 26.01 mW, 2.24 mW or 7.9% below 28.25 mW, short of 10.2%, and the partitions give
+       7.05 mW of the 9.29 mW saved

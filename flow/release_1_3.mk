@@ -5,7 +5,8 @@
 # Clock tree of the partition from sg13g2_buf_2 and sg13g2_buf_4 only. Left to choose, the tree
 # builder took sg13g2_buf_8 or sg13g2_buf_16 for 139 of its 322 ungated buffers, and the internal
 # power of those 322 was 1.86 mW of the partition's 8.85 (runs/release_1.3.rst). With the smaller
-# cells it is 0.98 mW, and the partition's insertion comes to 2.55 ns against its 2.7.
+# cells and the spare gates below it is 0.79 mW, and the partition's insertion 2.61 ns against its
+# 2.7.
 canceller_clock_tree += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4' CTS_MAX_SKEW=0.2
 
 # The spare flops, 64 in the partition and 124 at the top, drew 5.6 uW each on the ungated clock,
@@ -19,9 +20,9 @@ $(foreach level,canceller channelizer,$(eval $(level)_spares += SPARE_CLOCK_GATE
 
 # Clock tree of the top from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, with sink clusters up to
 # 100 um across. Left to choose, the tree builder took sg13g2_buf_16 for 66 of the top's cells and
-# gave its 3,170 core_clk sinks 558 leaf buffers at 60 um; their internal power was 5.0 mW of the
-# top's own 28.25 (runs/release_1.3.rst). Without sg13g2_buf_8 the tree came 1 ns too late for the
-# common insertion.
+# gave the 2,986 sinks of its ungated core_clk tree 568 leaf buffers at 60 um; the internal power
+# of its ungated buffers was 5.0 mW of the top's own 28.25 (runs/release_1.3.rst). Without
+# sg13g2_buf_8 the tree came 1 ns too late for the common insertion.
 channelizer_clock_tree += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8' CTS_CLUSTER_DIAMETER=100
 
 # The top's repairs aim higher, and may spend more area on it. With the leaner tree the top's

@@ -219,6 +219,28 @@ did not produce that figure.
      - 0
      - 28,660
      - 470,035
+   * - release 1.3, power recovery of the 130 MHz grade
+     - canceller
+     - 7c77721
+     - sign-off PASS, whole, 7.084 mW (runs/release_1.3.rst)
+     - +0.256
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 17,745
+     - 253,611
+   * - release 1.3, power recovery of the 130 MHz grade
+     - channelizer
+     - 7c77721
+     - sign-off PASS, whole, 54.346 mW (runs/release_1.3.rst)
+     - +0.221
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 29,132
+     - 476,142
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's
@@ -249,6 +271,9 @@ Records
 * `Release 1.2, the 130 MHz grade <grade_130.rst>`_: the first pass at 7.692 ns, the
   closure by path class with every idea tried, the own checks and the sign-off runs of
   both levels.
+* `Release 1.3 <release_1.3.rst>`_: where the grade's power goes by group, clock part, unit
+  and SRAM over the whole run and the traffic window, every idea tried with its figures, the
+  flow's own power report against the sign-off's, and both levels signed off.
 * `Release 1.2.1 <release_1.2.rst>`_: where the grade top's drop built and its fix in the
   strip's grid, the grade signed off again, the clean ``make signoff`` of all three releases,
   and a probe of the antenna rules across the partitions' edges.

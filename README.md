@@ -17,7 +17,7 @@ are coloured by module, and the triangles are the ports. The picture and the lar
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
 release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. `make signoff`, which rebuilds all three releases and signs off each of their levels, passed all 26 of its steps in a fresh clone of commit 215f750 with an empty build folder (152.4 min), with every figure below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst) and [runs/release_1.2.rst](runs/release_1.2.rst); the open items are listed below.**
+**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. Release 1.3 is the grade with the same RTL, outline and pins and less power at the workload: 7.084 mW per partition (8.847 in 1.2.1) and 54.35 mW for the chip (63.64), both within their locked goals, and both levels end with SIGNOFF PASS in whole and release runs on commit 7c77721, with the own checks passing. `make signoff`, which rebuilt releases 1.0 to 1.2.1 and signed off each of their levels, passed all 26 of its steps in a fresh clone of commit 215f750 with an empty build folder (152.4 min), with every figure below; it now holds release 1.3's steps too, and has not yet been run end to end with them in a fresh clone. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst) and [runs/release_1.3.rst](runs/release_1.3.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ timing of the top with the four partitions as their netlists and parasitics
 | spare cells | every flop within 150 um | 129.2 um | 138.4 um | own (checks/spare_cells.tcl) |
 | scan chains within 10% | | 4 chains, 388 to 389 | 26 chains, 366 to 389 | own; scan shift simulation: all intact |
 | X-start | no control output unknown after reset | clean | clean | own (four-state simulation) |
-| antenna, routing | clean | 0, 0 | 0, 0; kit's antenna deck made stricter, on the merged GDS: 0 markers | sign-off; probe (runs/release_1.2.rst) |
+| antenna, routing | clean | 0, 0 | 0, 0 | sign-off |
 | DRC, LVS | clean on the filled, merged GDS | DRC with the extra rules and LVS clean | DRC with the extra rules (partitions as signed-off blocks) and LVS clean | sign-off |
 | synthesized cells | at most 36,000 and 28,000 (about 18,000 and 14,000 estimated) | 14,652 | 20,457 | sign-off |
 
@@ -106,6 +106,48 @@ to the strip; with 1.0's offset partition 2 had none and the strip under it was 
 from its neighbours. The RTL is release 1.0's, with no define. The ID does not
 tell the grades apart, and release 1.1's metal change is not in the grade (integration notes).
 
+### Release 1.3, the grade with less power, against 1.2.1
+
+Release 1.3 is the 130 MHz grade with the same RTL (no define), function, ID, outline,
+pins and constraints, and at least 10% less power at the workload at each level, built by
+`make VARIANT=1.3` in build/release_1_3 and signed off by signoff/canceller_1_3.toml and
+signoff/channelizer_1_3.toml, which include the locked 1.3 limits (the grade's with the
+power goal). Its sign-off figures are from the whole and release runs of both levels on
+commit 7c77721 (the partition's run first), equal to those of the --record runs. Power is
+the sign-off's: the workload run, typical corner, whole run, and in brackets the traffic
+window from the enable to the last output, from the same check with the window set.
+Flat and own figures are from the same layouts ([runs/release_1.3.rst](runs/release_1.3.rst)).
+
+| figure | required | canceller 1.2.1 | canceller 1.3 | channelizer 1.2.1 | channelizer 1.3 | source |
+|---|---|---|---|---|---|---|
+| power at the workload | at most 7.96 and 57.2 mW | 8.847 mW (11.944) | 7.084 mW (10.055) | 63.640 mW (78.506) | 54.346 mW (68.658) | sign-off goal |
+| power of the top's own cells | | | | 28.252 mW (30.729) | 26.009 mW (28.439) | sign-off instances |
+| setup, slow corner | at least +0.10 ns, flat too | +0.367 ns | +0.256 ns | +0.294 ns; flat +0.223 ns | +0.221 ns; flat +0.114 ns | sign-off; flat |
+| hold, fast corner | flat at least +20 ps | +0.102 ns | +0.108 ns | +0.124 ns; flat +0.081 ns | +0.124 ns; flat +0.095 ns | sign-off; flat |
+| clock insertion, slow corner with derate | 5.1 ns, 2.7 in a partition | 2.36 ns | 2.61 ns | 4.56 ns flat, 2.32 inside | 4.66 ns flat, 2.60 inside | own; flat |
+| clock skew | 0.7 ns (0.35 a partition's share) | 0.26 ns | 0.30 ns | 0.50 ns flat | 0.62 ns flat | own; flat |
+| IR drop at the workload | 0.6% partition, 1.0% top | 0.042% | 0.027% | 0.245% | 0.216% | sign-off |
+| IR drop, default activity at five taps | own proxy, 1.0% | | | 0.713% / 0.714% | 0.583% / 0.588% | own |
+| decap, spare distance | 5%, 150 um | 39.8%, 129.2 um | 39.7%, 129.4 um | 38.9%, 139.2 um | 38.7%, 139.3 um | own |
+| scan chains, shift | within 10%, intact | 388 to 389, 4 of 4 | 388 to 389, 4 of 4 | 366 to 389, 26 of 26 | 366 to 389, 26 of 26 | own |
+| outline, pin order, LEF footprint | 1.0's | equal | equal | equal | equal | sign-off rebuilt; own footprint check |
+
+What release 1.3 changes, in its own settings (flow/release_1_3.mk), and why, from the power
+tables of 1.2.1 by group, clock part, unit and SRAM (`make GRADE=130 LEVEL-power-table`):
+the clock was 43% of the partition and 36% of the top's own cells, mostly the tree's own
+buffers, and registers on the ungated clock another 21% and 54%. The partition's tree is
+built from sg13g2_buf_2 and sg13g2_buf_4 only, with the tree builder's own skew bound at
+0.2 ns; the top's from sg13g2_buf_2, _4 and _8, with sink clusters up to 100 um, which cuts
+the leaf buffers of its ungated core_clk tree from 568 to 394. Each spare cluster's two flops at both levels are clocked
+through a clock gate of the cluster held shut by its tie-low, so the 380 spare flops of the
+chip take no clock power (an ECO that uses one moves its gate's enable to the cluster's
+tie-high; integration notes). The top's repairs aim higher than the grade's floor and price
+area lower, since they read 12% less capacitance than the sign-off's slow corner and stopped
+short on the top's long port wires; and on the routed layout the two SRAM ports whose read
+paths kept less than 0.2 ns get sg13g2_buf_1 in place of their clock delay cell. Every idea
+tried, kept or dropped, is in the record with its slack, and with its power in both windows
+where its layout was finished and kept.
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table (R1 to R10, S1 to S6 and E1
@@ -140,8 +182,35 @@ rebuilt and signed off, the 1.1 change applied and signed off, the grade built a
 off, with the own checks of each and the hand-off views, 26 of 26 steps passing in
 152.4 min, every figure equal to those in the tables above, and the hand-off netlists, LEF,
 Liberty and SDC views equal byte for byte to those of the build that made the records.
+Release 1.3: the power tables of 1.2.1 and 1.3 by group, clock part, unit and SRAM over the
+whole run and the traffic window, every idea tried with its figures (runs/release_1.3.rst),
+review rows P1 to P6, the release's settings and configurations, SIGNOFF PASS at both levels
+in whole and release runs with power at 7.084 and 54.35 mW against the goals of 7.96 and
+57.2 mW, setup of at least +0.10 ns at each level and flat, the own checks, scan shift and
+X-start on the 1.3 layouts, its hand-off views, LEF footprints and pin orders equal to 1.0's,
+and a CI step that fails when the workload case differs from commit 6e8e43e's.
 
 Open, or not checked in full:
+
+* Release 1.3's top takes 2.24 mW off its own cells (26.01 against 28.25 mW, 7.9%), short of
+  the 10.2% that the plan derived for partitions at 7.96 mW; the level's figure, which the
+  goal counts, is 14.6% below 1.2.1's, and the partitions give 7.05 of the 9.29 mW saved. The
+  top's registers on the ungated clock (15.3 mW) would need clock gates in the RTL, which the
+  locked bench can't test against mutants (review P1).
+* `make signoff` with release 1.3's steps has not been run end to end in a fresh clone; its
+  1.3 steps have each been run on the build that made the 1.3 records.
+* Release 1.3's ideas were judged on finished layouts with the sign-off's own power check,
+  not at the clock tree or global route with the flow's power report, which came after them;
+  that report agrees with the sign-off within 1% on the 1.2.1 and 1.3 layouts. Five of the
+  top's ideas stopped at global route with no power measured (compared by the flow's
+  vectorless clock power), and two lost their window figure when their folder was reused.
+* The flow's power runs start the netlist from a random draw, as the sign-off's two-state run
+  does. From one draw (seed 1 of the simulator) the grade's top netlist shows dm_valid high at
+  the fourth core_clk edge of the first core reset, before the synchronized reset reaches the
+  merger, and the bench takes it for an output; seeds 2 to 8 pass, as do the sign-off's runs,
+  and the X-start check sees no control output unknown after the reset has acted. It is not
+  yet worked out whether the bench looks too early or the output should be held in reset
+  sooner.
 
 * Releases 1.0 and 1.1 keep their grid, in which partition 2's supply straps have no bridge
   to the strip and the strip under it is fed from its neighbours. Their checks pass (own
@@ -180,9 +249,10 @@ Open, or not checked in full:
   multipliers, on 20,000 random cycles rather than a proof.
 * scan_en is a constant in both modes, so neither the flow nor the sign-off times the net
   from the scan_en port to the scan flops; its slew and load are checked.
-* The stricter antenna probe of both tops' merged GDS (0 markers) ran by hand on a scratch
-  copy of the kit's deck, which the repository doesn't hold; it is not part of `make
-  signoff` or CI, and was made once, on the layouts of the build that made the records.
+* A stricter antenna probe of the merged GDS of the 1.0 and 1.2.1 tops (0 markers) was run
+  once by hand on a scratch copy of the kit's deck (runs/release_1.2.rst). The project
+  copies no kit file, so it is not repeated, and it is neither in `make signoff` nor in CI;
+  the antenna check is the sign-off's.
 * The top's timing view leaves out the exceptions that name -through or -to points, so it
   may be tighter than the layout at the crossings.
 
@@ -212,8 +282,8 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
 
     make ci                   # the checks of every landing (checks/ci.sh)
     make signoff              # both levels rebuilt to GDS, release 1.1 on them, then the 130 MHz
-                              # grade, each signed off with the own checks (checks/signoff.sh);
-                              # RELEASE=1.0, 1.1 or 1.2 selects one
+                              # grade and its release 1.3, each signed off with the own checks
+                              # (checks/signoff.sh); RELEASE=1.0, 1.1, 1.2 or 1.3 selects one
     make handoff              # views of both levels for the chip team, with a manifest
     make flat-timing          # the top and its partitions flat, both modes and corners
     signoff run signoff/channelizer_extra_rules.toml --only drc --out build/signoff/extra
@@ -222,6 +292,14 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
                               # release 1.2, the 130 MHz grade, in build/grade_130 (flow/grade_130.mk)
     make GRADE=130 handoff    # the grade's views, SDC at 7.692 ns
     make grade-footprint-check # the grade's LEF footprints and pin orders against 1.0's
+    make VARIANT=1.3 canceller-final canceller-abstract channelizer-final
+                              # release 1.3, the grade with less power, in build/release_1_3
+                              # (flow/release_1_3.mk); VARIANT=1.3 handoff, flat-timing, checks
+    make grade-footprint-check FOOTPRINT_BUILD=build/release_1_3   # the same for release 1.3
+    make GRADE=130 LEVEL-power-table   # power by group, clock part, unit and SRAM from the sign-off's
+                              # instance tables of the whole run and of the traffic window
+                              # (signoff/LEVEL_130_window.toml; POWER_RUN names the runs)
+    make power-window         # the workload's traffic window from a probe of the RTL run
     make GRADE=130 STAGE=11_global_route channelizer-ir-stage channelizer-ir-parts
                               # the top's own drop check on a stage's database, split by layer,
                               # with the drop map (checks/ir_parts.py, flow/ir_picture.py)
@@ -238,8 +316,9 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
 on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy and of the
 130 MHz grade, the partition and the top through placement with the flow's own stops (both
 grades), the floorplan and scan check, the equivalence proof of the placed partition, and
-`signoff run --early` on both placed levels of both grades (9.4 minutes on commit 6e8e43e,
-17 steps passing). `make signoff` (152.4 minutes for all 26 steps in a fresh clone of commit 215f750) counts a level as passed only
+`signoff run --early` on both placed levels of both grades and of release 1.3 (9.4 minutes on
+commit 6e8e43e with 17 steps, before release 1.3's), and the checksum of the workload case
+against that of commit 6e8e43e (checks/workload_case.sh). `make signoff` (152.4 minutes for all 26 steps in a fresh clone of commit 215f750) counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with
 `--record` in runs of their own). The 1.1 configurations run from the patched copy's root, and find

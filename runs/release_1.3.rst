@@ -399,6 +399,11 @@ runs/signoff.csv; the whole and release runs then ran on commit 7c77721:
    synth_cells                           14,719           20,556
    cell_area_um2                        253,610          476,142
 
+The kit's extra DRC rules ran on the top's new GDS with drc alone
+(signoff/channelizer_1_3_extra_rules.toml), once the partition's whole run had passed and with
+nothing heavy beside it: 862 KLayout rules and density, 0 markers, 2,292 s. The partition's
+whole runs hold them (862 rules, 0 markers; density is judged at the top).
+
 Own checks on the 1.3 layouts:
 
 .. code-block:: text

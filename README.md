@@ -113,7 +113,8 @@ pins and constraints, and at least 10% less power at the workload at each level,
 `make VARIANT=1.3` in build/release_1_3 and signed off by signoff/canceller_1_3.toml and
 signoff/channelizer_1_3.toml, which include the locked 1.3 limits (the grade's with the
 power goal). Its sign-off figures are from the whole and release runs of both levels on
-commit 7c77721 (the partition's run first), equal to those of the --record runs. Power is
+commit 7c77721 (the partition's run first), equal to those of the --record runs, and the
+kit's extra DRC rules pass on both 1.3 GDS files (0 markers; the top's with density, 38 min). Power is
 the sign-off's: the workload run, typical corner, whole run, and in brackets the traffic
 window from the enable to the last output, from the same check with the window set.
 Flat and own figures are from the same layouts ([runs/release_1.3.rst](runs/release_1.3.rst)).
@@ -131,6 +132,7 @@ Flat and own figures are from the same layouts ([runs/release_1.3.rst](runs/rele
 | decap, spare distance | 5%, 150 um | 39.8%, 129.2 um | 39.7%, 129.4 um | 38.9%, 139.2 um | 38.7%, 139.3 um | own |
 | scan chains, shift | within 10%, intact | 388 to 389, 4 of 4 | 388 to 389, 4 of 4 | 366 to 389, 26 of 26 | 366 to 389, 26 of 26 | own |
 | outline, pin order, LEF footprint | 1.0's | equal | equal | equal | equal | sign-off rebuilt; own footprint check |
+| DRC with the kit's extra rules, LVS | clean | clean | clean | clean | clean | sign-off |
 
 What release 1.3 changes, in its own settings (flow/release_1_3.mk), and why, from the power
 tables of 1.2.1 by group, clock part, unit and SRAM (`make GRADE=130 LEVEL-power-table`):

@@ -318,8 +318,8 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
 on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy and of the
 130 MHz grade, the partition and the top through placement with the flow's own stops (both
 grades), the floorplan and scan check, the equivalence proof of the placed partition, and
-`signoff run --early` on both placed levels of both grades and of release 1.3 (9.4 minutes on
-commit 6e8e43e with 17 steps, before release 1.3's), and the checksum of the workload case
+`signoff run --early` on both placed levels of both grades and of release 1.3 (24 steps passing in
+9.4 minutes in a clean clone of commit abbbcc8), and the checksum of the workload case
 against that of commit 6e8e43e (checks/workload_case.sh). `make signoff` (152.4 minutes for all 26 steps in a fresh clone of commit 215f750) counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with

@@ -141,6 +141,14 @@ dm_valid, dm_data and dm_tag are held while dm_ready is low. Samples of one bin 
 in frame order. The order across bins is free. Each bin gives one sample per written
 frame, and a skipped frame gives none for any bin.
 
+The output registers are reset by the core reset at the fourth core_clk edge with
+core_rst_n low. From power-on up to and including that edge, dm_valid, dm_data and dm_tag
+are undefined, because the registers hold their power-up state, and the demodulators must
+take no sample from them. From the fifth edge with core_rst_n low, dm_valid is 0 until
+the first sample after the release. A core reset in traffic works the same way, except
+that until the fourth edge the port still carries the samples of normal operation, and a
+sample taken at one of those edges is a real transfer.
+
 Register port
 ~~~~~~~~~~~~~
 

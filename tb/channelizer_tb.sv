@@ -321,16 +321,20 @@ module channelizer_tb;
     bit power_on_done = 1'b0;
     bit core_settled = 1'b0;
 
+    // power_on_done and core_settled are read by other processes at the same edge, so they change by
+    // nonblocking writes and every reader sees the state before the edge. Outputs count from the fifth
+    // edge of the power-on reset, the first after the core has reset, and the port rules hold from the
+    // third edge after the release through the first edge of a later reset.
     always @(posedge core_clk) begin
         if (core_rst_n !== 1'b1) begin
             core_high_edges = 0;
             if (core_low_edges < 1000) core_low_edges++;
-            if (core_low_edges >= 4) power_on_done = 1'b1;
+            if (core_low_edges >= 4) power_on_done <= 1'b1;
         end else begin
             core_low_edges = 0;
             if (core_high_edges < 1000) core_high_edges++;
         end
-        core_settled = power_on_done && core_high_edges >= 3;
+        core_settled <= power_on_done && core_high_edges >= 2;
 
         // The core resets at the fourth edge with its reset port low, so the output is idle from the fifth
         if (core_low_edges >= 5 && dm_valid !== 1'b0) fail($sformatf("dm_valid is %b while the core is in reset", dm_valid));
@@ -394,6 +398,7 @@ module channelizer_tb;
     int unsigned total_received = 0;
     int unsigned total_compared = 0;
     int unsigned core_cycle = 0;
+    int unsigned core_cycle_seen = 0;
     int unsigned interval_sum = 0;
     int unsigned interval_count = 0;
     int unsigned last_p0_cycle = 0;
@@ -416,6 +421,7 @@ module channelizer_tb;
         logic [31:0] expected;
 
         core_cycle++;
+        core_cycle_seen <= core_cycle;
         if (power_on_done && !finished && dm_valid === 1'b1 && dm_ready === 1'b1) begin
             bin = 32'(dm_tag);
             frame = received[bin];
@@ -474,7 +480,8 @@ module channelizer_tb;
                 fail($sformatf("%s of register %h not acknowledged in %0d rg_clk cycles", write ? "write" : "read",
                                address, RG_TIMEOUT_CYCLES));
         end while (rg_ack !== 1'b1);
-        rg_ack_cycle = core_cycle;
+        // An rg_clk falling edge can meet a core_clk rising edge, so the count is the one from before that edge
+        rg_ack_cycle = core_cycle_seen;
         rdata = rg_rdata;
         if (partition_wait_bounded && address[15] && address[11:9] != 3'b000 && waited > PARTITION_ACK_CYCLES)
             fail($sformatf("%s of partition register %h acknowledged after %0d rg_clk cycles, more than %0d",
@@ -604,8 +611,9 @@ module channelizer_tb;
         core_rst_n = 1'b0;
         dc_rst_n = 1'b0;
         rg_rst_n = 1'b0;
-        repeat (3) @(posedge rg_clk);
-        rg_check_active = 1'b1;
+        repeat (2) @(posedge rg_clk);
+        rg_check_active <= 1'b1;
+        @(posedge rg_clk);
         repeat (8) @(posedge core_clk);
         #(core_period_ns / 3.0);
         core_rst_n = 1'b1;
@@ -857,7 +865,7 @@ module channelizer_tb;
     // against dm_ready low must still be on the port after the third
     task automatic core_reset_with_output_held();
         int unsigned waited;
-        ready_hold = 1'b1;
+        ready_hold <= 1'b1;
         repeat (2) @(posedge core_clk);
         waited = 0;
         while (dm_valid !== 1'b1) begin
@@ -871,7 +879,7 @@ module channelizer_tb;
         #(core_period_ns / 3.0);
         if (dm_valid !== 1'b1) fail("dm_valid fell before the fourth core_clk edge of the core reset");
         repeat (2) @(posedge core_clk);
-        ready_hold = 1'b0;
+        ready_hold <= 1'b0;
     endtask
 
     // Core reset after segment A, with a write to a partition SRAM word held through two resets. The word is one
@@ -892,9 +900,10 @@ module channelizer_tb;
         $display("%t core reset", $realtime);
         fork
             begin
-                repeat (2) @(posedge rg_clk);
+                @(posedge rg_clk);
                 ack_forbidden_reason = "rg_ack rose while the core was in reset or its partition clearing";
-                ack_forbidden = 1'b1;
+                ack_forbidden <= 1'b1;
+                @(posedge rg_clk);
                 $display("%t partition write raised", $realtime);
                 reg_write(address, 32'h0A07_F5F8);
             end
@@ -913,7 +922,7 @@ module channelizer_tb;
                 repeat (8) @(posedge core_clk);
                 #(core_period_ns / 3.0);
                 core_rst_n = 1'b1;
-                ack_forbidden = 1'b0;
+                ack_forbidden <= 1'b0;
                 $display("%t second core reset released", $realtime);
                 dc_prompt = 1'b1;
             end

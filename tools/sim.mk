@@ -39,6 +39,47 @@ $(addprefix eco-sim-,$(ECO_SIM_RUNS)): eco-sim-%: $(ECO_SRC)/.patched
 	  status=$$?; echo "1.1 $*: $$(grep -E 'BENCH (PASS|FAIL)' $(ECO_SIM_LOGS)/$*.log | tail -1) (exit $$status)"; \
 	  grep -q 'BENCH PASS' $(ECO_SIM_LOGS)/$*.log && test $$status -eq 0
 
+# The workload from random starts: make bench-seeds on the RTL, in two states drawn from each seed, and
+# make bench-seeds-netlist on the top's final netlist of the grade or release, with registers and
+# memories at 0 and the kit's flops drawn from the seed, as the power runs start. Each run's log is
+# build/.../sim/seeds/; every run must end in BENCH PASS.
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8
+SEED_LOGS = $(BUILD)/sim/seeds
+
+.PHONY: bench-seeds bench-seeds-netlist
+bench-seeds: $(addprefix bench-seed-rtl-,$(BENCH_SEEDS))
+bench-seeds-netlist: $(addprefix bench-seed-netlist-,$(BENCH_SEEDS))
+
+bench-seed-rtl-%:
+	@mkdir -p $(SEED_LOGS)
+	@$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --two-state=random:$* --two-state-module channelizer \
+	  $(SIM_KIT_MODELS) -f rtl/channelizer.f -f tb/channelizer_tb.f --top channelizer_tb --seed $* \
+	  +test=workload +period_ns=$(CORE_PERIOD) > $(SEED_LOGS)/rtl_$*.log 2>&1; \
+	  status=$$?; echo "rtl seed $*: $$(grep -E 'BENCH (PASS|FAIL)' $(SEED_LOGS)/rtl_$*.log | tail -1) (exit $$status)"; \
+	  grep -q '^BENCH PASS' $(SEED_LOGS)/rtl_$*.log && test $$status -eq 0
+
+bench-seed-netlist-%:
+	@mkdir -p $(SEED_LOGS)
+	@test -s $(BUILD)/channelizer/final.v || { echo "FAIL: $(BUILD)/channelizer/final.v is missing"; exit 1; }
+	@$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --x-initial 0 -initreg random:$* \
+	  $(SIM_KIT_MODELS) $(channelizer_power_rtl) $(BUILD)/channelizer/final.v -f tb/channelizer_tb.f \
+	  --top channelizer_tb --seed $* +test=workload +period_ns=$(CORE_PERIOD) > $(SEED_LOGS)/netlist_$*.log 2>&1; \
+	  status=$$?; echo "$(BUILD)/channelizer/final.v seed $*: $$(grep -E 'BENCH (PASS|FAIL)' $(SEED_LOGS)/netlist_$*.log | tail -1) (exit $$status)"; \
+	  grep -q '^BENCH PASS' $(SEED_LOGS)/netlist_$*.log && test $$status -eq 0
+
+# The bench with tests/force_dm_valid.sv as a second top, on the RTL or with SEED_NETLIST=1 on the
+# netlist, must fail on dm_valid high at the fifth edge of the power-on reset
+FORCE_SOURCES = $(if $(SEED_NETLIST),$(channelizer_power_rtl) $(BUILD)/channelizer/final.v,-f rtl/channelizer.f)
+
+.PHONY: bench-force-valid
+bench-force-valid: tests/force_dm_valid.sv
+	@mkdir -p $(SEED_LOGS)
+	@$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --x-initial 0 $(SIM_KIT_MODELS) $(FORCE_SOURCES) \
+	  -f tb/channelizer_tb.f $< --top channelizer_tb --top force_dm_valid --seed 1 +test=workload \
+	  +period_ns=$(CORE_PERIOD) > $(SEED_LOGS)/force_valid$(if $(SEED_NETLIST),_netlist).log 2>&1; \
+	  log=$(SEED_LOGS)/force_valid$(if $(SEED_NETLIST),_netlist).log; grep -E 'forced|BENCH (PASS|FAIL)' $$log; \
+	  grep -q '^BENCH FAIL dm_valid is 1 while the core is in reset' $$log || { echo "FAIL: the bench missed the forced dm_valid"; exit 1; }
+
 # Netlists and the RTL of a level in the same simulator, from an unknown start, for the checks
 # of checks/checks.mk. $(1) netlists or sources, $(2) top module, $(3) plusargs
 SIM_FROM_X = $(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS)
@@ -48,10 +89,8 @@ sim_rtl = $(SIM_FROM_X) -f rtl/$(1).f $(2) --top $(3)
 # The workload run on a level's netlist for its power (flow/power.mk), with tests/power_dump.sv as a
 # second top dumping the level's scopes. From unknowns the partition's netlist gives unknown words
 # out (its first output reads x), so registers and memories start at 0 and the kit's flops at
-# random, as in the sign-off's two-state run. From the draw of seed 1 the top's netlist holds
-# dm_valid high at the fourth core_clk edge of the core reset, and the bench takes that word as an
-# output of bin 65 (BENCH FAIL unexpected output); seeds 2 to 8 pass. The log ends with the run's
-# seconds. $(1) dump, $(2) sources, $(3) scopes, $(4) plusargs, $(5) line that the log must hold
+# random, as in the sign-off's two-state run. The flow's power figures of releases 1.2.1 and 1.3
+# were made from seed 2. The log ends with the run's seconds. $(1) dump, $(2) sources, $(3) scopes, $(4) plusargs, $(5) line that the log must hold
 POWER_SIM_SEED ?= 2
 define power_sim_rule
 $(1): $(2) tb/channelizer_tb.sv tests/power_dump.sv tools/sim.mk

@@ -78,6 +78,7 @@ step channelizer-checks make channelizer-checks
 step scan-shift make canceller-scan-sim channelizer-scan-sim
 step x-start make canceller-x-sim channelizer-x-sim
 step flat-timing make flat-timing
+step random-starts make bench-seeds bench-seeds-netlist bench-force-valid
 fi
 
 # Release 1.1: the metal-only change on the layouts just built, the partition first, then its
@@ -107,6 +108,7 @@ if wants 1.2; then
     step grade-scan-shift make GRADE=130 canceller-scan-sim channelizer-scan-sim
     step grade-x-start make GRADE=130 canceller-x-sim channelizer-x-sim
     step grade-flat-timing make GRADE=130 flat-timing
+    step grade-random-starts make GRADE=130 bench-seeds bench-seeds-netlist
     step grade-handoff make GRADE=130 handoff
 fi
 
@@ -120,6 +122,7 @@ if wants 1.3; then
     step r13-scan-shift make VARIANT=1.3 canceller-scan-sim channelizer-scan-sim
     step r13-x-start make VARIANT=1.3 canceller-x-sim channelizer-x-sim
     step r13-flat-timing make VARIANT=1.3 flat-timing
+    step r13-random-starts make VARIANT=1.3 bench-seeds-netlist
     step r13-handoff make VARIANT=1.3 handoff
 fi
 

@@ -5,7 +5,8 @@ The plan was reviewed before any design work by working concrete cases through i
 second round found six more cases (S1 to S6) by reading the plan and the requirements,
 the plan of the release 1.1 metal revision brought three findings of its own (E1 to
 E3), the plan of release 1.2, the 130 MHz grade, six more (G1 to G6), and the plan of release
-1.3, the grade's power recovery, six more (P1 to P6).
+1.3, the grade's power recovery, six more (P1 to P6). A failure of the bench from one random
+start added B1.
 Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -289,3 +290,16 @@ test or run that covers it. No requirement was eased.
      - the top's whole run against its goal of 57.2 mW (54.35 mW); the top's own cells come
        to 26.01 mW, 2.24 mW or 7.9% below 28.25 mW, short of 10.2%, and the partitions give
        7.05 mW of the 9.29 mW saved
+   * - B1
+     - From a random start the demodulator port holds its power-up contents up to the
+       fourth core_clk edge of the power-on reset. The bench set the flag that starts its
+       scoreboard at that edge by a blocking write in another block, so the order of the
+       two blocks decided whether a random dm_valid was taken for an output (workload,
+       seed 1 on the 1.0 and 1.3 top netlists, seed 3 on the RTL).
+     - medium
+     - The bench's state read at the same edge by another process changes by nonblocking
+       writes, and outputs count from the fifth edge; the interface specification states
+       the port undefined up to the fourth.
+     - make bench-seeds (seeds 1 to 8 on the RTL, in CI), make bench-seeds-netlist on each
+       release's top netlist in make signoff, make bench-force-valid (dm_valid forced high
+       at the fifth edge fails the run); runs/release_1.3.1.rst

@@ -241,6 +241,18 @@ did not produce that figure.
      - 0
      - 29,132
      - 476,142
+   * - bench from random starts 1 to 8, RTL at both periods and the 1.0 and 1.3 top
+       netlists, after the power-on fix (before: 28 of 32)
+     - channelizer
+     - b6581d8
+     - workload, BENCH PASS 32 of 32 (runs/release_1.3.1.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's
@@ -274,6 +286,8 @@ Records
 * `Release 1.3 <release_1.3.rst>`_: where the grade's power goes by group, clock part, unit
   and SRAM over the whole run and the traffic window, every idea tried with its figures, the
   flow's own power report against the sign-off's, and both levels signed off.
+* `Release 1.3.1 <release_1.3.1.rst>`_: the bench's power-on race, its fix and the runs from
+  random starts, and the clean ``make signoff`` of all four releases.
 * `Release 1.2.1 <release_1.2.rst>`_: where the grade top's drop built and its fix in the
   strip's grid, the grade signed off again, the clean ``make signoff`` of all three releases,
   and a probe of the antenna rules across the partitions' edges.

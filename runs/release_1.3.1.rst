@@ -167,3 +167,117 @@ With the force changed to a 0, the same target fails ("the bench missed the forc
 dm_valid"), which shows that its check can fail. CI runs the eight RTL seeds and the forced
 case, and ``make signoff`` runs the seeds on the RTL and on each release's rebuilt top
 netlist.
+
+All four releases from a clean clone
+------------------------------------
+
+``make signoff`` with no RELEASE rebuilds release 1.0, applies the 1.1 change on its
+layouts, builds the 130 MHz grade (release 1.2.1) and release 1.3, with a sign-off run of
+each level and the own checks of each release, one step after another. It ran once in a
+fresh clone of commit d28a7c7, which holds the fixed bench, with build/ a link to an empty
+folder and the repository's sibling folder holding the locked limits, nothing else heavy
+running beside it. It passed all 39 steps in 180.9 min (10,853 s):
+
+.. code-block:: text
+
+   PASS canceller-layout (175 s)              PASS channelizer-layout (383 s)
+   PASS canceller-signoff (520 s)             SIGNOFF PASS canceller: 31 passed; not applicable: frozen, levels, faults
+   PASS channelizer-signoff (1123 s)          SIGNOFF PASS channelizer: 32 passed; not applicable: frozen, faults
+   PASS canceller-checks (19 s)               PASS channelizer-checks (32 s)
+   PASS scan-shift (4 s)                      PASS x-start (0 s)
+   PASS flat-timing (47 s)                    PASS random-starts (67 s)
+   PASS canceller-1.1-layout (194 s)          PASS canceller-1.1-signoff (539 s)
+                                              SIGNOFF PASS canceller_1_1: 31 passed; not applicable: lock, levels, faults
+   PASS channelizer-1.1-layout (329 s)        PASS channelizer-1.1-signoff (1030 s)
+                                              SIGNOFF PASS channelizer_1_1: 32 passed; not applicable: lock, faults
+   PASS canceller-1.1-checks (134 s)          PASS channelizer-1.1-checks (292 s)
+   PASS handoff (405 s)
+   PASS grade-canceller-layout (159 s)        PASS grade-channelizer-layout (355 s)
+   PASS grade-canceller-signoff (492 s)       SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
+   PASS grade-channelizer-signoff (1179 s)    SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
+   PASS grade-checks (68 s)                   PASS grade-scan-shift (4 s)
+   PASS grade-x-start (1 s)                   PASS grade-flat-timing (60 s)
+   PASS grade-random-starts (74 s)            PASS grade-handoff (252 s)
+   PASS r13-canceller-layout (180 s)          PASS r13-channelizer-layout (421 s)
+   PASS r13-canceller-signoff (556 s)         SIGNOFF PASS canceller_1_3: 31 passed; not applicable: frozen, levels, faults
+   PASS r13-channelizer-signoff (1235 s)      SIGNOFF PASS channelizer_1_3: 32 passed; not applicable: frozen, faults
+   PASS r13-checks (77 s)                     PASS r13-scan-shift (5 s)
+   PASS r13-x-start (1 s)                     PASS r13-flat-timing (62 s)
+   PASS r13-random-starts (42 s)              PASS r13-handoff (336 s)
+   PASS grade-footprint (0 s)                 PASS r13-footprint (1 s)
+   signoff: 39 passed, 0 failed
+
+The random-starts steps ran the workload from seeds 1 to 8 on the RTL and on the rebuilt
+top netlist of release 1.0, the grade and release 1.3 (8 of 8 each), and the forced
+dm_valid case failed the bench as it must. The 1.1 runs list lock as not applicable since
+they run from the patched copy's root, as before. No sign-off figure moved, so no level was
+recorded again and runs/signoff.csv is unchanged. Every figure equals the README's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - README
+   * - canceller 1.0: setup, hold, power, drop
+     - +1.0722, +0.0990 ns, 8.1179 mW, 0.0336%
+     - +1.072, +0.099 ns, 8.12 mW, 0.034%
+   * - channelizer 1.0: setup, hold, power, drop
+     - +0.6890, +0.1122 ns, 57.533 mW, 0.3532%
+     - +0.689, +0.112 ns, 57.5 mW, 0.35%
+   * - 1.0 flat: setup, hold, insertion, in a partition, skew
+     - +0.717, +0.070, 4.527, 2.262, 0.394 ns
+     - +0.717, +0.070, 4.53, 2.26, 0.39 ns
+   * - 1.0 own: utilization, decap, spares, chains, own drop
+     - 52.2%; 39.78% / 38.98%; 129.2 / 138.4 um; 388-389 / 366-389; 0.806% / 0.719%
+     - 52.2%; 39.8% / 39.0%; 129.2 / 138.4 um; 388-389 / 366-389; 0.81%
+   * - canceller 1.1: setup, hold, power
+     - +1.0738, +0.1001 ns, 8.1186 mW
+     - +1.074, +0.100 ns, 8.119 mW
+   * - channelizer 1.1: setup, hold, power, drop
+     - +0.6891, +0.1122 ns, 57.536 mW, 0.3532%
+     - +0.689, +0.112 ns, 57.5 mW, 0.35%
+   * - 1.1 own: spares, chains of the partition and the top
+     - 143.7 um; 389-390 / 366-390
+     - 143.7 um; 389-390 / 366-390
+   * - canceller 1.2.1: setup, hold, power, drop
+     - +0.3672, +0.1018 ns, 8.8469 mW, 0.0422%
+     - +0.367, +0.102 ns, 8.85 mW, 0.042%
+   * - channelizer 1.2.1: setup, hold, power, drop
+     - +0.2939, +0.1243 ns, 63.64 mW, 0.2448%
+     - +0.294, +0.124 ns, 63.6 mW, 0.245%
+   * - 1.2.1 flat: setup, hold, insertion, in a partition, skew
+     - +0.223, +0.081, 4.557, 2.319, 0.499 ns
+     - +0.223, +0.081, 4.56, 2.32, 0.50 ns
+   * - 1.2.1 own: utilization, decap, spares, own drop VDD / VSS
+     - 52.1%; 39.78% / 38.91%; 129.2 / 139.2 um; 0.713% / 0.714%
+     - 52.1%; 39.8% / 38.9%; 129.2 / 139.2 um; 0.713% / 0.714%
+   * - canceller 1.3: setup, hold, power, drop
+     - +0.2560, +0.1083 ns, 7.0842 mW, 0.0268%
+     - +0.256, +0.108 ns, 7.084 mW, 0.027%
+   * - channelizer 1.3: setup, hold, power, drop
+     - +0.2210, +0.1244 ns, 54.346 mW, 0.2158%
+     - +0.221, +0.124 ns, 54.346 mW, 0.216%
+   * - 1.3 flat: setup, hold, insertion, in a partition, skew
+     - +0.114, +0.095, 4.660, 2.598, 0.615 ns
+     - +0.114, +0.095, 4.66, 2.60, 0.62 ns
+   * - 1.3 own: insertion and skew of the partition, decap, spares, own drop VDD / VSS
+     - 2.61 / 0.30 ns; 39.70% / 38.68%; 129.4 / 139.3 um; 0.583% / 0.588%
+     - 2.61 / 0.30 ns; 39.7% / 38.7%; 129.4 / 139.3 um; 0.583% / 0.588%
+   * - footprints and pin orders of 1.2.1 and 1.3 against 1.0
+     - equal
+     - equal
+
+The final netlists and DEFs of both levels of every release (1.0, 1.1, 1.2.1 and 1.3) are
+equal byte for byte to those of the build that made the earlier records, so the bench fix
+left the 1.1 build, and every other, as it was. In the hand-off folders of 1.0, the grade
+and 1.3, the netlists, LEF, Liberty, SDC and pin files are equal to that build's, the SPEF
+files differ only in their date line, and the GDS copies and manifests differ, as before
+(the hand-off GDS is dated by the commit).
+
+One figure of the partition's rtl check moves from run to run: 125 of 5,396 compare points
+in 1.0's partition run and 126 in the others rest on 20,000 random cycles (138 and 139 in
+earlier records), all in the MAC lanes' split multipliers, and 214 of 12,420 at the top, in
+the FFT's multipliers. The check passes in each run; the count is not a figure that
+runs/signoff.csv holds. The mutant survivors of every level are the ones listed in
+runs/mutants.rst.

@@ -17,7 +17,7 @@ are coloured by module, and the triangles are the ports. The picture and the lar
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
 release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. Release 1.3 is the grade with the same RTL, outline and pins and less power at the workload: 7.084 mW per partition (8.847 in 1.2.1) and 54.35 mW for the chip (63.64), both within their locked goals, and both levels end with SIGNOFF PASS in whole and release runs on commit 7c77721, with the own checks passing. `make signoff`, which rebuilt releases 1.0 to 1.2.1 and signed off each of their levels, passed all 26 of its steps in a fresh clone of commit 215f750 with an empty build folder (152.4 min), with every figure below; it now holds release 1.3's steps too, and has not yet been run end to end with them in a fresh clone. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst) and [runs/release_1.3.rst](runs/release_1.3.rst); the open items are listed below.**
+**Status: Release 1.0.1 (commit 7e4db41) is signed off by the `signoff` command at both levels: on a rebuild of release 1.0's layouts from an empty build folder, the partition's release run and the top's release run end with SIGNOFF PASS with the final bench, the kit's extra DRC rules pass at each level on that level's own layout, and the project's own checks pass. Release 1.1, a metal-only revision made with the spare cells (partition PCTRL bit 17 notch_hold, top ID 0x43484E02), is built by a script on the released databases; both levels pass their whole sign-off runs (commit d824b74) and their release runs (sources of commit 46a8237). Release 1.2 is the 130 MHz grade of release 1.0, in the same outlines and pin orders; release 1.2.1 gives the grade's top a supply bridge to every partition pin, which closes the top's own drop check (0.713% against 1.0%), and both grade levels end with SIGNOFF PASS in the sign-off runs listed in the release 1.2 section below. Release 1.3 is the grade with the same RTL, outline and pins and less power at the workload: 7.084 mW per partition (8.847 in 1.2.1) and 54.35 mW for the chip (63.64), both within their locked goals, and both levels end with SIGNOFF PASS in whole and release runs on commit 7c77721, with the own checks passing. Release 1.3.1 fixes a power-on race in the testbench, which from some random start states took the demodulator port's power-up contents for an output; the design and every layout are unchanged. With the fixed bench, `make signoff` rebuilt all four releases and signed off every level in a fresh clone of commit d28a7c7 with an empty build folder: 39 of 39 steps passed in 180.9 min, eight SIGNOFF PASS verdicts, every figure below unchanged and every final netlist and DEF equal to the earlier build's. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst), [runs/release_1.3.rst](runs/release_1.3.rst) and [runs/release_1.3.1.rst](runs/release_1.3.1.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -191,6 +191,14 @@ in whole and release runs with power at 7.084 and 54.35 mW against the goals of 
 57.2 mW, setup of at least +0.10 ns at each level and flat, the own checks, scan shift and
 X-start on the 1.3 layouts, its hand-off views, LEF footprints and pin orders equal to 1.0's,
 and a CI step that fails when the workload case differs from commit 6e8e43e's.
+Release 1.3.1: the bench's power-on race (the scoreboard's start flag set by a blocking
+write at the fourth core_clk edge of the power-on reset and read by the scoreboard at the
+same edge) fixed with every other same-edge read of the bench's own state, review row B1,
+the interface specification's statement that the demodulator port is undefined up to that
+edge, the workload passing from random starts 1 to 8 on the RTL and on the 1.0, 1.2.1 and
+1.3 top netlists (seed 1 of the netlists and seed 3 of the RTL failed before), the forced
+dm_valid case failing the bench, and the clean `make signoff` of all four releases with the
+fixed bench, 39 of 39 steps (runs/release_1.3.1.rst).
 
 Open, or not checked in full:
 
@@ -199,21 +207,16 @@ Open, or not checked in full:
   goal counts, is 14.6% below 1.2.1's, and the partitions give 7.05 of the 9.29 mW saved. The
   top's registers on the ungated clock (15.3 mW) would need clock gates in the RTL, which the
   locked bench can't test against mutants (review P1).
-* `make signoff` with release 1.3's steps has not been run end to end in a fresh clone; its
-  1.3 steps have each been run on the build that made the 1.3 records.
 * Release 1.3's ideas were judged on finished layouts with the sign-off's own power check,
   not at the clock tree or global route with the flow's power report, which came after them;
   that report agrees with the sign-off within 1% on the 1.2.1 and 1.3 layouts. Five of the
   top's ideas stopped at global route with no power measured (compared by the flow's
   vectorless clock power), and two lost their window figure when their folder was reused.
-* The flow's power runs start the netlist from a random draw, as the sign-off's two-state run
-  does. From one draw (seed 1 of the simulator) the grade's top netlist shows dm_valid high at
-  the fourth core_clk edge of the first core reset, before the synchronized reset reaches the
-  merger, and the bench takes it for an output; seeds 2 to 8 pass, as do the sign-off's runs,
-  and the X-start check sees no control output unknown after the reset has acted. It is not
-  yet worked out whether the bench looks too early or the output should be held in reset
-  sooner.
-
+* The bench's random starts cover eight seeds of one simulator; the sign-off's two-state runs
+  use the other simulator's own draws. The bench's wait for the last output can end one
+  core_clk edge apart in the two simulators, and with the held demodulator of backpressure
+  dm_ready can rise one edge apart where a dc_clk and a core_clk edge meet; no check depends
+  on either (runs/release_1.3.1.rst).
 * Releases 1.0 and 1.1 keep their grid, in which partition 2's supply straps have no bridge
   to the strip and the strip under it is fed from its neighbours. Their checks pass (own
   drop check 0.806%, sign-off 0.35% at the workload), and only the 130 MHz grade changes.
@@ -247,8 +250,9 @@ Open, or not checked in full:
   changed cone and rests the other points on random patterns; the sign-off's equivalence
   check, which passed at both levels, is the full proof. In the partition the tie cell of
   spare cluster 2 now drives nothing, and the top's new constant shares cluster 21's tie.
-* The partition's rtl check rests 138 of 5,396 compare points, in the MAC lanes' split
-  multipliers, on 20,000 random cycles rather than a proof.
+* The partition's rtl check rests 125 to 139 of 5,396 compare points (the count moves from
+  run to run), in the MAC lanes' split multipliers, on 20,000 random cycles rather than a
+  proof, and the top's 214 of 12,420, in the FFT's multipliers.
 * scan_en is a constant in both modes, so neither the flow nor the sign-off times the net
   from the scan_en port to the scan flops; its slew and load are checked.
 * A stricter antenna probe of the merged GDS of the 1.0 and 1.2.1 tops (0 markers) was run
@@ -309,6 +313,8 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
     make canceller-final      # the partition to its filled GDS
     make channelizer-final    # the top on the routed partition's views
     make sim                  # the bench in the four-state simulator
+    make bench-seeds          # the workload from random starts 1 to 8; bench-seeds-netlist on the
+                              # top's final netlist; bench-force-valid, which must fail
     make eco-src              # release 1.1: a copy of the sources with eco/*.patch, cases from its model
     make release-1.1          # the 1.1 change of both levels on the 1.0 databases, and its own checks
     make eco-function         # the 1.1 function checks of both levels on that copy; eco-sim, eco-bench
@@ -317,10 +323,12 @@ KLayout, Verilator, Python 3 with NumPy, SciPy and Matplotlib, the four tools of
 `make ci` runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, `--only lock,design,bench` on both levels of the release 1.1 copy and of the
 130 MHz grade, the partition and the top through placement with the flow's own stops (both
-grades), the floorplan and scan check, the equivalence proof of the placed partition, and
-`signoff run --early` on both placed levels of both grades and of release 1.3 (24 steps passing in
-9.4 minutes in a clean clone of commit abbbcc8), and the checksum of the workload case
-against that of commit 6e8e43e (checks/workload_case.sh). `make signoff` (152.4 minutes for all 26 steps in a fresh clone of commit 215f750) counts a level as passed only
+grades), the floorplan and scan check, the equivalence proof of the placed partition,
+`signoff run --early` on both placed levels of both grades and of release 1.3, the workload
+on the RTL from random starts 1 to 8 with the forced dm_valid case, and the checksum of the
+workload case against that of commit 6e8e43e (checks/workload_case.sh): 25 steps passing in
+8.4 minutes in a clean clone of commit 366166b. `make signoff` (180.9 minutes for all 39 steps
+in a fresh clone of commit d28a7c7) counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with
 `--record` in runs of their own). The 1.1 configurations run from the patched copy's root, and find

@@ -176,7 +176,8 @@ layouts, builds the 130 MHz grade (release 1.2.1) and release 1.3, with a sign-o
 each level and the own checks of each release, one step after another. It ran once in a
 fresh clone of commit d28a7c7, which holds the fixed bench, with build/ a link to an empty
 folder and the repository's sibling folder holding the locked limits, nothing else heavy
-running beside it. It passed all 39 steps in 180.9 min (10,853 s):
+running beside it. The commits after d28a7c7 change only the CI script, the documents and
+the records. It passed all 39 steps in 180.9 min (10,853 s):
 
 .. code-block:: text
 

@@ -253,6 +253,17 @@ did not produce that figure.
      - -
      - -
      - -
+   * - make signoff of all four releases in a fresh clone, fixed bench
+     - all eight levels
+     - d28a7c7
+     - 39 of 39 steps, SIGNOFF PASS at every level, figures unchanged (runs/release_1.3.1.rst)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's

@@ -80,6 +80,18 @@ bench-force-valid: tests/force_dm_valid.sv
 	  log=$(SEED_LOGS)/force_valid$(if $(SEED_NETLIST),_netlist).log; grep -E 'forced|BENCH (PASS|FAIL)' $$log; \
 	  grep -q '^BENCH FAIL dm_valid is 1 while the core is in reset' $$log || { echo "FAIL: the bench missed the forced dm_valid"; exit 1; }
 
+# The bench with tests/force_fifo_stall.sv as a second top on the RTL must end with the input FIFO's
+# overflow assertion, which stops the PFB's pop for 20 samples of the workload
+.PHONY: bench-force-stall
+bench-force-stall: tests/force_fifo_stall.sv
+	@mkdir -p $(SEED_LOGS)
+	@$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --x-initial 0 $(SIM_KIT_MODELS) -f rtl/channelizer.f \
+	  -f tb/channelizer_tb.f $< --top channelizer_tb --top force_fifo_stall --seed 1 +test=workload \
+	  +period_ns=$(CORE_PERIOD) > $(SEED_LOGS)/force_stall.log 2>&1; \
+	  status=$$?; log=$(SEED_LOGS)/force_stall.log; grep -E 'forced|released|overflowed|BENCH (PASS|FAIL)' $$log | head -4; \
+	  test $$status -ne 0 && grep -q 'input FIFO overflowed while the PFB was running' $$log \
+	    || { echo "FAIL: the FIFO's assertion missed the stalled pop"; exit 1; }
+
 # Netlists and the RTL of a level in the same simulator, from an unknown start, for the checks
 # of checks/checks.mk. $(1) netlists or sources, $(2) top module, $(3) plusargs
 SIM_FROM_X = $(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify $(SIM_KIT_MODELS)

@@ -2,6 +2,7 @@
  "top": "channelizer",
  "files": [
   "rtl/common/sync_bit.sv",
+  "rtl/common/sync_bit_plain.sv",
   "rtl/common/reset_sync.sv",
   "rtl/common/core_reset_sync.sv",
   "rtl/common/clock_gate.sv",

@@ -31,8 +31,9 @@ step model python3 -m pytest -q model/test_model.py
 step canceller-function signoff run signoff/canceller.toml --only lock,design,bench,coverage,mutants --out "$out/canceller-function"
 step channelizer-function signoff run signoff/channelizer.toml --only lock,design,bench,coverage,mutants --out "$out/channelizer-function"
 
-# The workload on the RTL from random starts 1 to 8, and the forced dm_valid case that must fail
-step random-starts make -j 4 bench-seeds bench-force-valid
+# The workload on the RTL from random starts 1 to 8, and the forced dm_valid and FIFO stall cases,
+# which must fail
+step random-starts make -j 4 bench-seeds bench-force-valid bench-force-stall
 
 # Release 1.1 on the patched copy of the sources: its model's cases, and the design description
 # and bench of both levels' 1.1 configurations

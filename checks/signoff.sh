@@ -78,7 +78,7 @@ step channelizer-checks make channelizer-checks
 step scan-shift make canceller-scan-sim channelizer-scan-sim
 step x-start make canceller-x-sim channelizer-x-sim
 step flat-timing make flat-timing
-step random-starts make bench-seeds bench-seeds-netlist bench-force-valid
+step random-starts make bench-seeds bench-seeds-netlist bench-force-valid bench-force-stall
 fi
 
 # Release 1.1: the metal-only change on the layouts just built, the partition first, then its

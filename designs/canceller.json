@@ -36,6 +36,7 @@
  "bench": {
   "top": "channelizer_tb",
   "files": [
+   "rtl/common/sync_bit_plain.sv",
    "rtl/top/reg_slice.sv",
    "rtl/top/dc_fifo.sv",
    "rtl/top/reg_bridge.sv",

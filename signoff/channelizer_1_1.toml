@@ -115,13 +115,25 @@ reason = "test_mode bypasses the synchronizer only for scan shift, exercised by 
 # Crossings between the three clock domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dc_fifo.write_gray", "u_dc_fifo.read_gray", "u_dc_fifo.drop_toggle", "u_reg_bridge.port_req", "u_reg_bridge.core_busy", "u_reg_bridge.core_done"]
-reason = "Gray-coded FIFO pointers, the drop toggle and the bridge's request, busy and done levels, each bit through a two-flop synchronizer"
+from = ["u_dc_fifo.read_gray", "u_dc_fifo.drop_toggle", "u_reg_bridge.port_req", "u_reg_bridge.core_busy", "u_reg_bridge.core_done"]
+reason = "the read pointer in Gray code, the drop toggle and the bridge's request, busy and done levels, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dc_fifo.write_gray"]
+stages = 3
+gated_by = ["u_dc_fifo.u_dc_reset_core.q"]
+reason = "the write pointer in Gray code, each bit through three flops, which the dc reset's copy on the read side clears at a core_clk edge; one stage more than that copy, so the read side is cleared no later than it can act on the pointer's clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dc_reset_sync.synced"]
+reason = "the dc reset reaches the read side of the input FIFO through a two-flop synchronizer, whose output clears the read side synchronously, at a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.held_n", "u_dc_reset_sync.synced"]
-reason = "each domain's synchronized reset enters the other domain's reset synchronizer, so that either reset clears both FIFO pointers and both bridge sides"
+from = ["u_core_reset_sync.held_n"]
+reason = "the top's core reset enters the write side's reset synchronizer in the input FIFO, which clears the write pointer, the drop toggle and the read pointer's synchronizer at once while the same reset clears the read side; the FIFO words are written only out of reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,7 +151,7 @@ reason = "request fields, held by the port side while its request is up and take
 scheme = "qualified"
 from = ["u_reg_file.rdata"]
 to = ["u_reg_bridge.rg_rdata"]
-reason = "read data, held by the core while done is up and taken by the port side on the synchronized done"
+reason = "read data, loaded only when the register file answers an access and held from then until the port side has lowered its request, through a core reset too, since the bridge keeps a done access; taken by the port side on the synchronized done"
 
 [[crossing]]
 scheme = "other"

@@ -313,6 +313,7 @@ module channelizer_tb;
     bit dc_released = 1'b0;
     bit dc_pending = 1'b0;
     int unsigned burst_left = 0;
+    int unsigned filler_burst_left = 0;
     logic [31:0] filler = 32'h1357_9BDF;
 
     // Reset state seen on the core clock
@@ -589,6 +590,10 @@ module channelizer_tb;
                 if (dc_reset_last != NONE && sample_next == dc_reset_last + 1 && sample_limit > sample_next) begin
                     dc_reset_in_stream();
                     idle = 1;
+                end else if (filler_burst_left != 0 && sample_next >= sample_limit) begin
+                    present_next();
+                    filler_burst_left--;
+                    idle = 0;
                 end else if (burst_left != 0 && sample_next < sample_limit) begin
                     present_next();
                     burst_left--;
@@ -951,10 +956,39 @@ module channelizer_tb;
         enable_and_stream(sample_count);
     endtask
 
+    // The FIFO keeps 16 samples of a burst presented during the history clear and drops the rest. A dc reset
+    // that falls half a dc_clk cycle after the edge of the last one loses the kept samples, and every drop
+    // before it is counted. The fillers are not case samples, and a core reset follows.
+    localparam int DC_RESET_BURST = 24;
+
+    task automatic drops_before_dc_reset();
+        logic [31:0] status;
+        reg_write(REG_CONTROL, 32'h1);
+        filler_burst_left = DC_RESET_BURST;
+        wait (filler_burst_left == 0);
+        @(posedge dc_clk);
+        #(dc_period_ns / 2.0);
+        dc_rst_n = 1'b0;
+        repeat (3) @(posedge dc_clk);
+        #(dc_period_ns / 3.0);
+        dc_rst_n = 1'b1;
+        reg_read(REG_STATUS, status);
+        if (status != 32'h0) fail($sformatf("STATUS read %h after the dc reset, so the history clear was over", status));
+        do reg_read(REG_STATUS, status); while (status[0] != 1'b1);
+        reg_expect(REG_DROPS, 32'(DC_RESET_BURST - FIFO_WORDS), "DROPS of a burst that a dc reset followed");
+        reg_expect(REG_FRAMES, 32'h0, "FRAMES after a burst that a dc reset lost");
+    endtask
+
     // Core reset, then the enable is set while the history is being cleared and a burst of samples goes in
-    // back to back. The FIFO keeps the first 16 for the PFB and drops the rest, which DROPS counts.
+    // back to back. The FIFO keeps the first 16 for the PFB and drops the rest, which DROPS counts. One more
+    // sample comes at the end of the clear, 512 core_clk cycles after the top's logic leaves reset at the third edge
+    // after the release; it finds the FIFO full, is dropped and counted, and is no overflow.
+    localparam int CLEAR_CYCLES = 512;
+    localparam int TOP_RELEASE_EDGES = 3;
+
     task automatic overflow_in_traffic();
         logic [31:0] status;
+        realtime clear_end;
 
         wait_samples(segment_a_samples);
         repeat (4 * 16) @(posedge dc_clk);
@@ -967,6 +1001,19 @@ module channelizer_tb;
         filler_on = 1'b0;
         dc_prompt = 1'b1;
         $display("%t core reset released", $realtime);
+        repeat (8) @(posedge dc_clk);
+        drops_before_dc_reset();
+
+        // The case's own burst after a second core reset
+        @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b0;
+        repeat (8) @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b1;
+        repeat (TOP_RELEASE_EDGES) @(posedge core_clk);
+        clear_end = $realtime + CLEAR_CYCLES * core_period_ns;
+        $display("%t second core reset released", $realtime);
 
         // The fillers are discarded while the enable is still 0
         repeat (8) @(posedge dc_clk);
@@ -979,13 +1026,27 @@ module channelizer_tb;
         @(posedge dc_clk);
         $display("%t burst of %0d samples presented", $realtime, burst_samples);
 
-        // The whole burst must have gone in before the PFB could take a sample. The stream waits for the
-        // end of the clear, because every sample until then would find the FIFO full.
+        // The whole burst must have gone in before the PFB could take a sample
         reg_read(REG_STATUS, status);
         if (status != 32'h0) fail($sformatf("STATUS read %h after the burst, so the history clear was over", status));
+
+        // A filler at the first dc_clk edge from half a core_clk cycle before the end of the clear, which the FIFO
+        // still finds full. The stream puts it on the pins at the falling edge after the next one, for the rising
+        // edge half a cycle later.
+        @(negedge dc_clk);
+        if ($realtime + 1.5 * dc_period_ns >= clear_end - core_period_ns / 2.0) fail("the clear ended before the late sample");
+        while ($realtime + 1.5 * dc_period_ns < clear_end - core_period_ns / 2.0) @(negedge dc_clk);
+        #(dc_period_ns / 4.0);
+        filler_burst_left = 1;
+        wait (filler_burst_left == 0);
+        @(posedge dc_clk);
+        $display("%t one sample %0.2f core_clk cycles after the end of the clear", $realtime,
+                 ($realtime - clear_end) / core_period_ns);
+
+        // The stream waits for the end of the clear, because every sample until then would find the FIFO full
         do reg_read(REG_STATUS, status); while (status[0] != 1'b1);
         sample_limit = sample_count;
-        reg_expect(REG_DROPS, expected_drops, "DROPS after the burst");
+        reg_expect(REG_DROPS, expected_drops + 1, "DROPS after the burst and the late sample");
         reg_expect(REG_CONTROL, 32'h1, "CONTROL after the burst");
     endtask
 
@@ -1015,7 +1076,7 @@ module channelizer_tb;
         if (segment_a_samples != NONE) frames_expected = (sample_count - segment_a_samples - expected_drops) / FRAME_SAMPLES;
         else frames_expected = model_frames;
         reg_expect(REG_SKIPS, expected_skips, "SKIPS at the end");
-        reg_expect(REG_DROPS, expected_drops, "DROPS at the end");
+        reg_expect(REG_DROPS, expected_drops + (test_name == "overflow" ? 1 : 0), "DROPS at the end");
         reg_expect(REG_FRAMES, frames_expected, "FRAMES at the end");
         reg_expect(REG_STATUS, 32'h3, "STATUS at the end");
         reg_expect(REG_ID, ID_VALUE, "ID at the end");
@@ -1058,11 +1119,11 @@ module channelizer_tb;
     localparam int CUT_WORD_WRITE_EDGES [2] = '{1, 2};
     localparam int CUT_WORD_READ_EDGES [2] = '{3, 4};
     localparam int CUT_TOP_RESET_EDGE = 4;
-    localparam int CUT_RETAKE_EDGE = 4;
+    localparam int CUT_RETAKE_EDGE = 2;
     localparam int CUT_PORT_EDGES = 2;
 
     // The long hold lets every delivered acknowledge arrive while core_rst_n is still low. The short one is the
-    // specified minimum, after which the bridge can take a delivered request a second time.
+    // specified minimum, after which a delivered acknowledge can come after the top's logic is out of reset.
     localparam int CUT_HOLD_CYCLES = 24;
     localparam int CUT_SHORT_HOLD_CYCLES = 5;
     localparam logic [31:0] CUT_PCTRL = 32'h0001_0C07;
@@ -1079,7 +1140,6 @@ module channelizer_tb;
     realtime cut_ack_rise = 0.0;
     realtime cut_closest = 0.0;
     int unsigned cut_counts [4];
-    int unsigned cut_taken_twice = 0;
 
     always @(posedge core_clk) cut_core_edge = $realtime;
     always @(posedge rg_ack) cut_ack_rise = $realtime;
@@ -1127,41 +1187,35 @@ module channelizer_tb;
     endfunction
 
     // The rule for one access. A partition works through the edge before core_rst_n falls, the top's logic
-    // until its reset at edge offset + CUT_TOP_RESET_EDGE. The acknowledge is delivered when it has left the
-    // partition and the port has seen the done flag by then; otherwise the bridge takes the held request again
-    // at the CUT_RETAKE_EDGE-th edge after core_rst_n rises, as a new access. So does it with a delivered one whose
-    // rg_ack comes after that edge. `extra` is the SRAM word's edges beyond a PCTRL access, and a negative offset is
-    // an access without a reset.
+    // through edge offset + CUT_TOP_RESET_EDGE. The acknowledge is delivered when it has left the partition and
+    // the done flag has risen by then; rg_ack then rises at the rg_clk edge that it would without the reset, and the
+    // bridge never takes the access again. Otherwise the access is abandoned, and the bridge takes the held request
+    // again as a new access whose edge 0 is the CUT_RETAKE_EDGE-th edge after core_rst_n rises. `extra` is the SRAM
+    // word's edges beyond a PCTRL access, and a negative offset is an access without a reset.
     task automatic cut_plan(input int unsigned partition, input bit word, input int extra, input int offset,
                             input int hold, input realtime launch, input realtime edge_0, output bit delivered,
-                            output bit again, output realtime ack, output byte outcome);
+                            output realtime ack, output byte outcome);
         realtime seen;
         realtime fall;
         realtime released;
-        realtime top_reset;
         realtime retake;
 
         ack = cut_port_ack(launch, edge_0, CUT_DONE_EDGE[partition] + extra, seen);
         delivered = 1'b1;
-        again = 1'b0;
         outcome = "B";
         if (offset < 0) return;
 
         fall = edge_0 + offset * core_period_ns + cut_reset_delay();
         released = fall + hold * core_period_ns;
-        top_reset = edge_0 + (offset + CUT_TOP_RESET_EDGE) * core_period_ns;
         retake = edge_0 + (offset + hold + CUT_RETAKE_EDGE) * core_period_ns;
-        cut_compare(seen, top_reset);
-        delivered = offset >= CUT_ACK_EDGE[partition] + extra + 1 && seen < top_reset;
-        if (delivered) begin
-            cut_compare(ack, retake);
-            again = ack > retake;
-        end else if (word) begin
+        delivered = offset >= CUT_ACK_EDGE[partition] + extra + 1
+                    && CUT_DONE_EDGE[partition] + extra <= offset + CUT_TOP_RESET_EDGE;
+        if (!delivered && word) begin
             // Carried out again, an SRAM word waits for the clear, so its acknowledge is only known to follow the release
             ack = released;
             outcome = "A";
             return;
-        end else begin
+        end else if (!delivered) begin
             ack = cut_port_ack(launch, retake, CUT_DONE_EDGE[partition] + extra, seen);
         end
         cut_compare(ack, fall);
@@ -1189,7 +1243,6 @@ module channelizer_tb;
                                input int band, input logic [15:0] address, input bit write, input logic [31:0] wdata,
                                output realtime launch, output realtime edge_0);
         bit delivered;
-        bit again;
         realtime ack;
         byte outcome;
         bit usable;
@@ -1204,7 +1257,7 @@ module channelizer_tb;
             cut_compare(launch, edge_0 - core_period_ns);
             for (int plan = 0; plan < 2; plan++)
                 cut_plan(partition, kind inside {CUT_WORD_WRITE, CUT_WORD_READ}, cut_extra(kind, plan), offset, hold,
-                         launch, edge_0, delivered, again, ack, outcome);
+                         launch, edge_0, delivered, ack, outcome);
             usable = edge_0 - launch >= 0.2 * band * core_period_ns && edge_0 - launch < 0.2 * (band + 1) * core_period_ns
                      && cut_closest >= CUT_MIN_GAP_NS;
         end while (!usable);
@@ -1232,7 +1285,6 @@ module channelizer_tb;
         bit word;
         bit read;
         bit delivered;
-        bit again;
         bit matched;
         int unsigned waited;
         string where;
@@ -1294,8 +1346,7 @@ module channelizer_tb;
 
         matched = 1'b0;
         for (int plan = 0; plan < 2 && !matched; plan++) begin
-            cut_plan(partition, word, cut_extra(kind, plan), offset, hold, launch, edge_0, delivered, again, ack,
-                     outcome);
+            cut_plan(partition, word, cut_extra(kind, plan), offset, hold, launch, edge_0, delivered, ack, outcome);
             if (word && !delivered) matched = cut_ack_rise > released;
             else matched = cut_gap(cut_ack_rise, ack) < 0.001;
         end
@@ -1303,12 +1354,9 @@ module channelizer_tb;
                                      where, cut_ack_rise, seen, cut_meaning(outcome), string'(outcome),
                                      word && !delivered ? string'("after") : string'("at"), ack));
 
-        // A delivered access was made before the partition reset, which undoes a write unless the bridge takes the
-        // request again. An abandoned one is made once after the release, after the clear for an SRAM word.
-        // The bridge shows such a second run to the port only two rg_clk edges after it starts, and a request
-        // launched before that is answered by it, so the read-back waits two cycles.
-        repeat (2) @(negedge rg_clk);
-        if (offset >= 0 && delivered && again) cut_taken_twice++;
+        // A delivered access was made before the partition reset, which undoes a write. An abandoned one is made
+        // once after the release, after the clear for an SRAM word. The read-back is the host's next request, raised
+        // in the rg_clk cycle that sees rg_ack low.
         if (read) begin
             expected = delivered ? written : word ? 32'h0 : PCTRL_RESET;
             if (rdata !== expected) fail($sformatf("%s (%s) returned %h, expected %h", where, string'(outcome), rdata,
@@ -1316,7 +1364,7 @@ module channelizer_tb;
             if (offset >= 0)
                 reg_expect(address, word ? 32'h0 : PCTRL_RESET, {where, " (", string'(outcome), "), after the reset"});
         end else begin
-            if (!delivered || again || offset < 0) expected = written;
+            if (!delivered || offset < 0) expected = written;
             else expected = word ? 32'h0 : PCTRL_RESET;
             reg_expect(address, expected, {where, " (", string'(outcome), ")"});
         end
@@ -1341,6 +1389,127 @@ module channelizer_tb;
                  $realtime, partition, cut_name(kind), band, hold, span, span, line);
     endtask
 
+    // A core reset held for a few edges, with the host's next request raised as soon as the handshake allows.
+    // Two instants that the search compares must lie at least this far apart in core_clk cycles.
+    localparam real CUT_NEXT_MARGIN = 0.1;
+    localparam int CUT_NEXT_HOLD = 8;
+    localparam logic [31:0] CUT_NEXT_VALUE = 32'hA58B_EFCB;
+    localparam logic [31:0] CUT_SCRATCH_VALUE = 32'h35A6_0893;
+
+    // The host's side of one cut access: it lowers rg_req in the rg_clk cycle that sees rg_ack high and returns in
+    // the one that sees rg_ack low, with core_rst_n falling a third of a cycle after edge `offset` and rising a third
+    // of a cycle after edge offset + hold
+    task automatic cut_hold_request(input int offset, input int hold, input string what, output logic [31:0] rdata);
+        int unsigned waited;
+        fork
+            begin
+                repeat (offset) @(posedge core_clk);
+                #(cut_reset_delay());
+                core_rst_n = 1'b0;
+                repeat (hold) @(posedge core_clk);
+                #(cut_reset_delay());
+                core_rst_n = 1'b1;
+            end
+            begin
+                waited = 0;
+                do begin
+                    @(negedge rg_clk);
+                    waited++;
+                    if (waited > RG_TIMEOUT_CYCLES) fail({what, " not acknowledged"});
+                end while (rg_ack !== 1'b1);
+                rdata = rg_rdata;
+                rg_req = 1'b0;
+                do @(negedge rg_clk); while (rg_ack !== 1'b0);
+            end
+        join
+    endtask
+
+    // A delivered read of partition 3's PCTRL whose rg_ack rises less than two core_clk cycles after edge r + 4,
+    // where the top's logic takes requests again after a core reset of CUT_NEXT_HOLD edges, and at once the host's
+    // next request, a write of SCRATCH, then a read of it. The write has taken effect when it is acknowledged.
+    task automatic cut_then_next_request();
+        realtime launch;
+        realtime edge_0;
+        realtime seen;
+        realtime ack;
+        realtime top_back;
+        realtime acked;
+        logic [31:0] rdata;
+        int offset;
+        string what;
+
+        reg_write(partition_address(3, PART_PCTRL), CUT_PCTRL_BEFORE);
+        offset = -1;
+        while (offset < 0) begin
+            @(negedge rg_clk);
+            launch = $realtime + rg_period_ns / 2.0;
+            edge_0 = cut_core_edge;
+            while (edge_0 <= launch) edge_0 += core_period_ns;
+            if (edge_0 - launch < CUT_NEXT_MARGIN * core_period_ns
+                || edge_0 - launch > (1.0 - CUT_NEXT_MARGIN) * core_period_ns) continue;
+            ack = cut_port_ack(launch, edge_0, CUT_DONE_EDGE[3], seen);
+            for (int k = CUT_ACK_EDGE[3] + 1; k < 40 && offset < 0; k++) begin
+                top_back = edge_0 + (k + CUT_NEXT_HOLD + CUT_TOP_RESET_EDGE) * core_period_ns;
+                if (seen < edge_0 + (k + CUT_TOP_RESET_EDGE - CUT_NEXT_MARGIN) * core_period_ns
+                    && ack > top_back + CUT_NEXT_MARGIN * core_period_ns
+                    && ack < top_back + (2.0 - CUT_NEXT_MARGIN) * core_period_ns)
+                    offset = k;
+            end
+        end
+        rg_write = 1'b0;
+        rg_addr = partition_address(3, PART_PCTRL);
+        rg_wdata = 32'h0;
+        rg_req = 1'b1;
+        @(posedge rg_clk);
+        @(posedge core_clk);
+        if (cut_gap($realtime, edge_0) > 0.001) fail($sformatf("core_clk edge 0 came at %0.3f ns, not at %0.3f ns",
+                                                                $realtime, edge_0));
+        what = $sformatf("partition 3 PCTRL read with core_rst_n falling at offset %0d, held %0d cycles", offset,
+                         CUT_NEXT_HOLD);
+        cut_hold_request(offset, CUT_NEXT_HOLD, what, rdata);
+        acked = cut_ack_rise;
+        reg_write(REG_SCRATCH, CUT_NEXT_VALUE);
+        if (cut_gap(acked, ack) > 0.001)
+            fail($sformatf("%s: rg_ack rose at %0.3f ns, not at %0.3f ns as without the reset", what, acked, ack));
+        if (rdata !== CUT_PCTRL_BEFORE) fail($sformatf("%s returned %h, expected %h", what, rdata, CUT_PCTRL_BEFORE));
+        reg_expect(REG_SCRATCH, CUT_NEXT_VALUE, {"SCRATCH written by the request raised at once after the ", what});
+        reg_expect(partition_address(3, PART_PCTRL), PCTRL_RESET, {"partition 3 PCTRL after the ", what});
+        $display("%t %s: rg_ack %0.1f core_clk cycles after edge r + 4, next request's write taken", $realtime, what,
+                 (ack - edge_0) / core_period_ns - real'(offset + CUT_NEXT_HOLD + CUT_TOP_RESET_EDGE));
+    endtask
+
+    // A read of SCRATCH with core_rst_n falling after edge `offset` and held `hold` edges returns the value from
+    // before the reset, which then clears it
+    task automatic cut_scratch_read(input int offset, input int hold);
+        realtime launch;
+        realtime edge_0;
+        logic [31:0] value;
+        logic [31:0] rdata;
+        string what;
+
+        value = CUT_SCRATCH_VALUE ^ 32'(offset << 8 | hold);
+        reg_write(REG_SCRATCH, value);
+        do begin
+            @(negedge rg_clk);
+            launch = $realtime + rg_period_ns / 2.0;
+            edge_0 = cut_core_edge;
+            while (edge_0 <= launch) edge_0 += core_period_ns;
+        end while (edge_0 - launch < CUT_NEXT_MARGIN * core_period_ns
+                   || edge_0 - launch > (1.0 - CUT_NEXT_MARGIN) * core_period_ns);
+        rg_write = 1'b0;
+        rg_addr = REG_SCRATCH;
+        rg_wdata = 32'h0;
+        rg_req = 1'b1;
+        @(posedge rg_clk);
+        @(posedge core_clk);
+        if (cut_gap($realtime, edge_0) > 0.001) fail($sformatf("core_clk edge 0 came at %0.3f ns, not at %0.3f ns",
+                                                                $realtime, edge_0));
+        what = $sformatf("SCRATCH read with core_rst_n falling at offset %0d, held %0d cycles", offset, hold);
+        cut_hold_request(offset, hold, what, rdata);
+        if (rdata !== value) fail($sformatf("%s returned %h, expected %h from before the reset", what, rdata, value));
+        reg_expect(REG_SCRATCH, 32'h0, {"SCRATCH after the ", what});
+    endtask
+
     task automatic reset_access_sweep();
         partition_wait_bounded = 1'b0;
         cut_counts = '{0, 0, 0, 0};
@@ -1355,10 +1524,11 @@ module channelizer_tb;
         $display("%0d cut accesses: %0d delivered before the reset, %0d during it, %0d after it, %0d carried out again",
                  cut_counts[0] + cut_counts[1] + cut_counts[2] + cut_counts[3], cut_counts[0], cut_counts[1],
                  cut_counts[2], cut_counts[3]);
-        $display("%0d delivered accesses taken a second time by the bridge after a short reset", cut_taken_twice);
         for (int i = 0; i < 4; i++)
             if (cut_counts[i] == 0) fail("a reset sweep outcome never occurred");
-        if (cut_taken_twice == 0) fail("no delivered access was taken twice after a short reset");
+        cut_then_next_request();
+        for (int offset = 1; offset <= 5; offset++)
+            for (int hold = CUT_SHORT_HOLD_CYCLES; hold <= CUT_SHORT_HOLD_CYCLES + 1; hold++) cut_scratch_read(offset, hold);
     endtask
 
     // Watchdog for the whole run: coefficients, samples at the line rate, the last frames' readout and the reset sweeps

@@ -3,6 +3,10 @@
 // synchronizer, runs the access and holds core_done until port_req falls, and shows core_busy
 // from taking the request until it is idle again. A new request launches only while both read
 // low, and the busy synchronizer resets to busy, so after a port reset it waits for the old one.
+// The core reset abandons an access that is not done yet, and the port side still holds its
+// request, so the core takes it again after the reset. A done access keeps its done flag and
+// read data through a core reset until the port side lowers its request, so that the core
+// never takes an access a second time once it is done.
 module reg_bridge (
   input  logic        rg_clk,
   input  logic        rg_rst_n,
@@ -85,29 +89,36 @@ module reg_bridge (
   end
 
   // core side
+  // The request synchronizer and the handshake flops take no core reset: they act on the top's
+  // reset (rst_n, which changes only at core_clk edges) at the core_clk edges, where it keeps a
+  // done access and abandons one in progress. A done flag without busy, which only a power-up
+  // state can give, counts as done, so every state reaches idle with port_req low.
   logic port_req_core;
   logic take;
 
-  sync_bit u_req_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (port_req),
-    .q     (port_req_core)
+  sync_bit_plain u_req_sync (
+    .clk (core_clk),
+    .d   (port_req),
+    .q   (port_req_core)
   );
 
-  assign take = port_req_core && !core_busy;
+  assign take = port_req_core && !core_busy && core_rst_n;
   assign reg_req = core_busy && !core_done;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_busy <= 1'b0;
-      core_done <= 1'b0;
-    end else if (!core_busy) begin
-      core_busy <= port_req_core;
-    end else if (!core_done) begin
-      core_done <= reg_ack;
-    end else if (!port_req_core) begin
-      core_busy <= 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (core_done) begin
+      if (!port_req_core) begin
+        core_busy <= 1'b0;
+        core_done <= 1'b0;
+      end
+    end else if (core_busy) begin
+      if (!core_rst_n) begin
+        core_busy <= 1'b0;
+      end else begin
+        core_done <= reg_ack;
+      end
+    end else begin
+      core_busy <= take;
       core_done <= 1'b0;
     end
   end

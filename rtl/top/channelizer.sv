@@ -220,7 +220,7 @@ module channelizer (
     .rg_ack     (rg_ack),
     .rg_rdata   (rg_rdata),
     .core_clk   (core_clk),
-    .core_rst_n (rst_n),
+    .core_quiet (core_quiet),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

@@ -17,7 +17,7 @@ module reg_bridge (
   output logic        rg_ack,
   output logic [31:0] rg_rdata,
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        core_quiet,
   output logic        reg_req,
   output logic        reg_write,
   output logic [15:0] reg_addr,
@@ -89,10 +89,13 @@ module reg_bridge (
   end
 
   // core side
-  // The request synchronizer and the handshake flops take no core reset: they act on the top's
-  // reset (rst_n, which changes only at core_clk edges) at the core_clk edges, where it keeps a
-  // done access and abandons one in progress. A done flag without busy, which only a power-up
-  // state can give, counts as done, so every state reaches idle with port_req low.
+  // The request synchronizer and the handshake flops take no reset. They read core_quiet, a flop
+  // of the core reset synchronizer that is high from the edge before the top's logic resets until
+  // it is out of reset, as data at the core_clk edges: from the edge at which the top's logic
+  // resets, an access whose done flag has not risen is abandoned and no request is taken, while a
+  // done access keeps its flag until the port side lowers its request. A done flag without busy,
+  // which only a power-up state can give, counts as done, so every state reaches idle with
+  // port_req low.
   logic port_req_core;
   logic take;
 
@@ -102,7 +105,7 @@ module reg_bridge (
     .q   (port_req_core)
   );
 
-  assign take = port_req_core && !core_busy && core_rst_n;
+  assign take = port_req_core && !core_busy && !core_quiet;
   assign reg_req = core_busy && !core_done;
 
   always_ff @(posedge core_clk) begin
@@ -112,10 +115,10 @@ module reg_bridge (
         core_done <= 1'b0;
       end
     end else if (core_busy) begin
-      if (!core_rst_n) begin
+      if (reg_ack) begin
+        core_done <= 1'b1;
+      end else if (core_quiet) begin
         core_busy <= 1'b0;
-      end else begin
-        core_done <= reg_ack;
       end
     end else begin
       core_busy <= take;

@@ -6,7 +6,7 @@ second round found six more cases (S1 to S6) by reading the plan and the require
 the plan of the release 1.1 metal revision brought three findings of its own (E1 to
 E3), the plan of release 1.2, the 130 MHz grade, six more (G1 to G6), and the plan of release
 1.3, the grade's power recovery, six more (P1 to P6). A failure of the bench from one random
-start added B1.
+start added B1, and four faults of the top's reset and crossing logic added C1 to C4.
 Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -303,3 +303,45 @@ test or run that covers it. No requirement was eased.
      - make bench-seeds (seeds 1 to 8 on the RTL, in CI), make bench-seeds-netlist on each
        release's top netlist in make signoff, make bench-force-valid (dm_valid forced high
        at the fifth edge fails the run); runs/release_1.3.1.rst
+   * - C1
+     - After a core reset of a few cycles, the bridge took an access that it had already
+       delivered a second time, since the top's reset cleared its done flag while the port
+       side still held the request; the host's next request then took the second run's
+       acknowledge and read data, a partition write was lost, and a read of SCRATCH
+       returned the value after the reset (register port, inputs A and B).
+     - serious
+     - The core side of the bridge acts on the top's reset at core_clk edges: it abandons
+       an access that is not done and keeps a done one, with its read data, until the port
+       side lowers the request; the request synchronizer takes no core reset. The interface
+       specification states the delivery rule by the done flag and the retake at edge
+       r + 4 as edge 2 of the new access.
+     - reset_core run: the access sweep with the new rule and no wait after a cut access,
+       input A (partition 3 PCTRL read, then SCRATCH written at once) and input B (SCRATCH
+       read cut after edges 1 to 5, held 5 and 6); both fail on the RTL before the repair
+   * - C2
+     - A sample dropped just before dc_rst_n fell was not counted in DROPS, since the dc
+       reset cleared the drop toggle and its core-side flops before the toggle had crossed.
+     - medium
+     - The drop toggle takes only the core reset's copy on the write side, and its
+       synchronizer and the core-side copy only the core reset.
+     - overflow run: 24 samples during the history clear, dc_rst_n half a dc_clk cycle after
+       the last, DROPS 8 (7 before the repair)
+   * - C3
+     - The FIFO's assertion took a drop caused by the samples kept during the history clear
+       for an overflow when the drop was seen just after running rose.
+     - low
+     - The assertion flags a drop from the 16th core_clk cycle after running rises.
+     - overflow run: one sample at the end of the clear, dropped and counted, no assertion
+       (it fired before the repair); make bench-force-stall: the PFB's pop held low for 20
+       samples of the workload fires the assertion
+   * - C4
+     - dc_rst_n cleared the read side of the FIFO asynchronously, at any phase of core_clk,
+       and its flops feed PFB state that only the core reset clears, so a dc reset in
+       traffic could split that state.
+     - serious
+     - The dc reset reaches the read side through a two-flop synchronizer and clears it at a
+       core_clk edge; the write pointer crosses through three flops, one more; the FIFO
+       words are written only out of reset.
+     - the sign-off's crossing check with entries whose reasons match the design: on the
+       netlist before the repair it reports the dc reset entering the read side and the
+       pointer's stages; reset_dc run

@@ -168,7 +168,8 @@ rise of rg_req and the rise of rg_ack.
      - The request is abandoned and rg_ack stays low. If rg_req is still high when the
        core is out of reset, it is carried out as a new request and acknowledged once.
        Whatever the partition did for it before its reset is undone by the reset. A
-       request whose completion the port has already seen is acknowledged (below).
+       request whose done flag rose before the top's logic reset is acknowledged once and
+       not carried out again (below).
    * - request while the core is in reset
      - Waits without acknowledge and is carried out after the reset.
    * - rg_rst_n while a request is in the core
@@ -182,10 +183,12 @@ Core reset against an access
 The core reset reaches the register path at two different times. Each partition takes
 core_rst_n through a reset synchronizer of its own, which asserts at once, so a partition
 does nothing at the core_clk edges after core_rst_n falls. The top's logic, which includes
-the core side of the bridge, the register file and the register slices, is reset by the
-core reset synchronizer at the fourth core_clk edge with core_rst_n low, so it works three
-edges longer. The port side of the bridge runs on rg_clk and holds the request until the
-core reports it done.
+the register file and the register slices, is reset by the core reset synchronizer at the
+fourth core_clk edge with core_rst_n low, so it works three edges longer. At that edge the
+core side of the bridge abandons an access whose done flag has not risen, and it keeps a
+done access, with its done flag and read data, until the port side has lowered the
+request. The port side of the bridge runs on rg_clk and holds the request until the core
+reports it done.
 
 We count core_clk edges from the rg_clk edge at which the bridge takes rg_req. Edge 0 is
 the first core_clk edge after it. The bridge's synchronizer shows the request at edge 1,
@@ -224,14 +227,15 @@ stands. In a busy partition the word waits for the channel in progress. The port
 the done flag at every rg_clk edge and raises rg_ack at the second rg_clk edge after the
 first one that sees it.
 
-An access is in progress in the core from the rg_clk edge that takes it until the rg_clk
-edge at which the port sees the done flag. Let core_rst_n fall between edges k and k + 1.
-The acknowledge is delivered when both of these hold:
+An access is in progress in the core from the rg_clk edge that takes it until its done
+flag rises. Let core_rst_n fall between edges k and k + 1. The acknowledge is delivered
+when both of these hold:
 
 * k is at least the cr_ack edge plus one, so that the first response slice has taken
   cr_ack before the partition resets (a top register needs no such edge),
-* the first rg_clk edge that sees the done flag comes before edge k + 4, where the top's
-  logic resets.
+* the done flag rises at edge k + 4 or earlier, the edge at which the top's logic
+  resets. For a partition this follows from the first condition, and a top register
+  other than COEF answers at edge 4, so its access is always delivered.
 
 A delivered acknowledge rises at the same rg_clk edge as it would without the reset, which
 may be before core_rst_n falls, while it is low or after the release. The partition made
@@ -239,9 +243,9 @@ the access before its reset. A read returns the value from before the reset, a w
 PCTRL returns to 0x00001005 with the reset and a written SRAM word is erased by the clear.
 Otherwise the access is abandoned. With core_rst_n rising between edges r and r + 1, the
 top's logic is out of reset after edge r + 3, and the bridge takes the held request at
-edge r + 4, which is edge 0 of a new access with the numbers above. The partitions leave
-reset after edge r + 4, so a PCTRL access is made at once and an SRAM word waits for the
-clear.
+edge r + 4, where it hands it to the register file: that is edge 2 of a new access with
+the numbers above, whose edge 0 is edge r + 2. The partitions leave reset after edge
+r + 4, so a PCTRL access is made at once and an SRAM word waits for the clear.
 
 The rules above count core_clk edges and hold in both grades. For example, at 115 MHz the
 rg_clk edges come 4.6 core_clk cycles apart. Take a PCTRL write to partition 2 taken by an rg_clk edge 0.1 cycle before edge 0.
@@ -249,29 +253,23 @@ The next rg_clk edges come at 4.5, 9.1, 13.7 and 18.3 cycles. The done flag rise
 edge 9 and is seen at 9.1, so rg_ack rises at 18.3. The write is delivered when k is 7 or
 more. With core_rst_n falling a third of a cycle after edge k, rg_ack comes before it
 falls when k is 18 or more. When k is 6 or less, the partition resets before its cr_ack
-leaves it, and the write is carried out again after the reset. For partition 3 the done
-flag rises at edge 11 and is seen at 13.7, so the same write is delivered only when k is
-10 or more, and rg_ack rises at 22.9.
+leaves it, and the write is carried out again after the reset. For partition 3 the cr_ack
+edge is 7 and the done flag rises at edge 11 and is seen at 13.7, so the same write is
+delivered when k is 8 or more, and rg_ack rises at 22.9.
 
 At 130 MHz the rg_clk edges come 5.2 core_clk cycles apart, and the same write taken 0.1
 cycle before edge 0 sees the next rg_clk edges at 5.1, 10.3, 15.5, 20.7 and 25.9 cycles.
 The done flag of partition 2 rises at edge 9 and is seen at 10.3, so rg_ack rises at 20.7.
 The write is delivered when k is 7 or more, and with core_rst_n falling a third of a
 cycle after edge k, rg_ack comes before it falls when k is 21 or more. For partition 3
-the done flag is seen at 15.5, so the write is delivered only when k is 12 or more, and
-rg_ack rises at 25.9.
+the done flag is seen at 15.5, so the write is delivered when k is 8 or more, and rg_ack
+rises at 25.9.
 
-A delivered access whose rg_ack rises after edge r + 4 is still held by the port side
-when the top's logic leaves reset. The bridge then takes it a second time and carries it
-out without an acknowledge, so a write stands after the reset. This needs core_rst_n low
-for less than two rg_clk cycles, 80 ns: nine core_clk cycles or fewer at 115 MHz (78.3 ns)
-and ten or fewer at 130 MHz (76.9 ns),
-because rg_ack rises two rg_clk cycles after the rg_clk edge that saw the done flag, which
-came before edge k + 4. The port sees the second run as busy only two rg_clk edges after
-it starts. If the acknowledge came less than two core_clk cycles after edge r + 4 and the
-host raises its next request as early as the handshake allows, that request can be
-acknowledged with the second run's done flag and read data, and is then carried out in
-the core without an acknowledge of its own.
+A delivered access whose rg_ack rises after the top's logic is out of reset, which needs
+core_rst_n low for a few cycles only, is still held by the port side then. The bridge
+keeps its done flag and read data through the reset and does not take it again, so the
+host may raise its next request as soon as the handshake allows, and that request is
+carried out and acknowledged on its own.
 
 Top registers
 -------------

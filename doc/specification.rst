@@ -82,10 +82,13 @@ Input and dual-clock FIFO
 
 A sample is taken on each rising dc_clk edge with dc_valid high, while the write side
 of ``dc_fifo`` is out of reset and the FIFO has room. The FIFO holds 16 words in flops,
-with Gray-coded pointers crossing each way through two-flop synchronizers. A sample
-that finds the FIFO full is dropped and counted in the DROPS register. At the line rate
-the FIFO holds at most three words, because the core side drains it within a few cycles
-and a history write waits at most two cycles (see below).
+with Gray-coded pointers: the read pointer crosses to dc_clk through two flops, the write
+pointer to core_clk through three. A sample that finds the FIFO full is dropped and
+counted in the DROPS register. At the line rate the FIFO holds at most three words,
+because the core side drains it within a few cycles and a history write waits at most
+two cycles (see below). An assertion in ``dc_fifo`` flags a drop while the PFB runs,
+from the 16th core_clk cycle after running rises, since until then a drop can come from
+the samples that filled the FIFO during the history clear.
 
 While the PFB is disabled (CONTROL.enable low) the core side still drains the FIFO and
 discards the samples. The first sample drained after the enable bit is set is x[0].
@@ -362,8 +365,11 @@ synchronizer passes its raw port straight through.
        its SRAMs. Both dc_fifo pointers clear. A register request that was waiting in
        the bridge is carried out once the core is out of reset, if rg_req is still high.
    * - dc_rst_n
-     - The write side of dc_fifo resets, asynchronously, and both pointers clear, the
-       read side's through a synchronizer. Samples are dropped until both sides are out
+     - The write side of dc_fifo resets, asynchronously. The read side takes the reset
+       through a two-flop synchronizer and clears at a core_clk edge, so the PFB sees no
+       change between edges; the write pointer's crossing has one flop more, so the read
+       side clears before it could act on the pointer's clear. Both pointers clear and
+       the samples in the FIFO are lost. Samples are dropped until both sides are out
        of reset: a sample presented at the first two dc_clk edges with dc_rst_n high is
        dropped, and from the third it is taken. The core keeps its frame count, so the
        frames after it hold the samples taken from then on.

@@ -163,7 +163,7 @@ ECO_METAL_LAYERS := 8 19 10 29 30 49 50 66 67
 # Output pins of the cells that the change wired, whose paths are reported
 canceller_eco_path_pins := spare_2_flop0/Q spare_2_flop1/Q spare_3_nand2_1/Y spare_3_inv_1/Y spare_3_mux2_1/X \
   spare_2_mux2_1/X spare_4_mux2_1/X spare_11_inv_1/Y spare_11_nor2_1/Y
-channelizer_eco_path_pins := spare_21_mux2_1/X _32845_/Y
+channelizer_eco_path_pins := spare_21_mux2_1/X _32860_/Y
 
 canceller_SPARE_PREFIX := spare_
 channelizer_SPARE_PREFIX := spare_

@@ -36,7 +36,8 @@ Top-level ports
      - in
      - 1
      - dc_clk
-     - down-converter side reset, active low
+     - down-converter side reset, active low; hold low for at least one period of its
+       own clock; no clock edge is needed while low
    * - dc_valid
      - in
      - 1
@@ -76,7 +77,8 @@ Top-level ports
      - in
      - 1
      - rg_clk
-     - register port reset, active low
+     - register port reset, active low; hold low for at least one period of its own
+       clock; no clock edge is needed while low
    * - rg_req
      - in
      - 1
@@ -127,8 +129,9 @@ Down-converter input
 ~~~~~~~~~~~~~~~~~~~~
 
 A sample is taken at every rising dc_clk edge with dc_valid high. There is no
-backpressure. The line rate is one sample in 16 cycles. A sample that finds the input
-FIFO full is dropped and counted in DROPS. Samples presented while either the dc_clk or
+backpressure. The line rate is one sample in 16 cycles. While STATUS.running is set,
+dc_valid is high at most once in 16 dc_clk cycles; at other times it may be high at every
+edge. A sample that finds the input FIFO full is dropped and counted in DROPS. Samples presented while either the dc_clk or
 the core_clk side is in reset are dropped without counting, and so is a sample at the
 first two edges after dc_rst_n rises. Samples taken while CONTROL.enable is 0 are
 discarded.
@@ -173,8 +176,10 @@ rise of rg_req and the rise of rg_ack.
    * - request while the core is in reset
      - Waits without acknowledge and is carried out after the reset.
    * - rg_rst_n while a request is in the core
-     - The request finishes in the core, a write included, and its acknowledge is
-       discarded. rg_ack is low from the reset on. A request made after the reset
+     - A request is in the core from edge 0 (the first core_clk edge after the rg_clk
+       edge that takes it, with the top's logic out of reset); one cut before that edge is
+       not carried out. The request finishes in the core, a write included, and its
+       acknowledge is discarded. rg_ack is low from the reset on. A request made after the reset
        waits until that one has finished and the reset has been released for two edges.
 
 Core reset against an access
@@ -190,8 +195,10 @@ done access, with its done flag and read data, until the port side has lowered t
 request. The port side of the bridge runs on rg_clk and holds the request until the core
 reports it done.
 
-We count core_clk edges from the rg_clk edge at which the bridge takes rg_req. Edge 0 is
-the first core_clk edge after it. The bridge's synchronizer shows the request at edge 1,
+We count core_clk edges from the rg_clk edge at which the bridge takes rg_req. The bridge
+takes rg_req at the first rg_clk edge that sees it high, but not before the third rg_clk
+edge after the one that raised the previous rg_ack. Edge 0 is the first core_clk edge
+after it. The bridge's synchronizer shows the request at edge 1,
 the bridge hands it to the register file at edge 2, and at edge 3 the register file either
 answers a top register or sends the request into the partition's register slices. The
 bridge's done flag rises one edge after the register file answers.
@@ -274,7 +281,8 @@ carried out and acknowledged on its own.
 Top registers
 -------------
 
-Unlisted addresses read as 0 and ignore writes, and are acknowledged.
+Unlisted addresses read as 0 and ignore writes, and are acknowledged. Writes to R
+registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +312,7 @@ Unlisted addresses read as 0 and ignore writes, and are acknowledged.
      - FRAMES
      - R
      - 0
-     - frames completed since the enable, skipped ones included (16 bits, wraps)
+     - frames completed since the core reset, skipped ones included (16 bits, wraps)
    * - 0x0004
      - SKIPS
      - R
@@ -331,9 +339,10 @@ Unlisted addresses read as 0 and ignore writes, and are acknowledged.
      - see below
      - register a (0 to 0xFFF) of partition p = 0..3
 
-Writing 0 to CONTROL.enable stops the PFB at the end of the frame in progress; later
-samples are discarded. The frame count and the history are kept, so setting the bit
-again goes on with the next frame number.
+Writing 0 to CONTROL.enable discards every later sample at once. A frame already complete
+is still filtered and transformed, and the samples of the frame being collected stay, so
+setting the bit again completes that frame with the samples that follow. The frame count
+and the history are kept, so setting the bit again goes on with the next frame number.
 
 A coefficient access waits while the PFB is running and is carried out between two
 frames, so every frame uses one whole set. A write acknowledged before a frame
@@ -348,7 +357,9 @@ SRAM is carried out only while no channel is in progress there, so the order aga
 the partition's own accesses is this: a write is seen by the next channel that reads the
 word and is never overwritten by a write-back that was already under way, and a read
 returns the word as it stands between two channels. While the partition clears its
-SRAMs after reset, an access waits until the clear has finished.
+SRAMs after reset, an access waits until the clear has finished. Writes to R registers
+are ignored. Unlisted addresses of the window read as 0, ignore writes and are
+acknowledged.
 
 While an SRAM access waits for its slot, the partition takes no new bin, so the access
 waits at most for the channel in progress (60 cycles: 522 ns at 115 MHz, 462 ns at
@@ -388,7 +399,7 @@ whose core_clk part only shrinks at 130 MHz.
      - RW
      - 0
      - notch state word w = 0..255 (channel w / 4, word w mod 4); h = 0 bits 31:0,
-       h = 1 bits 47:32 in data bits 15:0
+       h = 1 bits 47:32 in data bits 15:0. An h = 1 read returns 0 in data bits 31:16
    * - 0x800 + 2w + h
      - WEIGHT[w]
      - RW
@@ -399,8 +410,9 @@ The per-channel control bits are bits 38:36 of NOTCH[4c]: bit 36 notch_bypass, b
 exclude_lo (lower neighbour left out of filter, update and power), bit 38 exclude_hi.
 They are bits 6:4 of the h = 1 register. A write of the h = 1 register replaces all of
 bits 47:32, so it also writes a_re[17:14] from data bits 3:0, and a write of h = 0
-replaces bits 31:0. A host that changes the control bits of a running channel reads the
-word first and writes back the a_re bits it read. Both neighbours are used after reset. A
+replaces bits 31:0. To change the control bits while channels run, a host sets
+PCTRL.freeze, reads the h = 1 register, writes it back with the new control bits and the
+a_re bits it read, and then restores PCTRL. Both neighbours are used after reset. A
 neighbour should be excluded when it carries the same 25 kHz carrier as the channel,
 because the canceller would otherwise subtract the carrier's shared middle from both
 bins.

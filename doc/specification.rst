@@ -232,7 +232,8 @@ The notch SRAM (256x48) holds four words for channel c at 4c + w:
      - bits 35:18
      - bits 17:0
    * - 0
-     - control (bit 36 notch_bypass, 37 exclude_lo, 38 exclude_hi, others 0)
+     - control (bit 36 notch_bypass, 37 exclude_lo, 38 exclude_hi); bits 47:39 have no
+       function, keep what the host writes and are kept by the channels
      - a_re (18 bits)
      - a_im (18 bits)
    * - 1
@@ -252,7 +253,8 @@ The notch coefficient a has 16 fraction bits. The weights SRAM (512x64) holds W[
 channel c at word 8c + t, with W_re in bits 63:32 and W_im in bits 31:0, 30 fraction
 bits each. All three SRAMs are cleared to zero after reset, which takes 512 cycles with
 bin_ready low. The channel's control bits are written only through the registers; the
-schedule writes word 0 with a bit mask that keeps them.
+schedule writes word 0 with a bit mask that keeps bits 47:36, and each channel writes bits
+47:32 of words 1 and 2 as 0.
 
 Per-channel computation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,8 +373,8 @@ synchronizer passes its raw port straight through.
        side clears before it could act on the pointer's clear. Both pointers clear and
        the samples in the FIFO are lost. Samples are dropped until both sides are out
        of reset: a sample presented at the first two dc_clk edges with dc_rst_n high is
-       dropped, and from the third it is taken. The core keeps its frame count, so the
-       frames after it hold the samples taken from then on.
+       dropped, and from the third it is taken. The core keeps its frame count and DROPS,
+       so the frames after it hold the samples taken from then on.
    * - rg_rst_n
      - The port side of the register bridge resets, asynchronously. rg_ack goes low. A
        request already passed to the core finishes there and its acknowledge is

@@ -187,8 +187,9 @@ frames in the order they were written.
 The dealer reads the bins of a ready half for four lanes. Lane p receives 66 bins in
 order of position i = 0..65, bin (64p - 1 + i) mod 256, so the bins at partition edges
 are read twice. Each port-A slot reads one bin for the lane that is next in round-robin
-order among the lanes whose register slice has room. When all 264 bins are read the
-half becomes free. A lane's bins carry bin_pos = i and bin_frame = m mod 2.
+order among the lanes whose register slice has room. A half becomes free once the dealer
+has read its 264 bins, which it can do while up to 3 outputs of each lane still wait
+between the partition and dm_*. A lane's bins carry bin_pos = i and bin_frame = m mod 2.
 
 Canceller partition
 -------------------
@@ -343,7 +344,9 @@ Merger
 The four partitions' output streams travel east along the row through register slices
 and meet in a round-robin arbiter at the east edge. While k partitions have outputs
 waiting, each gets one of every k transfers. Order within one channel is kept; order
-across channels and partitions is free. dm_tag is the bin, 64p + c.
+across channels and partitions is free. dm_tag is the bin, 64p + c. With dm_ready high,
+and no earlier output still waiting between the partitions and dm_*, a channel's output is
+transferred on dm_* at most 34 core_clk cycles after its window-completing bin is accepted.
 
 Resets
 ------

@@ -41,7 +41,7 @@ SCAN_SIM_THROUGH := sg13g2_buf_*:A sg13g2_dlygate*:A sg13g2_inv_*:A sg13g2_dllrq
 # Flops of every reset synchronizer, which the shifted pattern must cross
 RESET_SYNC_FLOPS := *reset*.stage$$* *reset*.synced$$* *reset_sync.sample_n$$* *reset_sync.quiet_q$$* *reset_sync.held_n$$*
 canceller_CHAIN_LENGTHS := 388/389 388/389 388/389 388/389
-channelizer_CHAIN_LENGTHS := $(foreach chain,$(shell seq 16),388/389) $(foreach chain,$(shell seq 10),366/367)
+channelizer_CHAIN_LENGTHS := $(foreach chain,$(shell seq 16),388/389) $(foreach chain,$(shell seq 10),367/368)
 # +test_mode=0 shifts with the reset bypass off, which must fail
 SCAN_SIM_PLUSARGS ?=
 

@@ -310,9 +310,10 @@ test or run that covers it. No requirement was eased.
        acknowledge and read data, a partition write was lost, and a read of SCRATCH
        returned the value after the reset (register port, inputs A and B).
      - serious
-     - The core side of the bridge acts on the top's reset at core_clk edges: it abandons
-       an access that is not done and keeps a done one, with its read data, until the port
-       side lowers the request; the request synchronizer takes no core reset. The interface
+     - The core side of the bridge reads the core reset synchronizer's quiet flop as data:
+       at the edge where the top's logic resets it abandons an access that is not done and
+       keeps a done one, with its read data, until the port side lowers the request, and
+       with no request held it clears; the request synchronizer takes no core reset. The interface
        specification states the delivery rule by the done flag and the retake at edge
        r + 4 as edge 2 of the new access.
      - reset_core run: the access sweep with the new rule and no wait after a cut access,

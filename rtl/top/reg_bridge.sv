@@ -93,9 +93,9 @@ module reg_bridge (
   // of the core reset synchronizer that is high from the edge before the top's logic resets until
   // it is out of reset, as data at the core_clk edges: from the edge at which the top's logic
   // resets, an access whose done flag has not risen is abandoned and no request is taken, while a
-  // done access keeps its flag until the port side lowers its request. A done flag without busy,
-  // which only a power-up state can give, counts as done, so every state reaches idle with
-  // port_req low.
+  // done access keeps its flag until the port side lowers its request. With no request held,
+  // the core reset clears both flops as data, which also brings them out of an unknown power-up
+  // state in a four-state netlist simulation.
   logic port_req_core;
   logic take;
 
@@ -109,20 +109,17 @@ module reg_bridge (
   assign reg_req = core_busy && !core_done;
 
   always_ff @(posedge core_clk) begin
-    if (core_done) begin
-      if (!port_req_core) begin
-        core_busy <= 1'b0;
-        core_done <= 1'b0;
-      end
-    end else if (core_busy) begin
+    if (!port_req_core && (core_done || core_quiet)) begin
+      core_busy <= 1'b0;
+      core_done <= 1'b0;
+    end else if (core_busy && !core_done) begin
       if (reg_ack) begin
         core_done <= 1'b1;
       end else if (core_quiet) begin
         core_busy <= 1'b0;
       end
-    end else begin
+    end else if (!core_done) begin
       core_busy <= take;
-      core_done <= 1'b0;
     end
   end
 

@@ -163,7 +163,7 @@ ECO_METAL_LAYERS := 8 19 10 29 30 49 50 66 67
 # Output pins of the cells that the change wired, whose paths are reported
 canceller_eco_path_pins := spare_2_flop0/Q spare_2_flop1/Q spare_3_nand2_1/Y spare_3_inv_1/Y spare_3_mux2_1/X \
   spare_2_mux2_1/X spare_4_mux2_1/X spare_11_inv_1/Y spare_11_nor2_1/Y
-channelizer_eco_path_pins := spare_21_mux2_1/X _32860_/Y
+channelizer_eco_path_pins := spare_21_mux2_1/X _32858_/Y
 
 canceller_SPARE_PREFIX := spare_
 channelizer_SPARE_PREFIX := spare_
@@ -217,7 +217,7 @@ eco_make = $(MAKE) --no-print-directory BUILD=$(ECO) $(ECO_KEEP)
 # Chain lengths of 1.1: both used spares join chain 0 of the partition, which grows from 388 to
 # 390 flops in each of the four partitions; the top's own ten chains are unchanged
 canceller_1.1_CHAIN_LENGTHS := 390 389 389 389
-channelizer_1.1_CHAIN_LENGTHS := $(foreach partition,0 1 2 3,$(canceller_1.1_CHAIN_LENGTHS)) $(foreach chain,$(shell seq 10),366/367)
+channelizer_1.1_CHAIN_LENGTHS := $(foreach partition,0 1 2 3,$(canceller_1.1_CHAIN_LENGTHS)) $(foreach chain,$(shell seq 10),367/368)
 
 canceller-1.1-checks: canceller-1.1 $(ECO)/canceller/reports/spare_selftest.log $(ECO)/canceller/reports/scan_selftest.log \
   $(ECO)/canceller/reports/gds_layers.log $(ECO)/canceller/reports/gds_selftest.log $(ECO)/canceller/reports/cones_selftest.log

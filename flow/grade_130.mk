@@ -20,6 +20,15 @@ grade_clock_share = \
 $(foreach level,canceller channelizer,$(eval $(level)_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value $(level)_clock_tree)) SETUP_MARGIN=0.15 $$(grade_clock_share)))
 $(foreach level,canceller channelizer,$(eval $(level)_global_route = $$(filter-out SETUP_MARGIN=%,$(value $(level)_global_route)) SETUP_MARGIN=0.12))
 $(foreach level,canceller channelizer,$(eval $(level)_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value $(level)_route_repair)) ROUTED_SETUP_MARGIN=0.1))
+# The top after release 1.3.2's repair: its PFB path from pair to run_slot read +0.24 ns or more in
+# the routed repair's own extraction and -0.19 ns at the final slow corner, a gap of 0.42 ns. The
+# top's routed repair aims 0.45 ns high and keeps rounds of any gain, since its one round at that
+# margin was undone for too little gain (tools/repair_all_gains.tcl).
+$(eval channelizer_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value channelizer_route_repair)) ROUTED_SETUP_MARGIN=0.45 REPAIR_HOOK=tools/repair_all_gains.tcl)
+# That round gained nothing, so the top's repairs at the clock tree and global route aim 0.3 ns
+# high, as release 1.3's do, where its top kept +0.19 ns at the sign-off's slow corner.
+$(eval channelizer_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value channelizer_clock_tree)) SETUP_MARGIN=0.3)
+$(eval channelizer_global_route = $$(filter-out SETUP_MARGIN=%,$(value channelizer_global_route)) SETUP_MARGIN=0.3)
 # The partition keeps release 1.0's outline, so that pins, pin order and the top's floorplan stay
 # as released: its core of 3,067 sites by 192 rows (1,472.16 x 725.76 um), die 1,481.76 x 740.88 um.
 # From the grade's own netlist the utilization rule would give a slightly larger die.

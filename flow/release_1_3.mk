@@ -30,13 +30,17 @@ channelizer_clock_tree += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8' 
 # merger) ended 0.1 to 0.2 ns below their repair's view, which reads 12% less capacitance than the
 # sign-off's slow corner, and the repairs stopped short of their margins where area was priced at
 # its default (tools/repair_price.tcl). The grade's margins stay the floor.
-$(eval channelizer_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value channelizer_clock_tree)) SETUP_MARGIN=0.3)
-$(eval channelizer_global_route = $$(filter-out SETUP_MARGIN=%,$(value channelizer_global_route)) SETUP_MARGIN=0.3)
-$(eval channelizer_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value channelizer_route_repair)) ROUTED_SETUP_MARGIN=0.25)
+$(eval channelizer_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value channelizer_clock_tree)) SETUP_MARGIN=0.45)
+$(eval channelizer_global_route = $$(filter-out SETUP_MARGIN=%,$(value channelizer_global_route)) SETUP_MARGIN=0.45)
+$(eval channelizer_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value channelizer_route_repair)) ROUTED_SETUP_MARGIN=0.45)
 top_repair_price = REPAIR_HOOK=tools/repair_price.tcl REPAIR_AREA_PER_PERIOD=10
 channelizer_clock_tree += $(top_repair_price)
 channelizer_global_route += $(top_repair_price)
 channelizer_route_repair += $(top_repair_price)
+# After release 1.3.2's repair the scan_in[13] port wire into partition 3 ended 0.1 ns short at the
+# slow corner, and the routed repair undid its one round for too little gain; it keeps any gain now,
+# and the repairs at the clock tree and global route aim 0.45 ns high, as the routed one does.
+$(eval channelizer_route_repair = $$(filter-out REPAIR_HOOK=%,$(value channelizer_route_repair)) REPAIR_HOOK=tools/repair_all_gains.tcl REPAIR_PRICE_HOOK=tools/repair_price.tcl)
 
 # The SRAM ports whose read paths keep less than 0.2 ns on the routed layout get sg13g2_buf_1 in
 # place of their clock delay cell (flow/clock_share_swap.tcl): the frame buffer's port A, whose

@@ -128,6 +128,7 @@ reason = "the write pointer in Gray code, each bit through three flops, which th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_dc_reset_sync.synced"]
+to = ["u_dc_fifo.u_dc_reset_core.meta"]
 reason = "the dc reset reaches the read side of the input FIFO through a two-flop synchronizer, whose output clears the read side synchronously, at a core_clk edge"
 
 [[crossing]]
@@ -155,7 +156,7 @@ reason = "read data, loaded only when the register file answers an access and he
 
 [[crossing]]
 scheme = "other"
-from = ["u_rg_reset_sync.synced", "u_dc_fifo.words"]
+from = ["u_rg_reset_sync.synced", "u_dc_reset_sync.synced", "u_dc_fifo.words"]
 to = ["scan_out"]
 reason = "in function a scan output carries the last flop of its chain, which nothing reads; scan_en is 0 and the chains only shift in shift mode, where every clock port is the one test clock"
 

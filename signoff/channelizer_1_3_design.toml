@@ -94,6 +94,7 @@ reason = "the write pointer in Gray code, each bit through three flops, which th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_dc_reset_sync.synced"]
+to = ["u_dc_fifo.u_dc_reset_core.meta"]
 reason = "the dc reset reaches the read side of the input FIFO through a two-flop synchronizer, whose output clears the read side synchronously, at a core_clk edge"
 
 [[crossing]]

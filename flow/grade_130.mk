@@ -29,6 +29,18 @@ $(eval channelizer_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value ch
 # high, as release 1.3's do, where its top kept +0.19 ns at the sign-off's slow corner.
 $(eval channelizer_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value channelizer_clock_tree)) SETUP_MARGIN=0.3)
 $(eval channelizer_global_route = $$(filter-out SETUP_MARGIN=%,$(value channelizer_global_route)) SETUP_MARGIN=0.3)
+# The flat timing at the fast corner read the scan_in[18] port's path into the first flop of
+# chain 18 41 ps lower than the top's own final timing (+0.016 against +0.057 ns), under the
+# +20 ps that the grade keeps, so the top's routed repair aims at 0.1 ns of hold. Its round failed
+# to place the buffers (DPL-0002) and was undone, so the layout is the one without it and the
+# path stays at +16 ps flat (README, open items). Release 1.3's top, at +0.094 ns flat, keeps its own.
+ifeq ($(VARIANT),)
+$(eval channelizer_route_repair = $$(filter-out ROUTED_HOLD_MARGIN=%,$(value channelizer_route_repair)) ROUTED_HOLD_MARGIN=0.1)
+# A scan wire into u_bin_dealer.pending[1] then ended at 2.53 ns of slew at the sign-off's slow
+# corner against its limit of 2.507 ns, behind the buffer that the repair at global route had put
+# on it with 20% of slew margin at 12% less capacitance; the top's global route keeps 30%.
+$(eval channelizer_global_route = $$(filter-out SLEW_MARGIN=%,$(value channelizer_global_route)) SLEW_MARGIN=30)
+endif
 # The partition keeps release 1.0's outline, so that pins, pin order and the top's floorplan stay
 # as released: its core of 3,067 sites by 192 rows (1,472.16 x 725.76 um), die 1,481.76 x 740.88 um.
 # From the grade's own netlist the utilization rule would give a slightly larger die.

@@ -122,7 +122,7 @@ reason = "read data, loaded only when the register file answers an access and he
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_bridge.port_addr", "u_dc_fifo.words"]
+from = ["u_rg_reset_sync.synced", "u_dc_fifo.words"]
 to = ["scan_out"]
 reason = "in function a scan output carries the last flop of its chain, which nothing reads; scan_en is 0 and the chains only shift in shift mode, where every clock port is the one test clock"
 

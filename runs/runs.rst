@@ -302,3 +302,6 @@ Records
 * `Release 1.2.1 <release_1.2.rst>`_: where the grade top's drop built and its fix in the
   strip's grid, the grade signed off again, the clean ``make signoff`` of all three releases,
   and a probe of the antenna rules across the partitions' edges.
+* `Release 1.3.2 <release_1.3.2.rst>`_: the top's reset and crossing repair, the tests that fail
+  before it, every release's top laid out again with the closure of the 130 MHz tops, release
+  1.1's change mapped again, and the sign-off runs.

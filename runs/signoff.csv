@@ -52,58 +52,58 @@ canceller_1_3,synth_cells,14719
 canceller_1_3,timed_endpoints,7139
 canceller_1_3,wire_length_um,873602
 channelizer,bench_channel_interval_cycles,51
-channelizer,cell_area_um2,475955
+channelizer,cell_area_um2,473105
 channelizer,core_area_um2,7.00607e+06
 channelizer,die_area_um2,7.10997e+06
 channelizer,excepted_endpoints,273
 channelizer,exceptions,14
-channelizer,hold_slack_ns,0.100933
+channelizer,hold_slack_ns,0.100282
 channelizer,max_delays_ns,8.695
 channelizer,period_ns,8.695
-channelizer,power_mw,57.6858
-channelizer,setup_slack_ns,0.09902
-channelizer,synth_cells,20535
-channelizer,timed_endpoints,16622
-channelizer,wire_length_um,2.57911e+06
+channelizer,power_mw,57.2737
+channelizer,setup_slack_ns,0.630584
+channelizer,synth_cells,20469
+channelizer,timed_endpoints,16604
+channelizer,wire_length_um,2.57736e+06
 channelizer_130,bench_channel_interval_cycles,51
-channelizer_130,cell_area_um2,478107
+channelizer_130,cell_area_um2,472992
 channelizer_130,core_area_um2,7.00607e+06
 channelizer_130,die_area_um2,7.10997e+06
 channelizer_130,excepted_endpoints,273
 channelizer_130,exceptions,14
-channelizer_130,hold_slack_ns,0.12659
+channelizer_130,hold_slack_ns,0.129548
 channelizer_130,max_delays_ns,7.692
 channelizer_130,period_ns,7.692
-channelizer_130,power_mw,63.772
-channelizer_130,setup_slack_ns,0.121386
-channelizer_130,synth_cells,20739
-channelizer_130,timed_endpoints,16622
-channelizer_130,wire_length_um,2.59957e+06
+channelizer_130,power_mw,63.7502
+channelizer_130,setup_slack_ns,0.217158
+channelizer_130,synth_cells,20731
+channelizer_130,timed_endpoints,16604
+channelizer_130,wire_length_um,2.63739e+06
 channelizer_1_1,bench_channel_interval_cycles,51
-channelizer_1_1,cell_area_um2,475955
+channelizer_1_1,cell_area_um2,473105
 channelizer_1_1,core_area_um2,7.00607e+06
 channelizer_1_1,die_area_um2,7.10997e+06
 channelizer_1_1,excepted_endpoints,273
 channelizer_1_1,exceptions,14
-channelizer_1_1,hold_slack_ns,0.100933
+channelizer_1_1,hold_slack_ns,0.100282
 channelizer_1_1,max_delays_ns,8.695
 channelizer_1_1,period_ns,8.695
-channelizer_1_1,power_mw,57.689
-channelizer_1_1,setup_slack_ns,0.099015
-channelizer_1_1,synth_cells,20612
-channelizer_1_1,timed_endpoints,16622
-channelizer_1_1,wire_length_um,2.57946e+06
+channelizer_1_1,power_mw,57.277
+channelizer_1_1,setup_slack_ns,0.630606
+channelizer_1_1,synth_cells,20569
+channelizer_1_1,timed_endpoints,16604
+channelizer_1_1,wire_length_um,2.57779e+06
 channelizer_1_3,bench_channel_interval_cycles,51
-channelizer_1_3,cell_area_um2,476235
+channelizer_1_3,cell_area_um2,478439
 channelizer_1_3,core_area_um2,7.00607e+06
 channelizer_1_3,die_area_um2,7.10997e+06
 channelizer_1_3,excepted_endpoints,273
 channelizer_1_3,exceptions,14
-channelizer_1_3,hold_slack_ns,0.093599
+channelizer_1_3,hold_slack_ns,0.105869
 channelizer_1_3,max_delays_ns,7.692
 channelizer_1_3,period_ns,7.692
-channelizer_1_3,power_mw,54.4409
-channelizer_1_3,setup_slack_ns,0.192099
-channelizer_1_3,synth_cells,20650
-channelizer_1_3,timed_endpoints,16622
-channelizer_1_3,wire_length_um,2.6112e+06
+channelizer_1_3,power_mw,56.0787
+channelizer_1_3,setup_slack_ns,0.165962
+channelizer_1_3,synth_cells,20595
+channelizer_1_3,timed_endpoints,16604
+channelizer_1_3,wire_length_um,2.60462e+06

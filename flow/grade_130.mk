@@ -40,6 +40,11 @@ $(eval channelizer_route_repair = $$(filter-out ROUTED_HOLD_MARGIN=%,$(value cha
 # corner against its limit of 2.507 ns, behind the buffer that the repair at global route had put
 # on it with 20% of slew margin at 12% less capacitance; the top's global route keeps 30%.
 $(eval channelizer_global_route = $$(filter-out SLEW_MARGIN=%,$(value channelizer_global_route)) SLEW_MARGIN=30)
+# That left the wire as it was: 2,933 um of thin metal (3.6 kohm, 0.62 pF) from the scan_in port's
+# buffer to the flop, 2.538 ns at the final timing's and the sign-off's slow corner, where the
+# routed repair's own timing reads 1.31 ns on the same extraction and so repairs nothing. A buffer
+# halfway along it, routed on the repaired layout (flow/split_wire.tcl), splits it in two.
+channelizer_route_repair += ROUTED_ECO=flow/split_wire.tcl SPLIT_WIRE_PINS='u_bin_dealer.pending*1*_DFFE*/SCD' SPLIT_WIRE_CELL=sg13g2_buf_4
 endif
 # The partition keeps release 1.0's outline, so that pins, pin order and the top's floorplan stay
 # as released: its core of 3,067 sites by 192 rows (1,472.16 x 725.76 um), die 1,481.76 x 740.88 um.

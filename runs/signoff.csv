@@ -66,19 +66,19 @@ channelizer,synth_cells,20469
 channelizer,timed_endpoints,16604
 channelizer,wire_length_um,2.57736e+06
 channelizer_130,bench_channel_interval_cycles,51
-channelizer_130,cell_area_um2,472992
+channelizer_130,cell_area_um2,473007
 channelizer_130,core_area_um2,7.00607e+06
 channelizer_130,die_area_um2,7.10997e+06
 channelizer_130,excepted_endpoints,273
 channelizer_130,exceptions,14
-channelizer_130,hold_slack_ns,0.129548
+channelizer_130,hold_slack_ns,0.129546
 channelizer_130,max_delays_ns,7.692
 channelizer_130,period_ns,7.692
-channelizer_130,power_mw,63.7502
-channelizer_130,setup_slack_ns,0.217158
+channelizer_130,power_mw,63.7226
+channelizer_130,setup_slack_ns,0.213181
 channelizer_130,synth_cells,20731
 channelizer_130,timed_endpoints,16604
-channelizer_130,wire_length_um,2.63739e+06
+channelizer_130,wire_length_um,2.63742e+06
 channelizer_1_1,bench_channel_interval_cycles,51
 channelizer_1_1,cell_area_um2,473105
 channelizer_1_1,core_area_um2,7.00607e+06

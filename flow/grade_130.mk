@@ -29,21 +29,19 @@ $(eval channelizer_route_repair = $$(filter-out ROUTED_SETUP_MARGIN=%,$(value ch
 # high, as release 1.3's do, where its top kept +0.19 ns at the sign-off's slow corner.
 $(eval channelizer_clock_tree = $$(filter-out SETUP_MARGIN=%,$(value channelizer_clock_tree)) SETUP_MARGIN=0.3)
 $(eval channelizer_global_route = $$(filter-out SETUP_MARGIN=%,$(value channelizer_global_route)) SETUP_MARGIN=0.3)
-# The flat timing at the fast corner read the scan_in[18] port's path into the first flop of
-# chain 18 41 ps lower than the top's own final timing (+0.016 against +0.057 ns), under the
-# +20 ps that the grade keeps, so the top's routed repair aims at 0.1 ns of hold. Its round failed
-# to place the buffers (DPL-0002) and was undone, so the layout is the one without it and the
-# path stays at +16 ps flat (README, open items). Release 1.3's top, at +0.094 ns flat, keeps its own.
+# The flat timing at the fast corner reads the top's scan paths about 40 ps lower than the top's
+# own final timing, close to the +20 ps that the grade keeps, so the top's routed repair aims at
+# 0.1 ns of hold. The repair undoes its round, setup and hold together, for too little gain, so
+# the layout is the one without it, at +23 ps flat. Release 1.3's top, at +0.094 ns flat, keeps its own.
 ifeq ($(VARIANT),)
 $(eval channelizer_route_repair = $$(filter-out ROUTED_HOLD_MARGIN=%,$(value channelizer_route_repair)) ROUTED_HOLD_MARGIN=0.1)
-# A scan wire into u_bin_dealer.pending[1] then ended at 2.53 ns of slew at the sign-off's slow
-# corner against its limit of 2.507 ns, behind the buffer that the repair at global route had put
-# on it with 20% of slew margin at 12% less capacitance; the top's global route keeps 30%.
+# The scan wire into u_bin_dealer.pending[1] runs 2,933 um on thin metal (3.6 kohm, 0.62 pF) from
+# the scan_in port's buffer to the flop. The final timing and the sign-off read 2.54 ns of slew at
+# its end at the slow corner, over the limit of 2.507 ns, where the routed repair's own timing
+# reads 1.31 ns on the same extraction and so repairs nothing. The top's global route keeps 30% of
+# slew margin, which leaves that wire as it is, and a buffer halfway along it, routed on the
+# repaired layout (flow/split_wire.tcl), splits it in two.
 $(eval channelizer_global_route = $$(filter-out SLEW_MARGIN=%,$(value channelizer_global_route)) SLEW_MARGIN=30)
-# That left the wire as it was: 2,933 um of thin metal (3.6 kohm, 0.62 pF) from the scan_in port's
-# buffer to the flop, 2.538 ns at the final timing's and the sign-off's slow corner, where the
-# routed repair's own timing reads 1.31 ns on the same extraction and so repairs nothing. A buffer
-# halfway along it, routed on the repaired layout (flow/split_wire.tcl), splits it in two.
 channelizer_route_repair += ROUTED_ECO=flow/split_wire.tcl SPLIT_WIRE_PINS='u_bin_dealer.pending*1*_DFFE*/SCD' SPLIT_WIRE_CELL=sg13g2_buf_4
 endif
 # The partition keeps release 1.0's outline, so that pins, pin order and the top's floorplan stay

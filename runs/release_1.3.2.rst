@@ -142,7 +142,7 @@ The third layout closed at 115 MHz, but the grade's top ended at -0.186 ns at th
 corner (u_pfb.pair to u_pfb.run_slot, a deep logic path) and release 1.3's at -0.099 ns (the
 scan_in[13] wire into partition 3, two segments of 0.57 and 0.58 pF with one buffer between),
 while the routed repair, whose extraction reads 12% less capacitance, saw +0.24 and +0.05 ns
-and undid its one round for too little gain, also with laypnr's option to keep any gain
+and undid its one round for too little gain, also with its option to keep any gain
 (tools/repair_all_gains.tcl). The repairs at the clock tree and global route then aimed higher:
 0.3 ns on the grade's top, as release 1.3's did, and 0.45 ns on release 1.3's, with the routed
 repair at 0.45 ns on both. Both tops closed. A routed hold margin of 0.1 ns on the grade's top,
@@ -150,7 +150,24 @@ for the flat hold below, failed to place its buffers (DPL-0002) and was undone, 
 is the same. That layout's whole run then failed on one pin's slew: the scan wire into
 u_bin_dealer.pending[1] reached 2.53 ns at the slow corner against 2.507 ns, behind a buffer
 that the repair at global route had placed with 20% of slew margin at 12% less capacitance.
-The grade's top keeps 30% there, and was laid out again from the global route.
+The grade's top keeps 30% there, and was laid out again from the global route (commit 3bb16af).
+
+That changed nothing on the wire, and its whole run failed on the same pin, with every other
+check passing:
+
+.. code-block:: text
+
+   slew/func/slow_1p08V_125C: u_bin_dealer.pending[1]$_DFFE_PP0P_/SCD 2.538 ns (at most 2.507)
+
+The net runs 2,933 um of thin metal from the scan_in port's buffer (sg13g2_buf_4 at
+x = 1,239 um) to the flop at x = 4,171 um: 3.56 kohm and 0.62 pF. The final timing and the
+sign-off read 2.54 ns at its end, and the routed repair's own timing 1.31 ns on the same
+extraction, so no repair margin reaches it. flow/split_wire.tcl, run by the routed repair
+stage of the grade's top (commit 0f26db0), puts an sg13g2_buf_4 halfway along the wire, at
+(2,706.8, 235.9) um, legalizes it (no other cell moved) and routes the two halves again. The
+router ends with 0 violations and the antenna check with 0, the final timing reads 0 slew,
+capacitance and fanout violations, and the whole run passes. The routed repair's round with
+the 0.1 ns hold margin was undone again on this layout, this time for too little gain.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +188,9 @@ The grade's top keeps 30% there, and was laid out again from the global route.
      - +0.643, +0.072 ns
      - +0.717, +0.072 ns
    * - 1.2.1 grade
-     - not ended
+     - +0.213, +0.130 ns
      - +0.294, +0.124 ns
-     - +0.166, +0.024 ns
+     - +0.161, +0.023 ns
      - +0.223, +0.081 ns
    * - 1.3
      - +0.166, +0.106 ns
@@ -183,8 +200,9 @@ The grade's top keeps 30% there, and was laid out again from the global route.
 
 On the layout before the slew margin the grade's flat hold was +16 ps, under the +20 ps that the
 specification keeps, on the scan_in[18] port's path into the first flop of chain 18 in func
-mode; on the final layout it is +24 ps. The grade's whole run on the final layout had not ended
-when this record was written; the earlier layout's run passed 29 checks and failed on the slew
+mode. With 30% of slew margin it was +24 ps, and on the final layout, with the wire split, the
+worst flat hold is +23 ps in func mode (u_pfb.u_multiply_2_real.low_q[17], scan data input)
+and +22 ps in shift mode. The first layout's whole run passed 29 checks and failed on the slew
 and on the scan output crossing entry.
 
 Release 1.1
@@ -209,7 +227,8 @@ Every level was signed off again on one build in /var/cache (the flow's stamps r
 only when its inputs' content changes): the four partitions, whose layouts are unchanged, after
 the last RTL change, since their bench runs the whole chip and the top's level check refuses a
 partition report older than the top's sources, and the four tops with --record, whose rows in
-runs/signoff.csv replace those of the earlier layouts:
+runs/signoff.csv replace those of the earlier layouts. The grade's top was run on commit
+0f26db0, the others on 3bb16af:
 
 .. code-block:: text
 
@@ -219,7 +238,7 @@ runs/signoff.csv replace those of the earlier layouts:
    SIGNOFF PASS canceller_1_1: 31 passed; not applicable: lock, levels, faults
    SIGNOFF PASS channelizer: 31 passed; not applicable: frozen, faults, record
    SIGNOFF PASS channelizer_1_1: 31 passed; not applicable: lock, faults, record
-   (channelizer_130 on the final layout: started, not ended at this landing)
+   SIGNOFF PASS channelizer_130: 31 passed; not applicable: frozen, faults, record
    SIGNOFF PASS channelizer_1_3: 31 passed; not applicable: frozen, faults, record
 
 .. list-table::
@@ -241,10 +260,10 @@ runs/signoff.csv replace those of the earlier layouts:
      - 0.338%
      - 20,569
    * - 1.2.1 grade
-     - not ended at this landing
-     -
-     -
-     -
+     - +0.213, +0.130
+     - 63.72 (63.64)
+     - 0.265%
+     - 20,731
    * - 1.3
      - +0.166, +0.106
      - 56.08 (54.35), goal 57.2

@@ -264,6 +264,61 @@ did not produce that figure.
      - 0
      - -
      - -
+   * - release 1.3.2, release 1.0's top laid out again with the repaired RTL
+     - channelizer
+     - 3bb16af
+     - sign-off PASS, whole, 57.27 mW (runs/release_1.3.2.rst)
+     - +0.631
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 29,004
+     - 473,105
+   * - release 1.3.2, release 1.1's change mapped again onto that top
+     - channelizer
+     - 3bb16af
+     - sign-off PASS, whole, 57.28 mW
+     - +0.631
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 29,004
+     - 473,105
+   * - release 1.3.2, release 1.3's top, repairs aiming 0.45 ns high
+     - channelizer
+     - 3bb16af
+     - sign-off PASS, whole, 56.08 mW
+     - +0.166
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 29,631
+     - 478,439
+   * - release 1.3.2, the grade's top with 30% slew margin at global route
+     - channelizer
+     - 3bb16af
+     - sign-off FAIL on one slew, 2.538 ns against 2.507 ns at u_bin_dealer.pending[1] (scan data input)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - release 1.3.2, the grade's top with its scan wire split on the routed layout
+     - channelizer
+     - 0f26db0
+     - sign-off PASS, whole, 63.72 mW
+     - +0.213
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 29,056
+     - 473,007
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's

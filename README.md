@@ -15,9 +15,10 @@ the north edge, 30 um apart, and below them the strip of the top's own logic on 
 rows (blue), with the PFB's five SRAMs and the FFT's frame buffer on its south edge. Flops
 are coloured by module, and the triangles are the ports. The picture and the larger ones
 of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`) from the
-release 1.0 layouts, as listed in [doc/integration.rst](doc/integration.rst).
+release 1.0 layouts, the top's as laid out again for release 1.3.2 (commit 3bb16af), as listed
+in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.3.2 (commit 3bb16af and the records after it) repairs four faults of the top's reset and crossing logic (the register bridge after a short core reset, DROPS at a dc reset, the input FIFO's assertion at the end of the history clear, and the dc reset's entry into the core) and carries the repair into the top of every release: 1.0, its metal-only revision 1.1 (partition PCTRL bit 17 notch_hold and top ID 0x43484E02, the top's change mapped again onto the new 1.0 layout), the 130 MHz grade 1.2.1 and its power recovery 1.3. The partition's RTL and layouts are unchanged, and so are the locked limits. Each top was laid out again with its release's settings, and seven of the eight levels end with SIGNOFF PASS in whole runs on one build of commit 3bb16af (the tops with --record, whose figures are in runs/signoff.csv and in the release 1.3.2 table below), with the project's own checks passing at every level. The grade's top was laid out once more at that commit after its whole run failed on one pin's slew and a crossing entry; its whole run on the final layout had not ended when these records were written, so its sign-off figures and its rows in runs/signoff.csv are still those of the earlier layouts. `make signoff` from an empty build folder and the release runs (--release) were not run on release 1.3.2. Earlier releases: 1.0.1 (commit 7e4db41), 1.1 (d824b74), the grade 1.2 and 1.2.1, 1.3 (7c77721) and 1.3.1, a fix of the testbench, whose clean `make signoff` passed 39 of 39 steps at commit d28a7c7; their layouts are those of commit 57389e0 and their figures are in the first four tables below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst), [runs/release_1.3.rst](runs/release_1.3.rst), [runs/release_1.3.1.rst](runs/release_1.3.1.rst) and [runs/release_1.3.2.rst](runs/release_1.3.2.rst); the open items are listed below.**
+**Status: Release 1.3.2 (commit 3bb16af and the records after it) repairs four faults of the top's reset and crossing logic (the register bridge after a short core reset, DROPS at a dc reset, the input FIFO's assertion at the end of the history clear, and the dc reset's entry into the core) and carries the repair into the top of every release: 1.0, its metal-only revision 1.1 (partition PCTRL bit 17 notch_hold and top ID 0x43484E02, the top's change mapped again onto the new 1.0 layout), the 130 MHz grade 1.2.1 and its power recovery 1.3. The partition's RTL and layouts are unchanged, and so are the locked limits. Each top was laid out again with its release's settings, and all eight levels end with SIGNOFF PASS in whole runs (the tops with --record, whose figures are in runs/signoff.csv and in the release 1.3.2 table below): seven on one build of commit 3bb16af, and the grade's top on its final layout of commit 0f26db0, where a buffer splits its 2.9 mm scan wire into the bin dealer on the routed layout (flow/split_wire.tcl), since that pin's slew failed the earlier layouts' whole runs. The project's own checks pass at every level. `make signoff` from an empty build folder and the release runs (--release) were not run on release 1.3.2. Earlier releases: 1.0.1 (commit 7e4db41), 1.1 (d824b74), the grade 1.2 and 1.2.1, 1.3 (7c77721) and 1.3.1, a fix of the testbench, whose clean `make signoff` passed 39 of 39 steps at commit d28a7c7; their layouts are those of commit 57389e0 and their figures are in the first four tables below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst), [runs/release_1.3.rst](runs/release_1.3.rst), [runs/release_1.3.1.rst](runs/release_1.3.1.rst) and [runs/release_1.3.2.rst](runs/release_1.3.2.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -153,21 +154,21 @@ where its layout was finished and kept.
 ### Release 1.3.2, the repaired top, against the earlier layouts
 
 The top of each release laid out again with the repaired RTL (runs/release_1.3.2.rst). Sign-off
-figures are from the whole runs with --record on commit 3bb16af (the grade's did not end in time); flat and own figures from the
+figures are from the whole runs with --record on commit 3bb16af, the grade's on commit 0f26db0; flat and own figures from the
 same layouts; the layouts of commit 57389e0 in brackets. The partitions are unchanged.
 
 | figure | required | 1.0 | 1.1 | 1.2.1 grade | 1.3 | source |
 |---|---|---|---|---|---|---|
-| setup, slow corner | 115 / 130 MHz; 1.3 at least +0.10 ns, flat too | +0.631 ns (+0.689) | +0.631 ns (+0.689) | not recorded (+0.294) | +0.166 ns (+0.221) | sign-off |
-| hold, fast corner | no violation | +0.100 ns (+0.112) | +0.100 ns (+0.112) | not recorded (+0.124) | +0.106 ns (+0.124) | sign-off |
-| flat setup, hold | flat hold at least +20 ps | +0.643, +0.070 ns (+0.717, +0.070) | +0.643, +0.072 ns (+0.717, +0.072) | +0.166, +0.024 ns (+0.223, +0.081) | +0.124, +0.094 ns (+0.114, +0.095) | flat |
+| setup, slow corner | 115 / 130 MHz; 1.3 at least +0.10 ns, flat too | +0.631 ns (+0.689) | +0.631 ns (+0.689) | +0.213 ns (+0.294) | +0.166 ns (+0.221) | sign-off |
+| hold, fast corner | no violation | +0.100 ns (+0.112) | +0.100 ns (+0.112) | +0.130 ns (+0.124) | +0.106 ns (+0.124) | sign-off |
+| flat setup, hold | flat hold at least +20 ps | +0.643, +0.070 ns (+0.717, +0.070) | +0.643, +0.072 ns (+0.717, +0.072) | +0.161, +0.023 ns (+0.223, +0.081) | +0.124, +0.094 ns (+0.114, +0.095) | flat |
 | clock insertion, in a partition, skew | 5.1, 2.7, 0.7 ns | 4.55, 2.25, 0.36 ns | 4.55, 2.25, 0.36 ns | 4.31, 2.33, 0.52 ns | 4.54, 2.61, 0.46 ns | flat |
-| power at the workload | 1.3 at most 57.2 mW | 57.27 mW (57.53) | 57.28 mW (57.54) | not recorded (63.64) | 56.08 mW (54.35) | sign-off |
-| IR drop at the workload | 1.0% | 0.338% (0.353) | 0.338% (0.353) | not recorded (0.245) | 0.220% (0.216) | sign-off |
+| power at the workload | 1.3 at most 57.2 mW | 57.27 mW (57.53) | 57.28 mW (57.54) | 63.72 mW (63.64) | 56.08 mW (54.35) | sign-off |
+| IR drop at the workload | 1.0% | 0.338% (0.353) | 0.338% (0.353) | 0.265% (0.245) | 0.220% (0.216) | sign-off |
 | own drop check, VDD / VSS | 1.0% | 0.883 / 0.735% (0.806 / 0.719) | 0.883 / 0.736% | 0.748 / 0.738% (0.713 / 0.714) | 0.541 / 0.546% (0.583 / 0.588) | own |
 | decap, spare distance | 5%, 150 um | 38.9%, 137.6 um | 38.9%, 137.6 um | 39.1%, 140.1 um | 38.7%, 140.0 um | own |
 | scan chains, shift | within 10%, intact | 367 to 389, 26 of 26 | 367 to 390, 26 of 26 | 367 to 389, 26 of 26 | 367 to 389, 26 of 26 | own |
-| synthesized cells of the top | at most 28,000 | 20,469 (20,457) | | not recorded (20,618) | 20,595 (20,556) | sign-off |
+| synthesized cells of the top | at most 28,000 | 20,469 (20,457) | | 20,731 (20,618) | 20,595 (20,556) | sign-off |
 
 The repair adds five flops (the write pointer's third synchronizer stage) and a few gates. The
 grade's and release 1.3's tops ended 0.19 and 0.10 ns short at the first try, below their routed
@@ -233,7 +234,8 @@ behaviour, with the gaps that the documents left (the control-bit procedure unde
 PCTRL.freeze, CONTROL.enable cleared, writes to R registers and unlisted partition
 addresses, the notch words' unused bits, when the bridge takes a request, the input rate,
 reset pulse widths, stopped clocks, the outputs that may wait when a half is freed and the
-latency from a channel's last bin to dm_*); every release's top laid out again, release
+latency from a channel's last bin to dm_*); every release's top laid out again, the grade top's
+long scan wire into the bin dealer split by a buffer on its routed layout, release
 1.1's change mapped again by eco/find_id_mapping.py, and whole sign-off runs of all eight
 levels with SIGNOFF PASS, with the own checks (runs/release_1.3.2.rst). The mapping of
 release 1.1's change onto the layout of commit 57389e0 is kept in eco/retired and runs at
@@ -241,10 +243,6 @@ that commit.
 
 Open, or not checked in full:
 
-* The 130 MHz grade's top on its final layout (commit 3bb16af) has no finished whole sign-off
-  run: the run was started and had not ended at this landing. The earlier grade layout's run
-  failed on one pin's slew (2.53 against 2.507 ns) and a crossing entry, both mended; the
-  final layout's own checks pass, with flat setup +0.166 ns and flat hold +24 ps.
 * Release 1.3.2 was signed off by whole runs on one build, not by
   `make signoff` from an empty build folder nor by release runs (--release); the 1.0 and
   grade tops keep less setup than the layouts they replace (table above).

@@ -957,17 +957,19 @@ module channelizer_tb;
     endtask
 
     // The FIFO keeps 16 samples of a burst presented during the history clear and drops the rest. A dc reset
-    // that falls half a dc_clk cycle after the edge of the last one loses the kept samples, and every drop
-    // before it is counted. The fillers are not case samples, and a core reset follows.
+    // that falls a little after the edge of the last one loses the kept samples, and every drop before it is
+    // counted. The fillers are not case samples, and a core reset follows.
     localparam int DC_RESET_BURST = 24;
+    localparam real DC_RESET_DELAYS[6] = '{0.3, 0.5, 0.7, 1.3, 1.5, 1.7};
 
-    task automatic drops_before_dc_reset();
+    task automatic drops_before_dc_reset(real delay_cycles);
         logic [31:0] status;
         reg_write(REG_CONTROL, 32'h1);
         filler_burst_left = DC_RESET_BURST;
         wait (filler_burst_left == 0);
         @(posedge dc_clk);
-        #(dc_period_ns / 2.0);
+        #(dc_period_ns * delay_cycles);
+        $display("%t dc reset %0.1f dc_clk cycles after the last sample of the burst", $realtime, delay_cycles);
         dc_rst_n = 1'b0;
         repeat (3) @(posedge dc_clk);
         #(dc_period_ns / 3.0);
@@ -1002,7 +1004,21 @@ module channelizer_tb;
         dc_prompt = 1'b1;
         $display("%t core reset released", $realtime);
         repeat (8) @(posedge dc_clk);
-        drops_before_dc_reset();
+
+        // The dc reset at each phase after the burst's last sample, with a core reset before each but the first
+        // so that the history is cleared again
+        foreach (DC_RESET_DELAYS[i]) begin
+            if (i != 0) begin
+                @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b0;
+                repeat (8) @(posedge core_clk);
+                #(core_period_ns / 3.0);
+                core_rst_n = 1'b1;
+                repeat (8) @(posedge dc_clk);
+            end
+            drops_before_dc_reset(DC_RESET_DELAYS[i]);
+        end
 
         // The case's own burst after a second core reset
         @(posedge core_clk);

@@ -325,8 +325,8 @@ test or run that covers it. No requirement was eased.
      - medium
      - The drop toggle takes only the core reset's copy on the write side, and its
        synchronizer and the core-side copy only the core reset.
-     - overflow run: 24 samples during the history clear, dc_rst_n half a dc_clk cycle after
-       the last, DROPS 8 (7 before the repair)
+     - overflow run: 24 samples during the history clear, dc_rst_n 0.3 to 1.7 dc_clk cycles
+       after the last, DROPS 8 (7 before the repair at 0.3 to 0.7 cycles)
    * - C3
      - The FIFO's assertion took a drop caused by the samples kept during the history clear
        for an overflow when the drop was seen just after running rose.

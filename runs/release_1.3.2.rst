@@ -57,13 +57,16 @@ after a cut access, and the reset_core run adds input A (a partition 3 PCTRL rea
 edge 10 and held 8 edges, with rg_ack 0.6 core_clk cycles after edge r + 4, then a write of
 SCRATCH raised at once and read back) and input B (a read of SCRATCH cut after edges 1 to 5
 and held 5 and 6 edges). The overflow run adds 24 samples during the history clear followed
-by a dc reset half a dc_clk cycle after the last (DROPS must read 8), and one sample at the
+by a dc reset 0.3, 0.5, 0.7, 1.3, 1.5 and 1.7 dc_clk cycles after the last, each after a core
+reset (DROPS must read 8 every time), and one sample at the
 end of the clear (dropped and counted, no assertion). ``make bench-force-stall`` holds the
 PFB's pop low for 20 samples of the workload and passes only when the assertion fires.
 
 The new bench was run on the RTL of commit 57389e0 (before the repair). Since the sweep
 fails there at its first retake, and the DROPS check comes before the late sample, inputs A
-and B and the late sample were also run on their own by plusargs added to a scratch copy:
+and B and the late sample were also run on their own by plusargs added to a scratch copy. The
+six phases of the dc reset were run one at a time with the bench of commit bbcee44 on that RTL,
+the list of phases cut to one in a scratch copy:
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +87,14 @@ and B and the late sample were also run on their own by plusargs added to a scra
      - fails at offset 1 held 5: 00000000
      - fails at offset 1 held 5 and 6, offset 2 held 5
      - passes
-   * - DROPS after the dc reset
-     - fails: 00000007, expected 00000008
-     - fails: 00000007
-     - passes
+   * - DROPS after the dc reset, 0.3, 0.5 and 0.7 cycles after the last sample, each alone
+     - fails at each: 00000007, expected 00000008
+     - fails at each: 00000007
+     - passes at all six
+   * - DROPS after the dc reset, 1.3, 1.5 and 1.7 cycles, each alone
+     - 8, counted; the run stops at the late sample's assertion
+     - the same
+     -
    * - late sample at the end of the clear
      - "ERROR: input FIFO overflowed while the PFB was running", exit 1
      - the same
@@ -291,8 +298,10 @@ What is left
   instant. If the clear reaches the word decoder before the write enable falls, near a
   dc_clk edge, a word still unread could be overwritten before the read side clears. This
   rests on the order of two gate delays, which no check here measures.
-* C2 is tested with the reset half a dc_clk cycle after the last sample, not at the other
-  phases the fault was found at; input A fails before the repair at 115 MHz only.
+* The DROPS test finds the fault of C2 on the RTL before the repair at 0.3 to 0.7 dc_clk
+  cycles after the last sample, but not at 1.3 to 1.7 cycles, where that RTL counted every
+  drop at the phases of core_clk against dc_clk that the bench reaches. Input A fails before
+  the repair at 115 MHz only.
 * The grade's crossing entry for the scan outputs names the chain ends of this layout
   (u_reg_bridge.port_addr reaches scan_out[16] after the new stitch), as the earlier entry
   named those of the earlier layout.

@@ -251,8 +251,10 @@ Open, or not checked in full:
   an unread word could be overwritten before the read side clears. This rests on the order
   of two gate delays, which no check here measures.
 * The crossing check judges structure only, so the read data's crossing in the bridge (review
-  row C1) is tested by inputs A and B in simulation alone; the DROPS test cuts the dc reset
-  half a dc_clk cycle after the last sample only.
+  row C1) is tested by inputs A and B in simulation alone. The DROPS test cuts the dc reset
+  0.3 to 1.7 dc_clk cycles after the last sample, and on the RTL before the repair it finds
+  the count one short at 0.3 to 0.7 cycles only: at 1.3 to 1.7 cycles that RTL counted every
+  drop at the phases of core_clk that the bench reaches.
 * The latency bound of 34 core_clk cycles from a channel's last bin to dm_* is derived from
   the RTL; the bench measured 31 at most, and no run reaches the four-way merger contention
   that the bound allows.

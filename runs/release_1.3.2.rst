@@ -289,6 +289,33 @@ release, the flat timing (the grade's on its final layout), the workload from ra
 to 8 on the RTL and on each top's final netlist, the forced dm_valid and FIFO stall cases,
 release 1.1's checks of both levels, and the hand-off views of 1.0 with 1.1 and of the grade.
 
+All four releases from a clean clone
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit bbcee44, which
+holds the layouts above and the bench with the DROPS test's six phases, with build/ a link to
+an empty folder. It rebuilt release 1.0, applied the 1.1 change on it, built the grade and
+release 1.3, and ran each level's sign-off with the release bars, whose record check compares
+the figures with runs/signoff.csv, and the own checks of each release. It passed all 39 steps
+in 230.7 min (13,842 s), beside a CI run at its start:
+
+.. code-block:: text
+
+   PASS canceller-signoff (517 s)             SIGNOFF PASS canceller: 31 passed; not applicable: frozen, levels, faults
+   PASS channelizer-signoff (1406 s)          SIGNOFF PASS channelizer: 32 passed; not applicable: frozen, faults
+   PASS canceller-1.1-signoff (589 s)         SIGNOFF PASS canceller_1_1: 31 passed; not applicable: lock, levels, faults
+   PASS channelizer-1.1-signoff (1874 s)      SIGNOFF PASS channelizer_1_1: 32 passed; not applicable: lock, faults
+   PASS grade-canceller-signoff (411 s)       SIGNOFF PASS canceller_130: 31 passed; not applicable: frozen, levels, faults
+   PASS grade-channelizer-signoff (1512 s)    SIGNOFF PASS channelizer_130: 32 passed; not applicable: frozen, faults
+   PASS r13-canceller-signoff (416 s)         SIGNOFF PASS canceller_1_3: 31 passed; not applicable: frozen, levels, faults
+   PASS r13-channelizer-signoff (1454 s)      SIGNOFF PASS channelizer_1_3: 32 passed; not applicable: frozen, faults
+   signoff: 39 passed, 0 failed
+
+The tops' setup and hold, power and drop equal those of the recorded runs above to the
+digits given (the grade's top +0.213 and +0.130 ns, 63.72 mW, 0.265%), and so do the flat
+figures (1.0 +0.643 and +0.070 ns, the grade +0.161 and +0.023 ns). The grade's routed repair
+split the same wire at the same place.
+
 What is left
 ------------
 

@@ -319,6 +319,18 @@ did not produce that figure.
      - 0
      - 29,056
      - 473,007
+   * - make signoff with the release bars of all four releases in a fresh clone, DROPS at six
+       phases in the bench
+     - all eight levels
+     - bbcee44
+     - 39 of 39 steps, SIGNOFF PASS at every level, figures as recorded (runs/release_1.3.2.rst)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 Hold is shown before any hold repair where the stage is placement, since the tree is
 not built there. DRC is the router's count; the kit's DRC deck is in each level's
@@ -359,4 +371,5 @@ Records
   and a probe of the antenna rules across the partitions' edges.
 * `Release 1.3.2 <release_1.3.2.rst>`_: the top's reset and crossing repair, the tests that fail
   before it, every release's top laid out again with the closure of the 130 MHz tops, release
-  1.1's change mapped again, and the sign-off runs.
+  1.1's change mapped again, the sign-off runs, and the clean ``make signoff`` of all four
+  releases with the release bars.

@@ -18,7 +18,7 @@ of both levels in doc/images are drawn by flow/picture.tcl (`make doc-pictures`)
 release 1.0 layouts, the top's as laid out again for release 1.3.2 (commit 3bb16af), as listed
 in [doc/integration.rst](doc/integration.rst).
 
-**Status: Release 1.3.2 (commit 3bb16af and the records after it) repairs four faults of the top's reset and crossing logic (the register bridge after a short core reset, DROPS at a dc reset, the input FIFO's assertion at the end of the history clear, and the dc reset's entry into the core) and carries the repair into the top of every release: 1.0, its metal-only revision 1.1 (partition PCTRL bit 17 notch_hold and top ID 0x43484E02, the top's change mapped again onto the new 1.0 layout), the 130 MHz grade 1.2.1 and its power recovery 1.3. The partition's RTL and layouts are unchanged, and so are the locked limits. Each top was laid out again with its release's settings, and all eight levels end with SIGNOFF PASS in whole runs (the tops with --record, whose figures are in runs/signoff.csv and in the release 1.3.2 table below): seven on one build of commit 3bb16af, and the grade's top on its final layout of commit 0f26db0, where a buffer splits its 2.9 mm scan wire into the bin dealer on the routed layout (flow/split_wire.tcl), since that pin's slew failed the earlier layouts' whole runs. The project's own checks pass at every level. `make signoff` from an empty build folder and the release runs (--release) were not run on release 1.3.2. Earlier releases: 1.0.1 (commit 7e4db41), 1.1 (d824b74), the grade 1.2 and 1.2.1, 1.3 (7c77721) and 1.3.1, a fix of the testbench, whose clean `make signoff` passed 39 of 39 steps at commit d28a7c7; their layouts are those of commit 57389e0 and their figures are in the first four tables below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst), [runs/release_1.3.rst](runs/release_1.3.rst), [runs/release_1.3.1.rst](runs/release_1.3.1.rst) and [runs/release_1.3.2.rst](runs/release_1.3.2.rst); the open items are listed below.**
+**Status: Release 1.3.2 (commit 3bb16af and the records after it) repairs four faults of the top's reset and crossing logic (the register bridge after a short core reset, DROPS at a dc reset, the input FIFO's assertion at the end of the history clear, and the dc reset's entry into the core) and carries the repair into the top of every release: 1.0, its metal-only revision 1.1 (partition PCTRL bit 17 notch_hold and top ID 0x43484E02, the top's change mapped again onto the new 1.0 layout), the 130 MHz grade 1.2.1 and its power recovery 1.3. The partition's RTL and layouts are unchanged, and so are the locked limits. Each top was laid out again with its release's settings, and all eight levels end with SIGNOFF PASS in whole runs (the tops with --record, whose figures are in runs/signoff.csv and in the release 1.3.2 table below): seven on one build of commit 3bb16af, and the grade's top on its final layout of commit 0f26db0, where a buffer splits its 2.9 mm scan wire into the bin dealer on the routed layout (flow/split_wire.tcl), since that pin's slew failed the earlier layouts' whole runs. The project's own checks pass at every level. `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) in a fresh clone of commit bbcee44, which adds the DROPS test's six phases to the bench, with an empty build folder, rebuilt all four releases and passed 39 of 39 steps in 230.7 min, SIGNOFF PASS at every level with the figures of those records. The commits after bbcee44 change only the documents and records. Earlier releases: 1.0.1 (commit 7e4db41), 1.1 (d824b74), the grade 1.2 and 1.2.1, 1.3 (7c77721) and 1.3.1, a fix of the testbench, whose clean `make signoff` passed 39 of 39 steps at commit d28a7c7; their layouts are those of commit 57389e0 and their figures are in the first four tables below. The records are [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/grade_130.rst](runs/grade_130.rst), [runs/release_1.2.rst](runs/release_1.2.rst), [runs/release_1.3.rst](runs/release_1.3.rst), [runs/release_1.3.1.rst](runs/release_1.3.1.rst) and [runs/release_1.3.2.rst](runs/release_1.3.2.rst); the open items are listed below.**
 
 ## Targets and results
 
@@ -237,15 +237,17 @@ reset pulse widths, stopped clocks, the outputs that may wait when a half is fre
 latency from a channel's last bin to dm_*); every release's top laid out again, the grade top's
 long scan wire into the bin dealer split by a buffer on its routed layout, release
 1.1's change mapped again by eco/find_id_mapping.py, and whole sign-off runs of all eight
-levels with SIGNOFF PASS, with the own checks (runs/release_1.3.2.rst). The mapping of
+levels with SIGNOFF PASS, with the own checks, and the clean `make signoff` of all four
+releases with the release bars, 39 of 39 steps at commit bbcee44 (runs/release_1.3.2.rst). The mapping of
 release 1.1's change onto the layout of commit 57389e0 is kept in eco/retired and runs at
 that commit.
 
 Open, or not checked in full:
 
-* Release 1.3.2 was signed off by whole runs on one build, not by
-  `make signoff` from an empty build folder nor by release runs (--release); the 1.0 and
-  grade tops keep less setup than the layouts they replace (table above).
+* Release 1.3.2's 1.0 and grade tops keep less setup than the layouts they replace, +0.631
+  against +0.689 ns and +0.213 against +0.294 ns (table above).
+* The kit's extra DRC rules, which the sign-off leaves out in a design of over 10,000 cells,
+  were not run on the release 1.3.2 tops' GDS files; the sign-off's DRC passes on every one.
 * When dc_rst_n asserts, the FIFO's write pointer clears and its word write is cut at once;
   if the clear reached the word decoder before the write enable fell, near a dc_clk edge,
   an unread word could be overwritten before the read side clears. This rests on the order
@@ -380,8 +382,8 @@ grades), the floorplan and scan check, the equivalence proof of the placed parti
 `signoff run --early` on both placed levels of both grades and of release 1.3, the workload
 on the RTL from random starts 1 to 8 with the forced dm_valid and FIFO stall cases, and the checksum of the
 workload case against that of commit 6e8e43e (checks/workload_case.sh): 25 steps passing in
-about 9 minutes in a clean clone of commit 3bb16af, beside layout runs. `make signoff` (180.9 minutes for all 39 steps
-in a fresh clone of commit d28a7c7) counts a level as passed only
+about 12 minutes in a clean clone of commit bbcee44, beside the full sign-off run. `make signoff` (230.7 minutes for all 39
+steps with --release in a fresh clone of commit bbcee44) counts a level as passed only
 when its verdict line opens with SIGNOFF PASS; `SIGNOFF_FLAGS=--release` gives the runs
 the release bars, which compare the figures with runs/signoff.csv (write that with
 `--record` in runs of their own). The 1.1 configurations run from the patched copy's root, and find

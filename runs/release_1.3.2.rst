@@ -316,6 +316,11 @@ digits given (the grade's top +0.213 and +0.130 ns, 63.72 mW, 0.265%), and so do
 figures (1.0 +0.643 and +0.070 ns, the grade +0.161 and +0.023 ns). The grade's routed repair
 split the same wire at the same place.
 
+The kit's extra DRC rules (``--only drc`` of the extra-rules configurations) were run on the
+GDS of the 1.0 top and of the grade's top from the build of the records above: 862 rules with
+density, 3 of 3 items passed on each, in 2,947 and 2,923 s. They were not run on the 1.1 and
+1.3 tops.
+
 What is left
 ------------
 

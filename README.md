@@ -247,7 +247,9 @@ Open, or not checked in full:
 * Release 1.3.2's 1.0 and grade tops keep less setup than the layouts they replace, +0.631
   against +0.689 ns and +0.213 against +0.294 ns (table above).
 * The kit's extra DRC rules, which the sign-off leaves out in a design of over 10,000 cells,
-  were not run on the release 1.3.2 tops' GDS files; the sign-off's DRC passes on every one.
+  pass on the release 1.3.2 GDS files of the 1.0 top (commit 3bb16af) and the grade's top
+  (0f26db0), 862 rules with density, 0 markers, 49 min each (signoff/channelizer_extra_rules.toml
+  and its grade copy); they were not run on the 1.1 and 1.3 tops, whose sign-off DRC passes.
 * When dc_rst_n asserts, the FIFO's write pointer clears and its word write is cut at once;
   if the clear reached the word decoder before the write enable fell, near a dc_clk edge,
   an unread word could be overwritten before the read side clears. This rests on the order
